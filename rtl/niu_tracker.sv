@@ -1,0 +1,281 @@
+// Reorder tracker with entry state, per-ID lists, tag lookup and head-ready selection.
+module niu_tracker #(
+  parameter int ENTRIES = 416,
+  localparam int UPPER = (ENTRIES > 384) ? ENTRIES - 384 : 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             port_active,     // [0] port A, [1] port B
+
+  // ALLOCATION
+  input  logic                   alloc_valid,
+  input  logic [8:0]             alloc_entry,
+  input  logic                   alloc_port,
+  input  logic                   alloc_write,
+  input  logic [4:0]             alloc_id,
+  input  logic [7:0]             alloc_len,       // read: AXI len; write: last packet index
+  input  logic [8:0]             alloc_first,
+  output logic [ENTRIES-1:0]     busy,
+  output logic                   link_valid,
+  output logic [8:0]             link_tail,
+  output logic [8:0]             link_entry,
+
+  // INGRESS
+  input  logic [8:0]             lookup_tag,
+  output logic                   lookup_busy,
+  output logic                   lookup_complete,
+  output logic                   lookup_port,
+  output logic                   lookup_write,
+  output logic [7:0]             lookup_got,
+  output logic [7:0]             lookup_len,
+  output logic [8:0]             lookup_first,
+  output logic [1:0]             lookup_status,
+  input  logic                   commit_valid,
+  input  logic [8:0]             commit_tag,
+  input  logic [7:0]             commit_got,
+  input  logic [1:0]             commit_status,
+  input  logic                   commit_complete,
+
+  // SELECTION (class 0 A read, 1 A write, 2 B read, 3 B write)
+  output logic [3:0]             select_valid,
+  output logic [3:0][8:0]        select_entry,
+  input  logic [3:0]             select_take,
+
+  // RELEASE (index 0 port A, 1 port B; the entry lookup is shared)
+  input  logic [8:0]             info_entry,
+  output logic                   info_has_next,
+  output logic [8:0]             info_next,
+  output logic [1:0]             info_status,
+  output logic                   info_orphan,
+  output logic [UPPER-1:0][7:0]  upper_len,       // entries from 384 up
+  output logic [UPPER-1:0][8:0]  upper_first,
+  input  logic [1:0][8:0]        follow_entry,
+  output logic [1:0]             follow_complete,
+  input  logic [1:0]             head_set_valid,
+  input  logic [1:0][8:0]        head_set_entry,
+  input  logic [1:0]             free_valid,
+  input  logic [1:0][8:0]        free_entry,
+  input  logic [1:0]             free_write,
+  input  logic [1:0][4:0]        free_id,
+  input  logic [1:0]             free_tail        // the freed entry was the last of its list
+);
+
+  logic [ENTRIES-1:0]      complete;
+  logic [ENTRIES-1:0]      head;
+  logic [ENTRIES-1:0]      has_next;
+  logic [ENTRIES-1:0]      orphan;
+  logic [ENTRIES-1:0]      port;
+  logic [ENTRIES-1:0]      write;
+  logic [ENTRIES-1:0][8:0] next;
+  logic [ENTRIES-1:0][7:0] got;
+  logic [ENTRIES-1:0][7:0] len;
+  logic [ENTRIES-1:0][8:0] first;
+  logic [ENTRIES-1:0][1:0] status;
+
+  // Tails of the lists of port A (index {write, ID}) and port B.
+  logic [63:0]             a_tail_valid;
+  logic [63:0][8:0]        a_tail_entry;
+  logic [31:0]             b_tail_valid;
+  logic [31:0][8:0]        b_tail_entry;
+
+  logic                    alloc_tail_valid;
+  logic [8:0]              alloc_tail;
+  logic                    alloc_head;
+  logic                    link_now;
+  logic                    tail_leaving;
+  logic [3:0][ENTRIES-1:0] ready;
+  logic [1:0]              taken;
+  logic [1:0][8:0]         taken_entry;
+
+  // LIST APPEND
+  // The link into the old tail is written one cycle after the allocation.
+  // A release engine that frees that tail in the same cycle sees the link
+  // on its own, since the tracker offers it to both engines.
+  assign alloc_tail_valid = alloc_port ? b_tail_valid[{alloc_write, alloc_id[3:0]}] : a_tail_valid[{alloc_write, alloc_id}];
+  assign alloc_tail       = alloc_port ? b_tail_entry[{alloc_write, alloc_id[3:0]}] : a_tail_entry[{alloc_write, alloc_id}];
+  assign tail_leaving     = free_valid[alloc_port] && free_entry[alloc_port] == alloc_tail;
+  assign link_now         = alloc_valid && alloc_tail_valid && !tail_leaving;
+  assign alloc_head   = !link_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= link_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_tail  <= alloc_tail;
+    link_entry <= alloc_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_tail_valid <= '0;
+      b_tail_valid <= '0;
+    end else begin
+      for (int list = 0; list < 64; list++) begin
+        if (alloc_valid && !alloc_port && {alloc_write, alloc_id} == 6'(list)) begin
+          a_tail_valid[list] <= 1'b1;
+        end else if (free_valid[0] && free_tail[0] && {free_write[0], free_id[0]} == 6'(list)) begin
+          a_tail_valid[list] <= 1'b0;
+        end
+      end
+      for (int list = 0; list < 32; list++) begin
+        if (alloc_valid && alloc_port && {alloc_write, alloc_id[3:0]} == 5'(list)) begin
+          b_tail_valid[list] <= 1'b1;
+        end else if (free_valid[1] && free_tail[1] && {free_write[1], free_id[1][3:0]} == 5'(list)) begin
+          b_tail_valid[list] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid && !alloc_port) begin
+      a_tail_entry[{alloc_write, alloc_id}] <= alloc_entry;
+    end
+    if (alloc_valid && alloc_port) begin
+      b_tail_entry[{alloc_write, alloc_id[3:0]}] <= alloc_entry;
+    end
+  end
+
+  // A release engine takes from one of its two classes at a time.
+  for (genvar engine = 0; engine < 2; engine++) begin : g_taken
+    assign taken[engine]       = select_take[2 * engine] || select_take[2 * engine + 1];
+    assign taken_entry[engine] = select_take[2 * engine + 1] ? select_entry[2 * engine + 1] : select_entry[2 * engine];
+  end
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_valid && alloc_entry == 9'(e)) begin
+          busy[e] <= 1'b1;
+        end else if ((free_valid[0] && free_entry[0] == 9'(e)) || (free_valid[1] && free_entry[1] == 9'(e))) begin
+          busy[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Only the busy flags are reset, since every other field is written when
+  // the entry is allocated and read only while it is busy.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_valid && alloc_entry == 9'(e)) begin
+        port[e]     <= alloc_port;
+        write[e]    <= alloc_write;
+        len[e]      <= alloc_len;
+        first[e]    <= alloc_first;
+        has_next[e] <= 1'b0;
+      end else if (link_valid && link_tail == 9'(e)) begin
+        has_next[e] <= 1'b1;
+        next[e]     <= link_entry;
+      end
+
+      if (alloc_valid && alloc_entry == 9'(e)) begin
+        got[e]      <= '0;
+        status[e]   <= 2'b00;
+        complete[e] <= 1'b0;
+      end else if (commit_valid && commit_tag == 9'(e)) begin
+        got[e]      <= commit_got;
+        status[e]   <= commit_status;
+        complete[e] <= commit_complete;
+      end
+
+      if (alloc_valid && alloc_entry == 9'(e)) begin
+        head[e] <= alloc_head;
+      end else if ((head_set_valid[0] && head_set_entry[0] == 9'(e))
+                   || (head_set_valid[1] && head_set_entry[1] == 9'(e))) begin
+        head[e] <= 1'b1;
+      end else if ((taken[0] && taken_entry[0] == 9'(e)) || (taken[1] && taken_entry[1] == 9'(e))) begin
+        head[e] <= 1'b0;
+      end
+
+      // A port reset marks every entry of that port that is still busy.
+      if (alloc_valid && alloc_entry == 9'(e)) begin
+        orphan[e] <= !port_active[alloc_port];
+      end else if (!port_active[port[e]]) begin
+        orphan[e] <= 1'b1;
+      end
+    end
+  end
+
+  // TAG LOOKUP
+  always_comb begin
+    if (lookup_tag < 9'(ENTRIES)) begin
+      lookup_busy     = busy[lookup_tag];
+      lookup_complete = complete[lookup_tag];
+      lookup_port     = port[lookup_tag];
+      lookup_write    = write[lookup_tag];
+      lookup_got      = got[lookup_tag];
+      lookup_len      = len[lookup_tag];
+      lookup_first    = first[lookup_tag];
+      lookup_status   = status[lookup_tag];
+    end else begin
+      lookup_busy     = 1'b0;
+      lookup_complete = 1'b0;
+      lookup_port     = 1'b0;
+      lookup_write    = 1'b0;
+      lookup_got      = '0;
+      lookup_len      = '0;
+      lookup_first    = '0;
+      lookup_status   = 2'b00;
+    end
+  end
+
+  // RELEASE LOOKUP
+  always_comb begin
+    if (info_entry < 9'(ENTRIES)) begin
+      info_has_next = has_next[info_entry];
+      info_next     = next[info_entry];
+      info_status   = status[info_entry];
+      info_orphan   = orphan[info_entry];
+    end else begin
+      info_has_next = 1'b0;
+      info_next     = '0;
+      info_status   = 2'b00;
+      info_orphan   = 1'b0;
+    end
+  end
+
+  if (ENTRIES > 384) begin : g_upper
+    for (genvar e = 0; e < UPPER; e++) begin : g_entry
+      assign upper_len[e]   = len[384 + e];
+      assign upper_first[e] = first[384 + e];
+    end
+  end else begin : g_no_upper
+    assign upper_len   = '0;
+    assign upper_first = '0;
+  end
+
+  for (genvar engine = 0; engine < 2; engine++) begin : g_engine
+    assign follow_complete[engine] = (follow_entry[engine] < 9'(ENTRIES)) && complete[follow_entry[engine]];
+  end
+
+  // HEAD-READY SELECTION
+  for (genvar class_index = 0; class_index < 4; class_index++) begin : g_class
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        ready[class_index][e] = busy[e] && complete[e] && head[e]
+                                && port[e] == class_index[1] && write[e] == class_index[0];
+      end
+    end
+
+    niu_head_select #(
+      .ENTRIES (ENTRIES)
+    ) u_select (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .ready     (ready[class_index]),
+      .take      (select_take[class_index]),
+      .out_valid (select_valid[class_index]),
+      .out_entry (select_entry[class_index])
+    );
+  end
+
+endmodule

@@ -1,0 +1,116 @@
+// Attributes of the tracker entries in three two-port macros, with flops above entry 383.
+module niu_tracker_ram #(
+  parameter int ENTRIES = 416,
+  localparam int UPPER = (ENTRIES > 384) ? ENTRIES - 384 : 1
+) (
+  input  logic                  clk,
+
+  input  logic                  write_valid,
+  input  logic [8:0]            write_entry,
+  input  logic [4:0]            write_id,
+  input  logic [7:0]            write_len,
+  input  logic [8:0]            write_first,
+
+  input  logic                  read_valid,
+  input  logic [8:0]            read_entry,
+  output logic [4:0]            read_id,       // one cycle after the read
+  output logic [7:0]            read_len,
+  output logic [8:0]            read_first,
+
+  // Entries from 384 up take length and first chunk from their tracker flops.
+  input  logic [UPPER-1:0][7:0] upper_len,
+  input  logic [UPPER-1:0][8:0] upper_first
+);
+
+  logic [6:0]       write_word;
+  logic [1:0]       write_macro;
+  logic [6:0]       read_word;
+  logic [1:0]       read_macro;
+  logic [1:0]       read_macro_q;
+  logic             read_upper_q;
+  logic [63:0]      write_data;
+  logic [2:0][63:0] macro_data;
+  logic [21:0]      macro_word;
+  logic [21:0]      upper_word;
+
+  // ADDRESS
+  // Entry e sits in macro e mod 3 at word e div 3. Below entry 384, e div 3
+  // equals (e * 171) >> 9.
+  function automatic logic [6:0] word_of(input logic [8:0] entry);
+    return 7'((18'(entry) * 18'd171) >> 9);
+  endfunction
+
+  function automatic logic [1:0] macro_of(input logic [8:0] entry);
+    return 2'(entry - 9'(word_of(entry)) * 9'd3);
+  endfunction
+
+  assign write_word  = word_of(write_entry);
+  assign write_macro = macro_of(write_entry);
+  assign read_word   = word_of(read_entry);
+  assign read_macro  = macro_of(read_entry);
+  assign write_data  = {42'd0, write_first, write_len, write_id};
+
+  // MACROS
+  for (genvar macro = 0; macro < 3; macro++) begin : g_macro
+    niu_regfile_128x64 u_regfile (
+      .clk   (clk),
+      .wen   (write_valid && write_entry < 9'd384 && write_macro == 2'(macro)),
+      .waddr (write_word),
+      .wdata (write_data),
+      .ren   (read_valid && read_entry < 9'd384 && read_macro == 2'(macro)),
+      .raddr (read_word),
+      .rdata (macro_data[macro])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_macro_q <= read_macro;
+      read_upper_q <= (read_entry >= 9'd384);
+    end
+  end
+
+  always_comb begin
+    case (read_macro_q)
+      2'd1:    macro_word = macro_data[1][21:0];
+      2'd2:    macro_word = macro_data[2][21:0];
+      default: macro_word = macro_data[0][21:0];
+    endcase
+  end
+
+  // UPPER ENTRIES
+  if (ENTRIES > 384) begin : g_upper
+    logic [UPPER-1:0][4:0] upper_id;
+    logic [4:0]            id_q;
+    logic [7:0]            len_q;
+    logic [8:0]            first_q;
+    logic [8:0]            index;
+
+    assign index = read_entry - 9'd384;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < UPPER; e++) begin
+        if (write_valid && write_entry == 9'(384 + e)) begin
+          upper_id[e] <= write_id;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < UPPER; e++) begin
+        if (read_valid && index == 9'(e)) begin
+          id_q    <= upper_id[e];
+          len_q   <= upper_len[e];
+          first_q <= upper_first[e];
+        end
+      end
+    end
+
+    assign upper_word = {first_q, len_q, id_q};
+  end else begin : g_no_upper
+    assign upper_word = '0;
+  end
+
+  assign {read_first, read_len, read_id} = read_upper_q ? upper_word : macro_word;
+
+endmodule

@@ -600,13 +600,12 @@ module etsch_niu #(
   logic                lookup_complete;
   logic                lookup_port;
   logic                lookup_write;
-  logic [7:0]          lookup_got;
-  logic [7:0]          lookup_len;
+  logic [7:0]          lookup_left;
   logic [8:0]          lookup_first;
   logic [1:0]          lookup_status;
   logic                commit_valid;
   logic [8:0]          commit_tag;
-  logic [7:0]          commit_got;
+  logic [7:0]          commit_left;
   logic [1:0]          commit_status;
   logic                commit_complete;
   logic [3:0]          select_valid;
@@ -617,7 +616,6 @@ module etsch_niu #(
   logic [8:0]          info_next;
   logic [1:0]          info_status;
   logic                info_orphan;
-  logic [UPPER-1:0][7:0] upper_len;
   logic [UPPER-1:0][8:0] upper_first;
   logic [1:0]          attr_read_valid;
   logic [1:0][8:0]     attr_read_entry;
@@ -644,7 +642,7 @@ module etsch_niu #(
     .alloc_port      (gr_port),
     .alloc_write     (gr_write),
     .alloc_id        (gr_id),
-    .alloc_len       (gr_write ? {3'd0, gr_len[7:3]} : gr_len),
+    .alloc_left      (gr_write ? {3'd0, gr_len[7:3]} : gr_len),
     .alloc_first     (gr_chunk),
     .busy            (busy),
     .link_valid      (link_valid),
@@ -655,13 +653,12 @@ module etsch_niu #(
     .lookup_complete (lookup_complete),
     .lookup_port     (lookup_port),
     .lookup_write    (lookup_write),
-    .lookup_got      (lookup_got),
-    .lookup_len      (lookup_len),
+    .lookup_left     (lookup_left),
     .lookup_first    (lookup_first),
     .lookup_status   (lookup_status),
     .commit_valid    (commit_valid),
     .commit_tag      (commit_tag),
-    .commit_got      (commit_got),
+    .commit_left     (commit_left),
     .commit_status   (commit_status),
     .commit_complete (commit_complete),
     .select_valid    (select_valid),
@@ -672,7 +669,6 @@ module etsch_niu #(
     .info_next       (info_next),
     .info_status     (info_status),
     .info_orphan     (info_orphan),
-    .upper_len       (upper_len),
     .upper_first     (upper_first),
     .follow_entry    (follow_entry),
     .follow_complete (follow_complete),
@@ -700,7 +696,6 @@ module etsch_niu #(
     .read_id     (attr_id),
     .read_len    (attr_len),
     .read_first  (attr_first),
-    .upper_len   (upper_len),
     .upper_first (upper_first)
   );
 
@@ -714,10 +709,6 @@ module etsch_niu #(
   logic [127:0] b_write_data;
   logic [15:0]  b_write_check;
   logic [1:0]   b_write_status;
-  logic         a_slot_clear_valid;
-  logic [9:0]   a_slot_clear;
-  logic         b_slot_clear_valid;
-  logic [7:0]   b_slot_clear;
   logic         rsp_dropped;
   logic         rsp_unexpected;
   logic         inject_a_single;
@@ -741,13 +732,12 @@ module etsch_niu #(
     .lookup_complete    (lookup_complete),
     .lookup_port        (lookup_port),
     .lookup_write       (lookup_write),
-    .lookup_got         (lookup_got),
-    .lookup_len         (lookup_len),
+    .lookup_left        (lookup_left),
     .lookup_first       (lookup_first),
     .lookup_status      (lookup_status),
     .commit_valid       (commit_valid),
     .commit_tag         (commit_tag),
-    .commit_got         (commit_got),
+    .commit_left        (commit_left),
     .commit_status      (commit_status),
     .commit_complete    (commit_complete),
     .a_write_valid      (a_write_valid),
@@ -759,10 +749,6 @@ module etsch_niu #(
     .b_write_data       (b_write_data),
     .b_write_check      (b_write_check),
     .b_write_status     (b_write_status),
-    .a_slot_clear_valid (a_slot_clear_valid),
-    .a_slot_clear       (a_slot_clear),
-    .b_slot_clear_valid (b_slot_clear_valid),
-    .b_slot_clear       (b_slot_clear),
     .quiet_window       (quiet_window),
     .rsp_dropped        (rsp_dropped),
     .rsp_unexpected     (rsp_unexpected),
@@ -863,8 +849,6 @@ module etsch_niu #(
     .read_check       (a_read_check),
     .chunk_free_valid (a_chunk_free_valid),
     .chunk_free       (a_chunk_free),
-    .slot_clear_valid (a_slot_clear_valid),
-    .slot_clear       (a_slot_clear),
     .r_push           (a_r_push),
     .r_id             (a_r_id),
     .r_data           (a_r_data),
@@ -920,8 +904,6 @@ module etsch_niu #(
     .read_status      (b_read_status),
     .chunk_free_valid (b_chunk_free_valid),
     .chunk_free       (b_chunk_free),
-    .slot_clear_valid (b_slot_clear_valid),
-    .slot_clear       (b_slot_clear),
     .r_push           (b_r_push),
     .r_id             (b_r_id),
     .r_data           (b_r_data),

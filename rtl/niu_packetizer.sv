@@ -96,11 +96,14 @@ module niu_packetizer (
     end
   end
 
+  // The flit register has no enable, so that no clock gate delays its clock
+  // into the output budget. Between flits it loads the header of the grant
+  // register, which the link ignores while noc_req_valid is low.
   always_ff @(posedge clk) begin
     if (data_busy) begin
       noc_req_flit <= data_port ? {128'd0, b_wd_data} : a_wd_data;
       noc_req_strb <= data_port ? {16'd0, b_wd_strb} : a_wd_strb;
-    end else if (header_taken) begin
+    end else begin
       noc_req_flit <= header;
       noc_req_strb <= '0;
     end

@@ -45,8 +45,6 @@ module niu_release_a #(
   input  logic [31:0]     read_check,
   output logic            chunk_free_valid,
   output logic [8:0]      chunk_free,
-  output logic            slot_clear_valid,
-  output logic [9:0]      slot_clear,
 
   // PORT
   output logic            r_push,
@@ -139,8 +137,6 @@ module niu_release_a #(
     .beat_index       (beat_index),
     .chunk_free_valid (chunk_free_valid),
     .chunk_free       (chunk_free),
-    .slot_clear_valid (slot_clear_valid),
-    .slot_clear       (slot_clear),
     .r_credit         (r_credit),
     .b_push           (b_push),
     .b_id             (b_id),

@@ -56,8 +56,6 @@ module niu_release_ctrl #(
   // FREED SPACE
   output logic            chunk_free_valid,
   output logic [SW-2:0]   chunk_free,
-  output logic            slot_clear_valid,
-  output logic [SW-1:0]   slot_clear,
 
   // PORT
   input  logic            r_credit,
@@ -132,8 +130,6 @@ module niu_release_ctrl #(
   assign beat_tag    = cur_entry;
   assign beat_index  = cur_beat;
 
-  assign slot_clear_valid = issue && !cur_write;
-  assign slot_clear       = slot_now;
   assign chunk_free_valid = issue && !cur_write && (slot_now[0] || last_now);
   assign chunk_free       = slot_now[SW-1:1];
 

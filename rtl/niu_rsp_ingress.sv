@@ -17,13 +17,12 @@ module niu_rsp_ingress (
   input  logic         lookup_complete,
   input  logic         lookup_port,
   input  logic         lookup_write,
-  input  logic [7:0]   lookup_got,
-  input  logic [7:0]   lookup_len,
+  input  logic [7:0]   lookup_left,
   input  logic [8:0]   lookup_first,
   input  logic [1:0]   lookup_status,
   output logic         commit_valid,
   output logic [8:0]   commit_tag,
-  output logic [7:0]   commit_got,
+  output logic [7:0]   commit_left,
   output logic [1:0]   commit_status,
   output logic         commit_complete,
 
@@ -37,12 +36,6 @@ module niu_rsp_ingress (
   output logic [127:0] b_write_data,
   output logic [15:0]  b_write_check,
   output logic [1:0]   b_write_status,
-
-  // BEATS READ OUT
-  input  logic         a_slot_clear_valid,
-  input  logic [9:0]   a_slot_clear,
-  input  logic         b_slot_clear_valid,
-  input  logic [7:0]   b_slot_clear,
 
   // REGISTERS
   output logic         quiet_window,
@@ -68,15 +61,13 @@ module niu_rsp_ingress (
   // Lookup stage
   logic         valid_1;
   logic [8:0]   tag_1;
-  logic [7:0]   beat_1;
   logic         write_1;
   logic [1:0]   status_1;
   logic         busy_1;
   logic         complete_1;
   logic         port_1;
   logic         entry_write_1;
-  logic [7:0]   got_1;
-  logic [7:0]   len_1;
+  logic [7:0]   left_1;
   logic [1:0]   entry_status_1;
   logic [9:0]   slot_1;
   logic [255:0] data_1;
@@ -88,7 +79,7 @@ module niu_rsp_ingress (
   logic         port_2;
   logic [9:0]   slot_2;
   logic [1:0]   status_2;
-  logic [7:0]   got_2;
+  logic [7:0]   left_2;
   logic [1:0]   entry_status_2;
   logic         complete_2;
   logic [255:0] data_2;
@@ -97,18 +88,15 @@ module niu_rsp_ingress (
   // Last commit, for forwarding
   logic         valid_3;
   logic [8:0]   tag_3;
-  logic [7:0]   got_3;
+  logic [7:0]   left_3;
   logic [1:0]   entry_status_3;
   logic         complete_3;
 
   logic         forward_2;
   logic         forward_3;
-  logic [7:0]   got_now;
+  logic [7:0]   left_now;
   logic [1:0]   entry_status_now;
   logic         complete_now;
-  logic         a_seen;
-  logic         b_seen;
-  logic         seen;
   logic         fits;
   logic [31:0]  check_1;
   logic         a_inject_used;
@@ -116,12 +104,12 @@ module niu_rsp_ingress (
   logic         a_inject;
   logic         b_inject;
 
-  function automatic logic [1:0] worst(input logic [1:0] left, input logic [1:0] right);
-    logic [1:0] left_level;
-    logic [1:0] right_level;
-    left_level  = (left == 2'b01) ? 2'b00 : left;
-    right_level = (right == 2'b01) ? 2'b00 : right;
-    return (left_level > right_level) ? left_level : right_level;
+  function automatic logic [1:0] worst(input logic [1:0] kept, input logic [1:0] incoming);
+    logic [1:0] kept_level;
+    logic [1:0] incoming_level;
+    kept_level     = (kept == 2'b01) ? 2'b00 : kept;
+    incoming_level = (incoming == 2'b01) ? 2'b00 : incoming;
+    return (kept_level > incoming_level) ? kept_level : incoming_level;
   endfunction
 
   // RESPONSE REGISTER
@@ -175,15 +163,13 @@ module niu_rsp_ingress (
 
   always_ff @(posedge clk) begin
     tag_1          <= tag_0;
-    beat_1         <= beat_0;
     write_1        <= write_0;
     status_1       <= status_0;
     busy_1         <= lookup_busy;
     complete_1     <= lookup_complete;
     port_1         <= lookup_port;
     entry_write_1  <= lookup_write;
-    got_1          <= lookup_got;
-    len_1          <= lookup_len;
+    left_1         <= lookup_left;
     entry_status_1 <= lookup_status;
     slot_1         <= {lookup_first, 1'b0} + {2'b00, beat_0};
     data_1         <= data_0;
@@ -196,59 +182,25 @@ module niu_rsp_ingress (
 
   always_comb begin
     if (forward_2) begin
-      got_now          = got_2;
+      left_now         = left_2;
       entry_status_now = entry_status_2;
       complete_now     = complete_2;
     end else if (forward_3) begin
-      got_now          = got_3;
+      left_now         = left_3;
       entry_status_now = entry_status_3;
       complete_now     = complete_3;
     end else begin
-      got_now          = got_1;
+      left_now         = left_1;
       entry_status_now = entry_status_1;
       complete_now     = complete_1;
     end
   end
 
-  niu_beat_map #(
-    .SLOTS (1024)
-  ) u_map_a (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .set_valid   (a_write_valid),
-    .set_slot    (slot_2),
-    .clear_valid (a_slot_clear_valid),
-    .clear_slot  (a_slot_clear),
-    .check_slot  (slot_1),
-    .check_seen  (a_seen)
-  );
-
-  niu_beat_map #(
-    .SLOTS (256)
-  ) u_map_b (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .set_valid   (b_write_valid),
-    .set_slot    (slot_2[7:0]),
-    .clear_valid (b_slot_clear_valid),
-    .clear_slot  (b_slot_clear),
-    .check_slot  (slot_1[7:0]),
-    .check_seen  (b_seen)
-  );
-
-  always_comb begin
-    if (port_1) begin
-      seen = b_seen || (b_write_valid && slot_2[7:0] == slot_1[7:0]);
-    end else begin
-      seen = a_seen || (a_write_valid && slot_2 == slot_1);
-    end
-  end
-
+  // The beat or packet index is not checked against the entry. The NoC
+  // returns exactly one response per read beat and per write packet.
   assign fits = busy_1
                 && !complete_now
-                && entry_write_1 == write_1
-                && beat_1 <= len_1
-                && (write_1 || !seen);
+                && entry_write_1 == write_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,9 +226,9 @@ module niu_rsp_ingress (
     port_2         <= port_1;
     slot_2         <= slot_1;
     status_2       <= status_1;
-    got_2          <= got_now + 8'd1;
+    left_2         <= left_now - 8'd1;
     entry_status_2 <= worst(entry_status_now, status_1);
-    complete_2     <= (got_now == len_1);
+    complete_2     <= (left_now == 8'd0);
     data_2         <= data_1;
     check_2        <= check_1;
   end
@@ -284,7 +236,7 @@ module niu_rsp_ingress (
   // COMMIT AND WRITE
   assign commit_valid    = valid_2;
   assign commit_tag      = tag_2;
-  assign commit_got      = got_2;
+  assign commit_left     = left_2;
   assign commit_status   = entry_status_2;
   assign commit_complete = complete_2;
 
@@ -298,7 +250,7 @@ module niu_rsp_ingress (
 
   always_ff @(posedge clk) begin
     tag_3          <= tag_2;
-    got_3          <= got_2;
+    left_3         <= left_2;
     entry_status_3 <= entry_status_2;
     complete_3     <= complete_2;
   end

@@ -10,7 +10,7 @@ module niu_secded_dec (
   logic [7:0]  expected;
   logic [7:0]  syndrome;
   logic [63:0] flip;
-  logic        check_bit_error;
+  logic        syndrome_odd;
 
   niu_secded_enc u_enc (
     .data  (data),
@@ -46,12 +46,14 @@ module niu_secded_dec (
     end
   end
 
-  assign check_bit_error = (syndrome != 8'd0) && ((syndrome & (syndrome - 8'd1)) == 8'd0);
   assign data_out = data ^ flip;
 
   // CLASSIFICATION
-  // A syndrome of odd weight that matches no column is treated as uncorrectable.
-  assign single_error = (|flip) || check_bit_error;
-  assign double_error = (syndrome != 8'd0) && !single_error;
+  // Every column has odd weight, so the parity of the syndrome separates one
+  // flipped bit from two. An odd syndrome that matches no column (three or
+  // more flipped bits) is counted as a single error and corrects nothing.
+  assign syndrome_odd = ^syndrome;
+  assign single_error = syndrome_odd;
+  assign double_error = (syndrome != 8'd0) && !syndrome_odd;
 
 endmodule

@@ -13,7 +13,7 @@ module niu_tracker #(
   input  logic                   alloc_port,
   input  logic                   alloc_write,
   input  logic [4:0]             alloc_id,
-  input  logic [7:0]             alloc_len,       // read: AXI len; write: last packet index
+  input  logic [7:0]             alloc_left,      // read: AXI len; write: last packet index
   input  logic [8:0]             alloc_first,
   output logic [ENTRIES-1:0]     busy,
   output logic                   link_valid,
@@ -26,13 +26,12 @@ module niu_tracker #(
   output logic                   lookup_complete,
   output logic                   lookup_port,
   output logic                   lookup_write,
-  output logic [7:0]             lookup_got,
-  output logic [7:0]             lookup_len,
+  output logic [7:0]             lookup_left,
   output logic [8:0]             lookup_first,
   output logic [1:0]             lookup_status,
   input  logic                   commit_valid,
   input  logic [8:0]             commit_tag,
-  input  logic [7:0]             commit_got,
+  input  logic [7:0]             commit_left,
   input  logic [1:0]             commit_status,
   input  logic                   commit_complete,
 
@@ -47,8 +46,7 @@ module niu_tracker #(
   output logic [8:0]             info_next,
   output logic [1:0]             info_status,
   output logic                   info_orphan,
-  output logic [UPPER-1:0][7:0]  upper_len,       // entries from 384 up
-  output logic [UPPER-1:0][8:0]  upper_first,
+  output logic [UPPER-1:0][8:0]  upper_first,     // entries from 384 up
   input  logic [1:0][8:0]        follow_entry,
   output logic [1:0]             follow_complete,
   input  logic [1:0]             head_set_valid,
@@ -67,8 +65,7 @@ module niu_tracker #(
   logic [ENTRIES-1:0]      port;
   logic [ENTRIES-1:0]      write;
   logic [ENTRIES-1:0][8:0] next;
-  logic [ENTRIES-1:0][7:0] got;
-  logic [ENTRIES-1:0][7:0] len;
+  logic [ENTRIES-1:0][7:0] left;            // responses still due, less one
   logic [ENTRIES-1:0][8:0] first;
   logic [ENTRIES-1:0][1:0] status;
 
@@ -169,7 +166,6 @@ module niu_tracker #(
       if (alloc_valid && alloc_entry == 9'(e)) begin
         port[e]     <= alloc_port;
         write[e]    <= alloc_write;
-        len[e]      <= alloc_len;
         first[e]    <= alloc_first;
         has_next[e] <= 1'b0;
       end else if (link_valid && link_tail == 9'(e)) begin
@@ -178,11 +174,11 @@ module niu_tracker #(
       end
 
       if (alloc_valid && alloc_entry == 9'(e)) begin
-        got[e]      <= '0;
+        left[e]     <= alloc_left;
         status[e]   <= 2'b00;
         complete[e] <= 1'b0;
       end else if (commit_valid && commit_tag == 9'(e)) begin
-        got[e]      <= commit_got;
+        left[e]     <= commit_left;
         status[e]   <= commit_status;
         complete[e] <= commit_complete;
       end
@@ -212,8 +208,7 @@ module niu_tracker #(
       lookup_complete = complete[lookup_tag];
       lookup_port     = port[lookup_tag];
       lookup_write    = write[lookup_tag];
-      lookup_got      = got[lookup_tag];
-      lookup_len      = len[lookup_tag];
+      lookup_left     = left[lookup_tag];
       lookup_first    = first[lookup_tag];
       lookup_status   = status[lookup_tag];
     end else begin
@@ -221,8 +216,7 @@ module niu_tracker #(
       lookup_complete = 1'b0;
       lookup_port     = 1'b0;
       lookup_write    = 1'b0;
-      lookup_got      = '0;
-      lookup_len      = '0;
+      lookup_left     = '0;
       lookup_first    = '0;
       lookup_status   = 2'b00;
     end
@@ -245,11 +239,9 @@ module niu_tracker #(
 
   if (ENTRIES > 384) begin : g_upper
     for (genvar e = 0; e < UPPER; e++) begin : g_entry
-      assign upper_len[e]   = len[384 + e];
       assign upper_first[e] = first[384 + e];
     end
   end else begin : g_no_upper
-    assign upper_len   = '0;
     assign upper_first = '0;
   end
 

@@ -17,8 +17,7 @@ module niu_tracker_ram #(
   output logic [7:0]            read_len,
   output logic [8:0]            read_first,
 
-  // Entries from 384 up take length and first chunk from their tracker flops.
-  input  logic [UPPER-1:0][7:0] upper_len,
+  // Entries from 384 up take their first chunk from the tracker flops.
   input  logic [UPPER-1:0][8:0] upper_first
 );
 
@@ -81,6 +80,7 @@ module niu_tracker_ram #(
   // UPPER ENTRIES
   if (ENTRIES > 384) begin : g_upper
     logic [UPPER-1:0][4:0] upper_id;
+    logic [UPPER-1:0][7:0] upper_len;
     logic [4:0]            id_q;
     logic [7:0]            len_q;
     logic [8:0]            first_q;
@@ -91,7 +91,8 @@ module niu_tracker_ram #(
     always_ff @(posedge clk) begin
       for (int e = 0; e < UPPER; e++) begin
         if (write_valid && write_entry == 9'(384 + e)) begin
-          upper_id[e] <= write_id;
+          upper_id[e]  <= write_id;
+          upper_len[e] <= write_len;
         end
       end
     end

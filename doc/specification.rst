@@ -1,0 +1,724 @@
+Etsch-NIU specification
+=======================
+
+The Etsch-NIU connects the ordered AXI4 initiators of one accelerator cluster to the SoC's unordered, credited NoC.
+Port A is a 256-bit AXI4 slave with 32 IDs, fed by the cluster.
+Port B is a 128-bit AXI4 slave with 16 IDs, fed by the safety-island DMA.
+Before a request leaves for the NoC, we reserve everything that its response will need, which is a tracker entry, the response buffer space of a read, the B slot of a write and the request credits of its flits.
+The NoC response channel therefore has no ready, and no response can be held up by the block.
+Responses return in any order, are written by tag into SEC-DED protected buffers and leave each port in AXI order per ID.
+
+The block is one flat level on ASAP7 at 1.05 GHz, planned at about 78,000 cells, with 25 SRAM macros (see `Cells and area`_ for the first synthesis).
+The chip has four instances, one per accelerator cluster, which differ only in the strap ``ring_node_id``.
+What the ports and registers show is specified in the interface specification, and what the chip must provide in the integration notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Domain
+     - Job
+   * - ``niu_clocks``
+     - core
+     - divider counter and gates, test clock mux, reset synchronizers, port run flags
+   * - ``niu_port_a``, ``niu_port_b``
+     - A or B, core
+     - AXI boundary registers and skid buffers in the port domain, ratio adapters into the core domain, W buffer (8 beats), R output queue, B queue
+   * - ``niu_admission``
+     - core
+     - one-cycle admission loop, class quotas, credit counter and credit hold, free-entry finder
+   * - ``niu_chunk_alloc`` (two)
+     - core
+     - response space of one port
+   * - ``niu_tracker``
+     - core
+     - entries in flops, per-ID lists, tag lookup, head-ready selection
+   * - ``niu_tracker_ram``
+     - core
+     - the three 128x64 two-port attribute macros
+   * - ``niu_packetizer``
+     - core
+     - header and data flits, NoC request output register
+   * - ``niu_rsp_ingress``
+     - core
+     - NoC response register, tag lookup, response checks, ECC encode, buffer write
+   * - ``niu_rsp_buffer_a``, ``niu_rsp_buffer_b``
+     - core
+     - response buffer macros behind the SRAM wrappers
+   * - ``niu_release_a``, ``niu_release_b``
+     - core
+     - a read and a write release engine per port, with list following, beat read-out, ECC decode, status, error counting and B responses
+   * - ``niu_secded_enc``, ``niu_secded_dec``
+     - core
+     - (72,64) Hsiao code
+   * - ``niu_ring_node``, ``niu_regs``
+     - ring, core
+     - ring protocol, request and acknowledge handshake into the core domain, configuration, counters, error log, error injection
+
+Clock gates, synchronizers, clock muxes and memories sit behind wrapper modules (``niu_clock_gate``, ``niu_sync``, ``niu_reset_sync``, ``niu_clock_mux``, ``niu_sram_*``, ``niu_regfile_128x64``).
+
+Reads
+-----
+
+An AR beat is registered at the port boundary, crosses into the core domain and waits at the head of its port's read queue.
+Admission grants it when it can take a tracker entry within the port's read quota, ``ceil((len+1)/2)`` consecutive response chunks of its port and one request credit.
+The grant appends the entry to the list of its port, direction and ID and writes the read's ID, length and first chunk into the attribute macro.
+The packetizer sends one header flit tagged with the entry index.
+
+Response beats come back by tag and beat number, in any order.
+Each beat is SEC-DED encoded and written into its chunk's bank.
+When the last beat is in, the entry is complete.
+When a complete entry is at the head of its list, the release engine reads its beats out in order, decodes them and pushes them into the port's R queue.
+It then follows the list.
+A next entry that is already complete is released straight away, without passing the selector again, so one ID can keep its port at full rate.
+Chunks are freed as their beats are read out, and the entry when its last beat has been read.
+
+Each port has one release engine for reads and one for writes, so a B response never waits behind a read whose beats the master is not taking.
+The four engines share the tracker's entry lookup and the attribute read.
+Port A's read engine goes first, for its latency, and the other three take turns.
+
+A port's reads are admitted in arrival order.
+A read that waits for response space therefore holds back that port's later reads, whatever their IDs.
+
+Writes
+------
+
+A write leaves as NoC packets of at most 8 beats, each a header flit followed by its data flits.
+A packet is offered to admission only when all its beats are in the port's 8-beat W buffer, and it takes its header and data credits at its grant.
+No flit of another packet goes between the header and the tail of a packet, and since its beats are already buffered, no packet waits on a port while it holds the link.
+The first packet of a write takes the tracker entry (within the port's write quota) and a B slot.
+Every packet carries the entry's tag.
+The entry counts the packets' responses and keeps the worst status.
+At release the B response moves into the port's B queue, where the slot reserved at the grant holds space for it.
+
+Admission
+---------
+
+Admission grants at most one transaction or write packet per core cycle.
+It picks round-robin among four sources: port A reads, port A writes, port B reads and port B writes.
+The whole loop (free-list check, arbitration, counter update) is one core cycle.
+Its inputs are registered flags (a request is waiting, with its chunk and flit counts) and registered resource state (two free entry indices found earlier, the free runs, credits, quota counts and B slots).
+
+- The free-entry finder keeps two indices and masks both from its search, so grants in consecutive cycles never share an entry.
+- A freed entry, chunk or slot counts in the next cycle's check.
+- The grant goes to a grant register in front of the packetizer.
+  While a write packet's data flits are on the link and a grant is already waiting there, admission grants nothing, since the link carries one flit a cycle anyway.
+- While the quiet window after a core reset lasts, admission grants nothing.
+
+Entry quotas
+~~~~~~~~~~~~
+
+We count tracker entries in four classes with fixed quotas that sum to ``TRACKER_ENTRIES`` (N):
+
+- writes of each port: ``W = max(2, N / 26)``
+- port B reads: ``N * 4 / 13``
+- port A reads: the rest, ``N - 2W - N * 4 / 13``
+
+Division is integer.
+A grant needs a free entry within its class's quota.
+At N = 416 the quotas are 16 and 16 for the writes, 128 for port B reads and 256 for port A reads.
+
+The reason (the design review, S1) is that with one shared pool, a stalled port takes every entry.
+If port A issues single-beat reads and then holds ``pa_rready`` low, admission keeps granting its reads until the pool is empty, so port B and all writes stop.
+An accelerator that must drain write data before it takes read data then deadlocks.
+With quotas, a port that stalls fills only its own class.
+
+Credit hold
+~~~~~~~~~~~
+
+When the round-robin pointer reaches a source whose request lacks only credits, admission grants no other source until enough credits have returned for it.
+A read needs one credit, and a write packet needs its beats plus one.
+
+The reason (the design review, S2) is that without the hold, reads take each credit as it returns.
+Both ports reading single beats at 0.75 flits a cycle over a 21-cycle credit loop keep 15.75 of the 16 credits in use, so an 8-beat write packet, which needs 9, would never be sent.
+The hold costs the reads at most one credit loop (21 cycles) per held packet.
+
+Tracker
+-------
+
+The tracker keeps per entry its state, port, kind, head flag, next index, beats (or packets) left, first chunk and status, in flops.
+The tag sent on the NoC is the entry index (9 bits).
+Lists are kept per port, direction and ID (32 + 32 + 16 + 16 = 96 lists).
+
+- The attributes that release needs (ID, length and first chunk, 22 of 64 bits) are held in three 128x64 two-port macros.
+  Entry e is stored in macro e mod 3 at word e div 3.
+  Entries from 384 up keep their ID in flops and take length and first chunk from the tracker's own flops, so every size from 96 to 448 builds with the same three macros.
+  Address, size, burst and the other attributes are needed only in the header flit and are not stored.
+- Four selectors (port A reads, port A writes, port B reads, port B writes) each pick one head-ready entry over all entries in two registered levels.
+  The first level works in groups of 32 (13 groups at 416 entries) and the second picks among the group winners.
+  An entry held in either level is masked from the next pick.
+- A selector only starts a list, and the release engine follows it as described under `Reads`_.
+
+``TRACKER_ENTRIES`` is 416 and may be set from 96 to 448.
+The sign-off bench can't override parameters, so a regression of its own runs the testbench at 96 and 448 entries.
+
+Response path
+-------------
+
+The ingress registers each NoC response, looks its tag up and checks it against the entry.
+A response whose entry is free or already complete, or whose kind differs from the entry's, is dropped and counted.
+Beat and packet indices are not checked, to save the per-beat map of received beats, so the NoC must return exactly one response per read beat and per write packet.
+Read beats are encoded with the (72,64) Hsiao code, 64 data bits per code word, and written into the buffer of the entry's port.
+
+- Port A has no room for status, so its beats return the worst NoC status of their read, kept in the entry.
+- Port B keeps each beat's status beside its check bits.
+- A corrected beat returns the corrected data with the read's status, and an uncorrectable beat returns SLVERR.
+
+The buffer macros are single-ported.
+Response writes can't be held, so they win, and a release read waits for a free cycle of its bank.
+Port A's four banks are interleaved by chunk (bank = chunk mod 4), so the beats of consecutive reads land in different banks.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the budgets of the architecture plan, except the synthesis results under `Cells and area`_.
+Latencies are in core cycles (952 ps).
+
+Recycling budget
+~~~~~~~~~~~~~~~~
+
+Every reserved resource (entry, port A chunk, port B chunk) can be used again 10 cycles plus the NoC round trip after its grant:
+
+- grant to NoC request register: at most 2 cycles
+- NoC response register to the last buffer read: at most 7 cycles
+- free to the next grant's check: 1 cycle
+
+The round trip is counted from the request register to the response register at the NoC ports.
+At full rate on single-beat reads, port A takes 0.5 grants a cycle and port B 0.25, 0.75 in all.
+A class of Q entries at a grant rate g therefore tolerates a round trip of ``Q / g - 10`` cycles.
+
+- Port A reads: 256 / 0.5 - 10 = 502 cycles.
+- Port B reads: 128 / 0.25 - 10 = 502 cycles.
+- Both together: 384 read entries, ``384 x 4/3 - 10 = 502`` cycles, the plan's ``N x 4/3 - 10`` with N replaced by the read quotas.
+
+A single-beat read takes one 2-beat chunk, so chunks bound the same figure, at 512 / 0.5 - 10 = 1,014 cycles for port A and 128 / 0.25 - 10 = 502 cycles for port B.
+Port B's single macro can hold a release read one cycle behind a response write.
+If it does so for every read, port B's chunks and entries come back one cycle later, and port B tolerates 501 cycles.
+Both figures are above the 500 cycles that the requirements ask for.
+
+The quotas set the figure at other sizes as follows.
+
+.. list-table:: Quotas and tolerated round trip on single-beat reads (cycles)
+   :header-rows: 1
+
+   * - ``TRACKER_ENTRIES``
+     - writes per port
+     - B reads
+     - A reads
+     - A reads tolerate
+     - B reads tolerate
+   * - 96
+     - 3
+     - 29
+     - 61
+     - 112
+     - 106
+   * - 245
+     - 9
+     - 75
+     - 152
+     - 294
+     - 290
+   * - 384
+     - 14
+     - 118
+     - 238
+     - 466
+     - 462
+   * - 416
+     - 16
+     - 128
+     - 256
+     - 502
+     - 502
+   * - 448
+     - 17
+     - 137
+     - 277
+     - 544
+     - 502 (chunks)
+
+With the quotas, the planned 384 entries no longer carry 500 cycles, so we set 416, the size at which the read quotas are exactly 256 and 128.
+
+Writes have no rate target.
+For reference, 16 write entries at a 500-cycle round trip carry 16 writes per 510 cycles.
+With 8-beat writes that is 0.25 beats a cycle, half of port A's W rate and all of port B's.
+
+Response latency
+~~~~~~~~~~~~~~~~
+
+Without contention, a response beat for the head of its list must reach port A's R output register within 12 core cycles of the NoC response register.
+The table counts core clock edges from the edge that loads the response register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - NoC response register
+   * - 1
+     - tag lookup
+   * - 2
+     - response checked and ECC encoded
+   * - 3
+     - beat written into its bank, entry complete
+   * - 4
+     - first selection level
+   * - 5
+     - second selection level, whose result an idle release engine uses at once to read the attributes
+   * - 6
+     - attributes, buffer read
+   * - 7
+     - buffer output
+   * - 8
+     - data register, then ECC decode
+   * - 9
+     - R queue input
+   * - 10
+     - R queue
+   * - 11 or 12
+     - R output register, at the first ``clk_a`` edge after edge 10
+
+The margin is zero at the worst ``clk_a`` phase, so no stage may be added to this path.
+A complete successor in the same list is taken without the selection.
+Port B's output register is loaded at the first ``clk_b`` edge after edge 10, by edge 14, unless port A's read engine takes the shared attribute read in the same cycle.
+
+Request credits
+~~~~~~~~~~~~~~~
+
+``NOC_CREDITS`` is 16.
+Full-rate single-beat reads send 0.75 header flits a cycle, and a credit loop of 21 cycles then keeps 0.75 x 21 = 15.75 credits in flight.
+Sixteen credits thus tolerate a loop of 16 / 0.75 = 21.3 cycles.
+An 8-beat write packet takes 9 credits, which 16 always cover.
+Full-rate writes on both ports would need 9/8 x 0.75 = 0.84 flits a cycle, more than the 16 / 21 = 0.76 that the credits carry at a 21-cycle loop, so such a load is limited by credits.
+
+Response buffers and B slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Beats
+     - Chunks (2 beats)
+     - Banks
+     - Accesses needed a cycle at full rate
+     - B slots
+   * - A
+     - 1,024
+     - 512
+     - 4 (bank = chunk mod 4)
+     - 0.5 writes and 0.5 reads over 4 banks
+     - 32
+   * - B
+     - 256
+     - 128
+     - 1
+     - 0.25 writes and 0.25 reads on one macro
+     - 16
+
+- A read of n beats takes ``ceil(n/2)`` consecutive chunks at the allocation pointer.
+  Chunks are freed out of order as they are read out, and a reclaim pointer advances over freed chunks.
+  The free-list check compares the needed count with the free run between the two pointers.
+  The reclaim pointer passes one chunk a cycle, twice the rate at which port A can free them.
+- A 256-beat read takes 128 chunks, a quarter of port A's space and all of port B's.
+  A 256-beat port B read is therefore admitted only once port B's buffer is empty.
+- A B slot is held from the grant of a write's first packet until its B response is accepted at the port.
+  Port A's 32 slots exceed its 16 write entries, so responses waiting on ``pa_bready`` don't stop new writes before the entries do.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The plan's estimate, carried to 416 entries, is below.
+Only control state has a reset, because a synchronous reset on every flop would add a gate to each of about 23,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - ports and queues (8,000 flops, 6,000 gates)
+     - 14,000
+   * - tracker at 384 entries (15,000 flops, 37,000 gates, about 135 cells an entry)
+     - 52,000
+   * - buffer path, ECC and packetizer
+     - 11,000
+   * - ring, registers and the rest
+     - 2,000
+   * - sum at 384 entries (the plan quotes 78,000)
+     - 79,000
+   * - 32 more entries at 135 cells
+     - 4,300
+   * - IDs of entries 384 to 415 in flops (32 x 5 bits) and their read multiplexer
+     - 300
+   * - total at 416 entries
+     - about 84,000
+
+Hold buffers on the 1,964 SRAM input pins and on scan paths come on top in layout.
+Cells may use LVT freely and SLVT for at most 25% of their number.
+
+- Macros: 16 x 16.72 x 42 + 5 x 8.36 x 42 + 16.72 x 84 + 3 x 8.36 x 33.6 = 15,239 um2.
+- Cells after tree and repair: about 15,000 um2 at 79,000 cells.
+- At 62% utilization (cells and macros over the core) the plan's core is (15,239 + 15,000) / 0.62 = 48,800 um2, which the first estimate sets as 243 x 203 um (1.2:1, wider east-west).
+
+The first syntheses (run record "Tracker size against the cell budget") do not bear the estimate out.
+At 416 entries the first complete RTL gave 126,824 cells, and the current one, without the per-beat response checks, gives 108,410, just under the 110,000 cells that sign-off handles in one level on our machine.
+The tracker costs about 167 cells an entry against the 135 assumed.
+Most of the difference comes from the kit.
+Its only scan flops have just a QN output, so a register read in its true polarity needs an inverter, and no flop has an enable, so every register that holds its value needs a multiplexer in front.
+
+.. list-table:: Synthesis of the current RTL
+   :header-rows: 1
+
+   * - ``TRACKER_ENTRIES``
+     - Cells
+     - Area with macros (um2)
+     - A reads tolerate
+     - B reads tolerate
+   * - 245
+     - 78,224
+     - 27,292
+     - 294
+     - 290
+   * - 416
+     - 108,410
+     - 31,514
+     - 502
+     - 502
+
+The trial layout therefore runs at 245 entries, the size nearest the planned 78,000 cells, while the RTL keeps 416.
+At 245 entries the quotas are 152 port A reads, 75 port B reads and 9 writes per port, which carry full-rate single-beat reads only up to a round trip of about 290 cycles instead of 500.
+At 416 entries a trial placement needed a core of 263.90 x 220.05 um (58,071 um2).
+Either the cell budget and outline grow to the 416-entry figure, or the tracker's cost per entry must come down in the RTL.
+This is open, and it must be settled before RTL freeze, since sign-off reads the RTL's default size.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk_core``
+     - port ``clk_core``, south-west corner, from the SoC PLL
+     - 952 ps (1.05 GHz)
+     - master
+   * - ``clk_a``
+     - clock gate on ``clk_core``, enabled every 2nd cycle
+     - 1,904 ps
+     - synchronous, rising edges on core edges
+   * - ``clk_b``
+     - clock gate on ``clk_core``, enabled every 4th cycle
+     - 3,808 ps
+     - synchronous, rising edges on core edges
+   * - ``clk_ring``
+     - port ``clk_ring``, west edge
+     - 20 ns
+     - asynchronous
+
+Divider
+~~~~~~~
+
+``div_rst_n`` comes from the SoC clock controller and is synchronous to ``clk_core``.
+It is registered once in the core domain, and the registered copy clears a 2-bit phase counter.
+The counter's decodes enable two integrated clock gates on ``clk_core``.
+``clk_a`` is high in the first half of every second core cycle and ``clk_b`` in every fourth.
+
+If E0 is the first core edge at which ``div_rst_n`` is sampled high, ``clk_a`` rises at E0 + 2, E0 + 4 and so on, and ``clk_b`` at E0 + 4, E0 + 8 and so on.
+Every ``clk_b`` edge is thus also a ``clk_a`` edge.
+The neighbours' dividers are started by the same ``div_rst_n``, so their copies of the divided clocks are in phase with ours.
+When ``div_rst_n`` is first sampled low, each divided clock can give one more rising edge, on the next core edge, and then stops until the divider is started again.
+
+The core domain carries two phase flags, each high in the core cycle that ends on a rising edge of the divided clock.
+The port units use them to move data between their domain and the core domain exactly once per port cycle.
+
+Clock definition
+~~~~~~~~~~~~~~~~
+
+The constraints follow the reference article on SDC clock definition (waveform, uncertainty and clock groups).
+
+- ``clk_core`` and ``clk_ring`` are created on their ports.
+- ``clk_a`` and ``clk_b`` are generated clocks on the output pins of the two divider gates, with ``clk_core``'s port as source and ``-edges {1 2 5}`` and ``-edges {1 2 9}``.
+  The edge lists give the gated waveforms exactly, with a rise at the master's first edge, a fall at its second and the next rise at its fifth (two core periods) or ninth (four core periods).
+  As the article notes, a generated clock's path starts at its master, so the gate delay counts in the insertion of ``clk_a`` and ``clk_b``.
+- Every path among ``clk_core``, ``clk_a`` and ``clk_b`` is timed at the edges that STA finds.
+  At every ratio crossing that is one core period.
+  We use no multicycle path.
+- ``clk_ring`` is put in an asynchronous clock group of its own, because it is the only unrelated clock.
+  The group keeps the paths between the groups (``-allow_paths``), so that the crossings still have a bound.
+- The ring node hands each access to the core domain by a request and acknowledge handshake through two-stage synchronizers, and holds the access's address and data still while it is in flight.
+  Every path between ``clk_ring`` and ``clk_core`` is bounded to one core period (952 ps) without clock latency, so the held data has settled before the synchronized request or acknowledge can see it.
+  Hold is not checked across that boundary.
+- The four reset pins are bounded in the same way from the pin to the first synchronizer stage, and have no hold check.
+- ``ring_node_id`` is a strap that never changes while the block runs, but the core reads it (ID register, NoC header).
+  Its paths are bounded to the ring budget plus one core period (10,952 ps) without clock latency, with no hold check.
+- In shift mode one clock, ``clk_shift`` (10 ns), is created on port ``clk_core``.
+  With ``test_mode`` high it reaches every register through the divider gates and the ring clock mux, so that mode needs no generated clock.
+
+Uncertainty and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup uncertainty (3% of the period)
+     - Hold uncertainty
+   * - ``clk_core``
+     - 28.6 ps
+     - 10 ps
+   * - ``clk_a``
+     - 57.1 ps
+     - 10 ps
+   * - ``clk_b``
+     - 114.2 ps
+     - 10 ps
+   * - ``clk_ring``
+     - 600 ps
+     - 10 ps
+   * - ``clk_shift``
+     - 300 ps
+     - 10 ps
+
+- We keep the full 3% after the clock tree is built.
+  The article would cut the setup uncertainty to jitter alone once the tree is propagated, but the requirements fix it for sign-off.
+- We set no inter-clock uncertainty.
+  A crossing path therefore carries the uncertainty of its capturing clock, so a core-to-``clk_b`` path has 114 ps taken from its one core period.
+  The port units keep little logic on these paths.
+- We set no clock latency.
+  The port budgets count from the mean clock arrival at the port registers, so the insertion delay is not charged to them.
+  The three related trees are balanced at their crossing registers, and an ideal latency before the tree would only add a skew that the built tree does not have.
+  Source latency (the SoC spine up to the corner pin) belongs to the chip.
+- After clock tree synthesis the clocks are propagated.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port has a register at the boundary on its own clock.
+Input and output delays are set against that clock, with a minimum of 0 ps for hold, a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Period
+     - Outside budget (in and out)
+     - Left inside after setup uncertainty
+   * - NoC request and response, ``div_rst_n``
+     - ``clk_core``
+     - 952 ps
+     - 430 ps
+     - 493 ps
+   * - port A
+     - ``clk_a``
+     - 1,904 ps
+     - 760 ps
+     - 1,087 ps
+   * - port B
+     - ``clk_b``
+     - 3,808 ps
+     - 1.9 ns
+     - 1,794 ps
+   * - register ring
+     - ``clk_ring``
+     - 20 ns
+     - 10 ns
+     - 9,400 ps
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - skew within each domain
+     - 60 ps or less
+   * - ``clk_core`` insertion, from the corner pin
+     - 380 ps or less
+   * - ``clk_a`` and ``clk_b`` insertion, from the corner pin
+     - 450 ps or less
+   * - skew at every core-to-A and core-to-B crossing register pair, at both corners
+     - 60 ps or less, reported per pair
+
+- The two divider gates sit at the end of one trunk from the clock pin, where the core tree also starts.
+  The trunk runs on M7 to the centre of the register mass.
+- The core path has no matched buffer for the gates' delay.
+  From the corner pin to the far sinks is about 416 um, and with a functional gate and two fanout levels the core tree already needs 347 to 416 ps with derates, so a matched buffer (41 to 56 ps) does not fit the 380 ps budget.
+  The divided trees carry the gate delay within their 450 ps and are balanced to the core tree at the crossing registers.
+- SRAM clock pins are clocked about 50 ps ahead of the registers that feed them.
+  That meets the macros' 50 ps hold time with few delay cells and gives the read paths the same time back.
+- The ratio crossings are timed at one core period, so any insertion mismatch between a divided tree and the core tree lands directly on them.
+
+Resets
+------
+
+``rst_core_n``, ``rst_a_n``, ``rst_b_n`` and ``rst_ring_n`` are active low and asynchronous at the pins.
+Each passes a two-stage synchronizer in its own domain, for both edges, because no flop has an asynchronous reset (ASAP7 has no scan flop with one).
+The synchronized reset clears that domain's control state synchronously (valid and state bits, pointers, counters, bitmaps).
+Payload and datapath flops have no reset.
+
+``rst_a_n`` and ``rst_b_n`` are also synchronized into ``clk_core``.
+The core treats a port as in reset while its reset, the core reset or ``div_rst_n`` (at the pin or registered) is low there.
+The port's run flag rises only at an edge of the port's clock, so the port side sees the flag low at least once after its clock restarts.
+While a port is in reset, the core admits nothing from it and releases nothing to it, even while the divided clocks are stopped.
+
+What each reset alone does at the ports and registers is given in the interface specification.
+In short:
+
+- A port reset stops its port, discards its queued requests and responses, and lets its outstanding entries be freed without output when their responses arrive.
+  A granted write of that port is finished on the link (missing beats with zero strobes), so its entry completes.
+- A core reset resets the core side of both ports and every register, and stops both ports until it ends.
+  Transactions outstanding at that moment get no response.
+- A ring reset resets the ring node only, and leaves configuration and counters in the core domain as they are.
+- A divider reset stops both divided clocks, and the core treats both ports as in reset until it ends.
+
+Quiet window
+~~~~~~~~~~~~
+
+After a core reset, admission stays closed and NoC responses are dropped and counted until 1,024 consecutive core cycles have passed without any NoC response.
+The count restarts at every dropped response.
+No old response can then land on a reused tag, and the credits of flits sent before the reset have long returned (the credit counter saturates at 16, so they are absorbed).
+
+The reason for the restart (the design review, S3) is that a fixed window of 1,024 cycles is too short.
+Four 256-beat port A reads and one 256-beat port B read owe 1,280 beats, which the NoC returns at one a cycle at most.
+With a 500-cycle round trip the first of them arrives about 500 cycles after the reset, so about 750 are still on their way when a fixed window closes, and each could land on a reused tag.
+The window relies on the NoC never pausing the responses still owed to the block for 1,024 cycles.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk_core``, ``clk_a``, ``clk_b``, ``clk_ring`` as above
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - ``clk_shift``, 10 ns (100 MHz) on port ``clk_core``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+- In test mode the divider gates' test enable passes every edge, so ``clk_a`` and ``clk_b`` follow ``clk_core``.
+  A test clock mux puts the ring domain on ``clk_core``, and the reset synchronizers are bypassed so that scan controls the resets directly.
+- Full scan in 16 chains.
+  All flops are scan flops, QN-only in ASAP7, so the chains invert.
+- Each chain stays within one clock tree and is stitched by placement.
+- Clock gates take ``scan_en`` on their test enable.
+  The divider gates and the reset bypass take ``test_mode``.
+- ECC faults are reached through the error injection register, since the testbench can't reach inside the design.
+- In shift mode every port is timed to the shift clock with 2 ns outside on each side, a fifth of the period.
+- Capture runs at the shift clock with ``scan_en`` low.
+  Only the two modes above are signed off.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - port A data
+     - ``fakeram_256x64``
+     - 16
+     - 4 banks of 4 macros, 256 bits a beat
+   * - port A check bits
+     - ``fakeram7_256x32``
+     - 4
+     - one per bank, four check bytes a beat
+   * - port B data
+     - ``fakeram_256x128``
+     - 1
+     - 128 bits a beat
+   * - port B check bits and status
+     - ``fakeram7_256x32``
+     - 1
+     - two check bytes and the beat's 2-bit NoC status
+   * - tracker attributes
+     - ``fakeregfile_128x64``
+     - 3
+     - entry e in macro e mod 3, word e div 3, ID, length and first chunk
+
+- A port A bank holds 128 chunks of 2 beats in its 256 words.
+- The buffer macros are single-ported, with read data one cycle after the access.
+  The attribute macros have one read and one write port.
+- Every macro is reached through a wrapper with one instance named ``u_macro``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow, with the NoC on the east, port A on the north, port B and the ring on the west, and clock, resets and test at the south-west corner.
+
+- North: port A boundary and R path in a strip about 30 um deep, its pins spread along the edge.
+- Middle and north: the 20 port A macros in two rows of ten below that strip, banks kept together, in R0 or MY only (pins on M4 at the left edge), facing pairs sharing one pin channel.
+  A row is 8 x 16.72 + 2 x 8.36 = 150.5 um of macros and about 30 um of channels.
+- Port B's two macros below the rows at the west end, beside port B's logic.
+- West: port B boundary, W buffer and ring node in a strip about 25 um wide.
+- East: response ingress and packetizer beside the NoC pins.
+- South middle: tracker, its three macros, admission and chunk allocators, with the admission loop kept together.
+
+The macro stack sets the core height.
+The north strip, two macro rows with a 2 um halo each and port B's 84 um data macro need 30 + 2 x 42 + 2 x 2 + 84 = 202 um, so the plan's 203 um leaves about 1 um.
+The width follows from the area at 62% utilization.
+In width, the 25 um west strip and a 180.5 um row leave about 37 um of a 243 um core for the east logic.
+The trial layout at 245 entries (run record "Placement at 245 entries") has a core of 243.76 x 203.31 um (1.20:1), 61.1% used after placement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+   * - north
+     - port A
+     - 710
+   * - west
+     - port B
+     - 434
+   * - west
+     - register ring, ``clk_ring``, ``rst_ring_n``, ``ring_node_id``
+     - 74
+   * - east
+     - NoC request and response
+     - 569
+   * - south-west corner
+     - ``clk_core``, ``div_rst_n``, ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 39
+
+Power
+~~~~~
+
+- M1 rails, straps on M5 and M6 over the macros' M4 pins, and M8 and M9 for power only.
+  Signals route on M2 to M7.
+- The grid is fed from the SoC bump array over the block, VDD and VSS bumps alternating at a 50 um pitch and each landing on the M9 straps.
+  Over a 243 x 203 um block that is about 20 bumps, half of them VDD.
+- Static drop is at most 3% per rail, computed with 2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro (45.5 mW of macros in all) and the cells' power on the sustained workload.
+
+Status
+------
+
+RTL freeze is not yet declared.
+Until it is, every cell count, area and outline figure in this document is an estimate from the plan, and the outline is not fixed.
+The figures here are derived by hand and have not yet been compared with synthesis or layout.
+The macro sizes come from the kit's abstract SRAM views, and the macros have typical timing views only, so any timing through them is an estimate.
+
+.. include:: protocol_models.rst

@@ -202,6 +202,7 @@ module etsch_niu #(
     .ID_W          (5),
     .DATA_W        (256),
     .R_QUEUE_DEPTH (8),
+    .R_START       (4),
     .B_SLOTS       (32)
   ) u_port_a (
     .clk_core    (clk_core),
@@ -335,7 +336,8 @@ module etsch_niu #(
   niu_port_b #(
     .ID_W          (4),
     .DATA_W        (128),
-    .R_QUEUE_DEPTH (8),
+    .R_QUEUE_DEPTH (16),
+    .R_START       (16),
     .B_SLOTS       (16)
   ) u_port_b (
     .clk_core    (clk_core),
@@ -434,11 +436,10 @@ module etsch_niu #(
   logic [8:0]                 a_chunk_free;
   logic                       b_chunk_free_valid;
   logic [6:0]                 b_chunk_free;
-  logic [1:0]                 free_valid;
-  logic [1:0][8:0]            free_entry;
-  logic [1:0]                 free_write;
-  logic [1:0][4:0]            free_id;
-  logic [1:0]                 free_tail;
+  logic [3:0]                 free_valid;
+  logic [3:0][8:0]            free_entry;
+  logic [3:0][4:0]            free_id;
+  logic [3:0]                 free_tail;
   logic [8:0]                 entries_in_use;
   logic                       header_taken;
   logic                       data_busy;
@@ -531,7 +532,6 @@ module etsch_niu #(
     .b_chunk_free       (b_chunk_free),
     .busy               (busy),
     .entry_free_valid   (free_valid),
-    .entry_free_write   (free_write),
     .entries_in_use     (entries_in_use),
     .noc_req_credit     (noc_req_credit),
     .header_taken       (header_taken),
@@ -612,24 +612,62 @@ module etsch_niu #(
   logic [3:0][8:0]     select_entry;
   logic [3:0]          select_take;
   logic [8:0]          info_entry;
+  logic                info_complete;
   logic                info_has_next;
   logic [8:0]          info_next;
   logic [1:0]          info_status;
   logic                info_orphan;
   logic [UPPER-1:0][8:0] upper_first;
-  logic [1:0]          attr_read_valid;
-  logic [1:0][8:0]     attr_read_entry;
+  logic [3:0]          look_valid;
+  logic [3:0]          look_sure;
+  logic [3:0]          look_request;
+  logic [3:0][8:0]     look_entry;
+  logic [3:0]          look_grant;
+  logic                write_turn;
   logic [4:0]          attr_id;
   logic [7:0]          attr_len;
   logic [8:0]          attr_first;
+  logic [3:0][8:0]     follow_entry;
+  logic [3:0]          follow_complete;
+  logic [3:0]          head_set_valid;
+  logic [3:0][8:0]     head_set_entry;
 
-  // The two release engines share the entry lookup and the attribute read.
-  // Port A goes first, since it holds the read only every second cycle.
-  assign info_entry = attr_read_valid[0] ? attr_read_entry[0] : attr_read_entry[1];
-  logic [1:0][8:0]     follow_entry;
-  logic [1:0]          follow_complete;
-  logic [1:0]          head_set_valid;
-  logic [1:0][8:0]     head_set_entry;
+  // LOOKUP ARBITRATION
+  // The four release engines share the entry lookup and the attribute read.
+  // A follower of unknown state is looked up only when no other engine asks.
+  // Then port A reads go first for their latency, and writes take turns
+  // with port B reads, so neither can hold the other off.
+  assign look_request = ((look_valid & look_sure) != '0) ? (look_valid & look_sure) : look_valid;
+
+  always_comb begin
+    look_grant = '0;
+    if (look_request[0]) begin
+      look_grant[0] = 1'b1;
+    end else if (look_request[2] && !(write_turn && (look_request[1] || look_request[3]))) begin
+      look_grant[2] = 1'b1;
+    end else if (look_request[1] && !(write_turn && look_request[3])) begin
+      look_grant[1] = 1'b1;
+    end else if (look_request[3]) begin
+      look_grant[3] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      write_turn <= 1'b0;
+    end else if (look_grant != '0) begin
+      write_turn <= !write_turn;
+    end
+  end
+
+  always_comb begin
+    info_entry = look_entry[0];
+    for (int engine = 3; engine >= 1; engine--) begin
+      if (look_grant[engine]) begin
+        info_entry = look_entry[engine];
+      end
+    end
+  end
 
   niu_tracker #(
     .ENTRIES (TRACKER_ENTRIES)
@@ -665,6 +703,7 @@ module etsch_niu #(
     .select_entry    (select_entry),
     .select_take     (select_take),
     .info_entry      (info_entry),
+    .info_complete   (info_complete),
     .info_has_next   (info_has_next),
     .info_next       (info_next),
     .info_status     (info_status),
@@ -676,7 +715,6 @@ module etsch_niu #(
     .head_set_entry  (head_set_entry),
     .free_valid      (free_valid),
     .free_entry      (free_entry),
-    .free_write      (free_write),
     .free_id         (free_id),
     .free_tail       (free_tail)
   );
@@ -691,7 +729,7 @@ module etsch_niu #(
     .write_id    (gr_id),
     .write_len   (gr_len),
     .write_first (gr_chunk),
-    .read_valid  (attr_read_valid[0] || attr_read_valid[1]),
+    .read_valid  (look_grant != '0),
     .read_entry  (info_entry),
     .read_id     (attr_id),
     .read_len    (attr_len),
@@ -817,13 +855,21 @@ module etsch_niu #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .port_active      (a_active),
-    .select_valid     (select_valid[1:0]),
-    .select_entry     (select_entry[1:0]),
-    .select_take      (select_take[1:0]),
+    .select_valid     (select_valid[0]),
+    .select_entry     (select_entry[0]),
+    .select_take      (select_take[0]),
+    .look_valid       (look_valid[0]),
+    .look_sure        (look_sure[0]),
+    .look_entry       (look_entry[0]),
+    .look_grant       (look_grant[0]),
+    .info_complete    (info_complete),
     .info_has_next    (info_has_next),
     .info_next        (info_next),
     .info_status      (info_status),
     .info_orphan      (info_orphan),
+    .attr_id          (attr_id),
+    .attr_len         (attr_len),
+    .attr_first       (attr_first),
     .follow_entry     (follow_entry[0]),
     .follow_complete  (follow_complete[0]),
     .link_valid       (link_valid),
@@ -833,15 +879,8 @@ module etsch_niu #(
     .head_set_entry   (head_set_entry[0]),
     .free_valid       (free_valid[0]),
     .free_entry       (free_entry[0]),
-    .free_write       (free_write[0]),
     .free_id          (free_id[0]),
     .free_tail        (free_tail[0]),
-    .attr_read_valid  (attr_read_valid[0]),
-    .attr_read_entry  (attr_read_entry[0]),
-    .attr_ready       (1'b1),
-    .attr_id          (attr_id),
-    .attr_len         (attr_len),
-    .attr_first       (attr_first),
     .read_valid       (a_read_valid),
     .read_slot        (a_read_slot),
     .read_ready       (a_read_ready),
@@ -855,10 +894,6 @@ module etsch_niu #(
     .r_resp           (a_r_resp),
     .r_last           (a_r_last),
     .r_credit         (a_r_credit),
-    .b_push           (a_b_push),
-    .b_id             (a_b_id),
-    .b_resp           (a_b_resp),
-    .b_slot_return    (a_b_slot_return),
     .ecc_corr         (a_ecc_corr),
     .ecc_uncorr       (a_ecc_uncorr),
     .ecc_tag          (a_ecc_tag),
@@ -866,36 +901,37 @@ module etsch_niu #(
   );
 
   niu_release_b #(
-    .R_QUEUE_DEPTH (8)
+    .R_QUEUE_DEPTH (16)
   ) u_release_b (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .port_active      (b_active),
-    .select_valid     (select_valid[3:2]),
-    .select_entry     (select_entry[3:2]),
-    .select_take      (select_take[3:2]),
+    .select_valid     (select_valid[2]),
+    .select_entry     (select_entry[2]),
+    .select_take      (select_take[2]),
+    .look_valid       (look_valid[2]),
+    .look_sure        (look_sure[2]),
+    .look_entry       (look_entry[2]),
+    .look_grant       (look_grant[2]),
+    .info_complete    (info_complete),
     .info_has_next    (info_has_next),
     .info_next        (info_next),
     .info_status      (info_status),
     .info_orphan      (info_orphan),
-    .follow_entry     (follow_entry[1]),
-    .follow_complete  (follow_complete[1]),
-    .link_valid       (link_valid),
-    .link_tail        (link_tail),
-    .link_entry       (link_entry),
-    .head_set_valid   (head_set_valid[1]),
-    .head_set_entry   (head_set_entry[1]),
-    .free_valid       (free_valid[1]),
-    .free_entry       (free_entry[1]),
-    .free_write       (free_write[1]),
-    .free_id          (free_id[1]),
-    .free_tail        (free_tail[1]),
-    .attr_read_valid  (attr_read_valid[1]),
-    .attr_read_entry  (attr_read_entry[1]),
-    .attr_ready       (!attr_read_valid[0]),
     .attr_id          (attr_id),
     .attr_len         (attr_len),
     .attr_first       (attr_first),
+    .follow_entry     (follow_entry[2]),
+    .follow_complete  (follow_complete[2]),
+    .link_valid       (link_valid),
+    .link_tail        (link_tail),
+    .link_entry       (link_entry),
+    .head_set_valid   (head_set_valid[2]),
+    .head_set_entry   (head_set_entry[2]),
+    .free_valid       (free_valid[2]),
+    .free_entry       (free_entry[2]),
+    .free_id          (free_id[2]),
+    .free_tail        (free_tail[2]),
     .read_valid       (b_read_valid),
     .read_slot        (b_read_slot),
     .read_ready       (b_read_ready),
@@ -910,14 +946,141 @@ module etsch_niu #(
     .r_resp           (b_r_resp),
     .r_last           (b_r_last),
     .r_credit         (b_r_credit),
-    .b_push           (b_b_push),
-    .b_id             (b_b_id),
-    .b_resp           (b_b_resp),
-    .b_slot_return    (b_b_slot_return),
     .ecc_corr         (b_ecc_corr),
     .ecc_uncorr       (b_ecc_uncorr),
     .ecc_tag          (b_ecc_tag),
     .ecc_beat         (b_ecc_beat)
+  );
+
+  // WRITE RELEASE
+  // Writes are released apart from reads, so a B response never waits
+  // behind a read that the master stalls on R.
+  logic            a_unused_read_valid;
+  logic [9:0]      a_unused_read_slot;
+  logic            a_unused_beat_valid;
+  logic            a_unused_beat_last;
+  logic [4:0]      a_unused_beat_id;
+  logic [1:0]      a_unused_beat_status;
+  logic [8:0]      a_unused_beat_tag;
+  logic [7:0]      a_unused_beat_index;
+  logic            a_unused_chunk_free_valid;
+  logic [8:0]      a_unused_chunk_free;
+
+  niu_release_ctrl #(
+    .SW        (10),
+    .ID_W      (5),
+    .R_CREDITS (1),
+    .WRITE     (1'b1)
+  ) u_release_a_write (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .port_active      (a_active),
+    .select_valid     (select_valid[1]),
+    .select_entry     (select_entry[1]),
+    .select_take      (select_take[1]),
+    .look_valid       (look_valid[1]),
+    .look_sure        (look_sure[1]),
+    .look_entry       (look_entry[1]),
+    .look_grant       (look_grant[1]),
+    .info_complete    (info_complete),
+    .info_has_next    (info_has_next),
+    .info_next        (info_next),
+    .info_status      (info_status),
+    .info_orphan      (info_orphan),
+    .attr_id          (attr_id),
+    .attr_len         (attr_len),
+    .attr_first       (attr_first),
+    .follow_entry     (follow_entry[1]),
+    .follow_complete  (follow_complete[1]),
+    .link_valid       (link_valid),
+    .link_tail        (link_tail),
+    .link_entry       (link_entry),
+    .head_set_valid   (head_set_valid[1]),
+    .head_set_entry   (head_set_entry[1]),
+    .free_valid       (free_valid[1]),
+    .free_entry       (free_entry[1]),
+    .free_id          (free_id[1]),
+    .free_tail        (free_tail[1]),
+    .read_valid       (a_unused_read_valid),
+    .read_slot        (a_unused_read_slot),
+    .read_ready       (1'b0),
+    .beat_valid       (a_unused_beat_valid),
+    .beat_last        (a_unused_beat_last),
+    .beat_id          (a_unused_beat_id),
+    .beat_status      (a_unused_beat_status),
+    .beat_tag         (a_unused_beat_tag),
+    .beat_index       (a_unused_beat_index),
+    .chunk_free_valid (a_unused_chunk_free_valid),
+    .chunk_free       (a_unused_chunk_free),
+    .r_credit         (1'b0),
+    .b_push           (a_b_push),
+    .b_id             (a_b_id),
+    .b_resp           (a_b_resp),
+    .b_slot_return    (a_b_slot_return)
+  );
+
+  logic            b_unused_read_valid;
+  logic [7:0]      b_unused_read_slot;
+  logic            b_unused_beat_valid;
+  logic            b_unused_beat_last;
+  logic [3:0]      b_unused_beat_id;
+  logic [1:0]      b_unused_beat_status;
+  logic [8:0]      b_unused_beat_tag;
+  logic [7:0]      b_unused_beat_index;
+  logic            b_unused_chunk_free_valid;
+  logic [6:0]      b_unused_chunk_free;
+
+  niu_release_ctrl #(
+    .SW        (8),
+    .ID_W      (4),
+    .R_CREDITS (1),
+    .WRITE     (1'b1)
+  ) u_release_b_write (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .port_active      (b_active),
+    .select_valid     (select_valid[3]),
+    .select_entry     (select_entry[3]),
+    .select_take      (select_take[3]),
+    .look_valid       (look_valid[3]),
+    .look_sure        (look_sure[3]),
+    .look_entry       (look_entry[3]),
+    .look_grant       (look_grant[3]),
+    .info_complete    (info_complete),
+    .info_has_next    (info_has_next),
+    .info_next        (info_next),
+    .info_status      (info_status),
+    .info_orphan      (info_orphan),
+    .attr_id          (attr_id),
+    .attr_len         (attr_len),
+    .attr_first       (attr_first),
+    .follow_entry     (follow_entry[3]),
+    .follow_complete  (follow_complete[3]),
+    .link_valid       (link_valid),
+    .link_tail        (link_tail),
+    .link_entry       (link_entry),
+    .head_set_valid   (head_set_valid[3]),
+    .head_set_entry   (head_set_entry[3]),
+    .free_valid       (free_valid[3]),
+    .free_entry       (free_entry[3]),
+    .free_id          (free_id[3]),
+    .free_tail        (free_tail[3]),
+    .read_valid       (b_unused_read_valid),
+    .read_slot        (b_unused_read_slot),
+    .read_ready       (1'b0),
+    .beat_valid       (b_unused_beat_valid),
+    .beat_last        (b_unused_beat_last),
+    .beat_id          (b_unused_beat_id),
+    .beat_status      (b_unused_beat_status),
+    .beat_tag         (b_unused_beat_tag),
+    .beat_index       (b_unused_beat_index),
+    .chunk_free_valid (b_unused_chunk_free_valid),
+    .chunk_free       (b_unused_chunk_free),
+    .r_credit         (1'b0),
+    .b_push           (b_b_push),
+    .b_id             (b_b_id),
+    .b_resp           (b_b_resp),
+    .b_slot_return    (b_b_slot_return)
   );
 
   // REGISTERS

@@ -74,8 +74,7 @@ module niu_admission #(
 
   // TRACKER
   input  logic [ENTRIES-1:0] busy,
-  input  logic [1:0]         entry_free_valid,   // [0] port A release, [1] port B release
-  input  logic [1:0]         entry_free_write,
+  input  logic [3:0]         entry_free_valid,   // one per release engine, in class order
   output logic [8:0]         entries_in_use,
 
   // NOC CREDITS
@@ -136,9 +135,8 @@ module niu_admission #(
   logic [3:0]           request;
   logic [3:0]           other_ok;
   logic [3:0]           credit_ok;
-  logic [3:0]           eligible;
-  logic [3:0]           short_of_credit;
-  logic                 hold;
+  logic [3:0]           candidate;
+  logic [3:0]           pick;
   logic                 open;
   logic [3:0]           grant;
   logic [3:0]           takes_entry;
@@ -150,8 +148,6 @@ module niu_admission #(
     .clk           (clk),
     .rst_n         (rst_n),
     .busy          (busy),
-    .pending_valid (gr_new && gr_alloc),
-    .pending_entry (gr_entry),
     .take          (entry_take),
     .found         (entry_found),
     .entry         (entry_next)
@@ -210,24 +206,24 @@ module niu_admission #(
   assign credit_ok[2] = (credits != '0);
   assign credit_ok[3] = (credits > CREDIT_W'(b_wp_beats));
 
-  assign eligible        = request & other_ok & credit_ok;
-  assign short_of_credit = request & other_ok & ~credit_ok;
+  assign candidate = request & other_ok;
 
   // ARBITRATION
-  // A source at the round-robin pointer that lacks only credits holds every
-  // other source off until its credits have returned.
-  assign hold = short_of_credit[pointer];
-  assign open = !quiet_window && !(gr_valid && data_busy) && !hold;
-
+  // The round-robin pick ignores credits. A picked source that lacks only
+  // credits holds every other source off until its credits have returned,
+  // and the pointer stays on it meanwhile.
   always_comb begin
-    grant = '0;
+    pick = '0;
     for (int step = 3; step >= 0; step--) begin
-      if (eligible[2'(pointer + 2'(step))]) begin
-        grant = '0;
-        grant[2'(pointer + 2'(step))] = open;
+      if (candidate[2'(pointer + 2'(step))]) begin
+        pick = '0;
+        pick[2'(pointer + 2'(step))] = 1'b1;
       end
     end
   end
+
+  assign open  = !quiet_window && !(gr_valid && data_busy);
+  assign grant = open ? (pick & credit_ok) : '0;
 
   assign takes_entry = {b_wp_first, 1'b1, a_wp_first, 1'b1};
   assign entry_take  = |(grant & takes_entry);
@@ -253,8 +249,7 @@ module niu_admission #(
       for (int class_index = 0; class_index < 4; class_index++) begin
         in_use[class_index] <= in_use[class_index]
                                + 9'(grant[class_index] && takes_entry[class_index])
-                               - 9'(entry_free_valid[class_index / 2]
-                                    && entry_free_write[class_index / 2] == class_index[0]);
+                               - 9'(entry_free_valid[class_index]);
       end
     end
   end

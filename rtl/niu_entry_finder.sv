@@ -7,8 +7,6 @@ module niu_entry_finder #(
   input  logic               rst_n,
 
   input  logic [ENTRIES-1:0] busy,
-  input  logic               pending_valid,   // granted, busy from the next cycle on
-  input  logic [8:0]         pending_entry,
 
   input  logic               take,
   output logic               found,
@@ -23,6 +21,8 @@ module niu_entry_finder #(
   logic              promote;
   logic [8:0]        promote_entry;
   logic [3:0]        pointer;
+  logic              pending_valid;   // taken last cycle, busy from the next cycle on
+  logic [8:0]        pending_entry;
 
   assign found = (held_count != 2'd0);
   assign entry = held[0];
@@ -110,6 +110,22 @@ module niu_entry_finder #(
   end
 
   // HELD ENTRIES
+  // The taken entry is kept here rather than read back from the grant
+  // register, which has enough loads already.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      pending_entry <= held[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= 2'd0;

@@ -17,6 +17,8 @@ module niu_head_select #(
   logic [4:0]        cand_index [GROUPS];
   logic              taken_valid;
   logic [8:0]        taken_entry;
+  logic              taken_old_valid;
+  logic [8:0]        taken_old_entry;
   logic [3:0]        pointer;
   logic [GROUPS-1:0] live;
   logic [GROUPS-1:0] upper;
@@ -57,12 +59,13 @@ module niu_head_select #(
   end
 
   // SECOND LEVEL
-  // A first-level result can still hold the entry taken in the last cycle,
-  // since that entry's head flag clears only at the edge of the take.
+  // A first-level result can still hold an entry taken in the last two
+  // cycles, since the tracker clears its head flag a cycle after the take.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       live[group] = cand_valid[group]
-                    && !(taken_valid && taken_entry == {4'(group), cand_index[group]});
+                    && !(taken_valid && taken_entry == {4'(group), cand_index[group]})
+                    && !(taken_old_valid && taken_old_entry == {4'(group), cand_index[group]});
       upper[group] = live[group] && (4'(group) >= pointer);
     end
   end
@@ -91,12 +94,14 @@ module niu_head_select #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
-      taken_valid <= 1'b0;
+      out_valid       <= 1'b0;
+      taken_valid     <= 1'b0;
+      taken_old_valid <= 1'b0;
       pointer     <= '0;
     end else begin
-      out_valid   <= pick_valid && !repeat_taken;
-      taken_valid <= take;
+      out_valid       <= pick_valid && !repeat_taken;
+      taken_valid     <= take;
+      taken_old_valid <= taken_valid;
       if (take) begin
         pointer <= (out_entry[8:5] == 4'(GROUPS - 1)) ? 4'd0 : out_entry[8:5] + 4'd1;
       end
@@ -104,8 +109,9 @@ module niu_head_select #(
   end
 
   always_ff @(posedge clk) begin
-    out_entry   <= {pick_group, pick_index};
-    taken_entry <= out_entry;
+    out_entry       <= {pick_group, pick_index};
+    taken_entry     <= out_entry;
+    taken_old_entry <= taken_entry;
   end
 
 endmodule

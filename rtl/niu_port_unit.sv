@@ -4,6 +4,7 @@ module niu_port_unit #(
   parameter int DATA_W        = 256,
   parameter int R_QUEUE_DEPTH = 8,
   parameter int B_SLOTS       = 32,
+  parameter int R_START       = 4,           // beats queued before a longer read starts
   localparam int STRB_W = DATA_W / 8
 ) (
   input  logic              clk_core,
@@ -339,26 +340,35 @@ module niu_port_unit #(
 
   // READ DATA
   logic [RQ_CNT_W-1:0] r_count;
-  logic [RBEAT_W-1:0]  r_head;
+  logic [RBEAT_W:0]    r_head;
   logic                r_skid_ready;
   logic                r_move;
   logic                r_discard;
   logic                r_push_discard;
   logic [RBEAT_W-1:0]  r_out;
+  logic                r_push_first;           // the next pushed beat starts a read
+  logic [RQ_CNT_W-1:0] r_lasts;                // queued beats with RLAST
+  logic                r_head_first;
+  logic                r_start_ok;
 
-  assign r_move         = port_edge && open_link && (r_count != '0) && r_skid_ready;
+  // Release reads can wait behind response writes to their bank, so a read
+  // leaves the queue only once its last beat or R_START beats are queued.
+  // Its beats then leave back to back.
+  assign r_head_first = r_head[RBEAT_W];
+  assign r_start_ok   = !r_head_first || (r_lasts != '0) || (r_count >= RQ_CNT_W'(R_START));
+  assign r_move       = port_edge && open_link && (r_count != '0) && r_skid_ready && r_start_ok;
   assign r_discard      = !port_run && (r_count != '0);
   assign r_push_discard = !port_run && (r_count == '0) && r_push;
 
   niu_port_fifo #(
-    .WIDTH (RBEAT_W),
+    .WIDTH (RBEAT_W + 1),
     .DEPTH (R_QUEUE_DEPTH)
   ) u_r_queue (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .push      (r_push && !r_push_discard),
-    .push_data ({r_id, r_resp, r_last, r_data}),
+    .push_data ({r_push_first, r_id, r_resp, r_last, r_data}),
     .pop       (r_move || r_discard),
     .drop      ('0),
     .count     (r_count),
@@ -373,6 +383,21 @@ module niu_port_unit #(
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      r_push_first <= 1'b1;
+      r_lasts      <= '0;
+    end else begin
+      if (!port_run) begin
+        r_push_first <= 1'b1;
+      end else if (r_push) begin
+        r_push_first <= r_last;
+      end
+      r_lasts <= r_lasts + RQ_CNT_W'(r_push && !r_push_discard && r_last)
+                         - RQ_CNT_W'((r_move || r_discard) && r_head[RBEAT_W - ID_W - 3]);
+    end
+  end
+
   niu_port_skid #(
     .WIDTH (RBEAT_W)
   ) u_r_skid (
@@ -381,7 +406,7 @@ module niu_port_unit #(
     .scan_en   (scan_en),
     .in_valid  (r_move),
     .in_ready  (r_skid_ready),
-    .in_data   (r_head),
+    .in_data   (r_head[RBEAT_W-1:0]),
     .out_valid (rvalid),
     .out_pop   (rready),
     .out_data  (r_out)
@@ -396,10 +421,19 @@ module niu_port_unit #(
   logic                b_move;
   logic                b_discard;
   logic                b_push_discard;
+  logic                b_taken;               // clk_port: a response was taken at the last edge
+  logic                b_accept;
+  logic                b_flush;
+  logic [1:0]          b_held;                // responses in the boundary buffer
 
+  // A B slot returns only when its response is taken at the port or
+  // discarded, so the master's bready bounds the writes in flight. At most
+  // one slot returns a cycle, and a discard waits for a take in progress.
+  assign b_accept       = port_edge && b_taken;
   assign b_move         = port_edge && open_link && (b_count != '0) && b_skid_ready;
-  assign b_discard      = !port_run && (b_count != '0);
-  assign b_push_discard = !port_run && (b_count == '0) && b_push;
+  assign b_discard      = !port_run && (b_count != '0) && !b_accept;
+  assign b_push_discard = !port_run && (b_count == '0) && b_push && !b_accept;
+  assign b_flush        = !port_run && (b_held != 2'd0) && !b_taken && !b_discard && !b_push_discard;
 
   niu_port_fifo #(
     .WIDTH (BRSP_W),
@@ -420,8 +454,22 @@ module niu_port_unit #(
     if (!core_rst_n) begin
       b_slot_free <= 1'b0;
     end else begin
-      b_slot_free <= b_move || b_discard || b_push_discard;
+      b_slot_free <= b_accept || b_discard || b_push_discard || b_flush;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      b_held <= 2'd0;
+    end else begin
+      b_held <= b_held + 2'(b_move) - 2'(b_accept) - 2'(b_flush);
+    end
+  end
+
+  // A take at the edge that closes the port is not counted here, since the
+  // buffer is cleared and the slot returns through the flush.
+  always_ff @(posedge clk_port) begin
+    b_taken <= open_link && bvalid && bready;
   end
 
   niu_port_skid #(

@@ -1,4 +1,4 @@
-// Port B release with beat read-out, SEC-DED decode and the push into the R queue.
+// Port B release reads with beat read-out, SEC-DED decode and the push into the R queue.
 module niu_release_b #(
   parameter int R_QUEUE_DEPTH = 8
 ) (
@@ -6,16 +6,26 @@ module niu_release_b #(
   input  logic            rst_n,
   input  logic            port_active,
 
-  // SELECTION ([0] reads, [1] writes)
-  input  logic [1:0]      select_valid,
-  input  logic [1:0][8:0] select_entry,
-  output logic [1:0]      select_take,
+  // SELECTION
+  input  logic            select_valid,
+  input  logic [8:0]      select_entry,
+  output logic            select_take,
 
-  // TRACKER
+  // ENTRY LOOKUP
+  output logic            look_valid,
+  output logic            look_sure,
+  output logic [8:0]      look_entry,
+  input  logic            look_grant,
+  input  logic            info_complete,
   input  logic            info_has_next,
   input  logic [8:0]      info_next,
   input  logic [1:0]      info_status,
   input  logic            info_orphan,
+  input  logic [4:0]      attr_id,
+  input  logic [7:0]      attr_len,
+  input  logic [8:0]      attr_first,
+
+  // TRACKER
   output logic [8:0]      follow_entry,
   input  logic            follow_complete,
   input  logic            link_valid,
@@ -25,17 +35,8 @@ module niu_release_b #(
   output logic [8:0]      head_set_entry,
   output logic            free_valid,
   output logic [8:0]      free_entry,
-  output logic            free_write,
   output logic [4:0]      free_id,
   output logic            free_tail,
-
-  // ATTRIBUTES
-  output logic            attr_read_valid,
-  output logic [8:0]      attr_read_entry,
-  input  logic            attr_ready,
-  input  logic [4:0]      attr_id,
-  input  logic [7:0]      attr_len,
-  input  logic [8:0]      attr_first,
 
   // BUFFER
   output logic            read_valid,
@@ -54,10 +55,6 @@ module niu_release_b #(
   output logic [1:0]      r_resp,
   output logic            r_last,
   input  logic            r_credit,
-  output logic            b_push,
-  output logic [3:0]      b_id,
-  output logic [1:0]      b_resp,
-  output logic            b_slot_return,
 
   // ERROR COUNTING
   output logic            ecc_corr,
@@ -91,12 +88,17 @@ module niu_release_b #(
   logic [1:0]   single_error;
   logic [1:0]   double_error;
 
+  logic         unused_b_push;
+  logic [3:0]   unused_b_id;
+  logic [1:0]   unused_b_resp;
+  logic         unused_b_slot_return;
+
   // SEQUENCING
   niu_release_ctrl #(
     .SW        (8),
     .ID_W      (4),
     .R_CREDITS (R_QUEUE_DEPTH),
-    .DIRECT    (1'b0)
+    .WRITE     (1'b0)
   ) u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -104,10 +106,18 @@ module niu_release_b #(
     .select_valid     (select_valid),
     .select_entry     (select_entry),
     .select_take      (select_take),
+    .look_valid       (look_valid),
+    .look_sure        (look_sure),
+    .look_entry       (look_entry),
+    .look_grant       (look_grant),
+    .info_complete    (info_complete),
     .info_has_next    (info_has_next),
     .info_next        (info_next),
     .info_status      (info_status),
     .info_orphan      (info_orphan),
+    .attr_id          (attr_id),
+    .attr_len         (attr_len),
+    .attr_first       (attr_first),
     .follow_entry     (follow_entry),
     .follow_complete  (follow_complete),
     .link_valid       (link_valid),
@@ -117,15 +127,8 @@ module niu_release_b #(
     .head_set_entry   (head_set_entry),
     .free_valid       (free_valid),
     .free_entry       (free_entry),
-    .free_write       (free_write),
     .free_id          (free_id),
     .free_tail        (free_tail),
-    .attr_read_valid  (attr_read_valid),
-    .attr_read_entry  (attr_read_entry),
-    .attr_ready       (attr_ready),
-    .attr_id          (attr_id),
-    .attr_len         (attr_len),
-    .attr_first       (attr_first),
     .read_valid       (read_valid),
     .read_slot        (read_slot),
     .read_ready       (read_ready),
@@ -138,10 +141,10 @@ module niu_release_b #(
     .chunk_free_valid (chunk_free_valid),
     .chunk_free       (chunk_free),
     .r_credit         (r_credit),
-    .b_push           (b_push),
-    .b_id             (b_id),
-    .b_resp           (b_resp),
-    .b_slot_return    (b_slot_return)
+    .b_push           (unused_b_push),
+    .b_id             (unused_b_id),
+    .b_resp           (unused_b_resp),
+    .b_slot_return    (unused_b_slot_return)
   );
 
   // BUFFER READ

@@ -1,24 +1,34 @@
-// Release sequencing of one port over list heads and followers, beat reads, frees and B responses.
+// Release sequencing of one port's reads or writes over list heads and followers.
 module niu_release_ctrl #(
   parameter int SW        = 10,    // response buffer slot bits
   parameter int ID_W      = 5,
   parameter int R_CREDITS = 8,
-  parameter bit DIRECT    = 1      // an idle engine reads a selected head at once
+  parameter bit WRITE     = 1'b0   // the engine releases writes
 ) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            port_active,
 
-  // SELECTION ([0] reads, [1] writes)
-  input  logic [1:0]      select_valid,
-  input  logic [1:0][8:0] select_entry,
-  output logic [1:0]      select_take,
+  // SELECTION
+  input  logic            select_valid,
+  input  logic [8:0]      select_entry,
+  output logic            select_take,
 
-  // TRACKER
+  // ENTRY LOOKUP (shared, attributes one cycle later)
+  output logic            look_valid,
+  output logic            look_sure,      // not a follower of unknown state
+  output logic [8:0]      look_entry,
+  input  logic            look_grant,
+  input  logic            info_complete,
   input  logic            info_has_next,
   input  logic [8:0]      info_next,
   input  logic [1:0]      info_status,
   input  logic            info_orphan,
+  input  logic [4:0]      attr_id,
+  input  logic [7:0]      attr_len,
+  input  logic [8:0]      attr_first,
+
+  // TRACKER
   output logic [8:0]      follow_entry,
   input  logic            follow_complete,
   input  logic            link_valid,
@@ -28,17 +38,8 @@ module niu_release_ctrl #(
   output logic [8:0]      head_set_entry,
   output logic            free_valid,
   output logic [8:0]      free_entry,
-  output logic            free_write,
   output logic [4:0]      free_id,
   output logic            free_tail,
-
-  // ATTRIBUTES
-  output logic            attr_read_valid,
-  output logic [8:0]      attr_read_entry,
-  input  logic            attr_ready,
-  input  logic [4:0]      attr_id,
-  input  logic [7:0]      attr_len,
-  input  logic [8:0]      attr_first,
 
   // BUFFER READ
   output logic            read_valid,
@@ -67,14 +68,10 @@ module niu_release_ctrl #(
 
   localparam int CW = $clog2(R_CREDITS + 1);
 
-  logic            take_valid;
-  logic [8:0]      take_entry;
-  logic            take_write;
-
+  // Current entry, read out beat by beat.
   logic            cur_valid;
-  logic            cur_start;      // first cycle, with the attributes from the store
+  logic            cur_fresh;      // attributes are on the store output this cycle
   logic [8:0]      cur_entry;
-  logic            cur_write;
   logic [7:0]      cur_beat;
   logic [7:0]      cur_len;
   logic [4:0]      cur_id;
@@ -83,137 +80,203 @@ module niu_release_ctrl #(
   logic [1:0]      cur_status;
   logic            cur_has_next;
   logic [8:0]      cur_next;
+  logic            cur_tried;      // its successor was looked up
+  logic            cur_followed;   // its successor is already taken
+
+  // Staged entry, looked up while the current one is read out.
+  logic            stage_valid;
+  logic            stage_fresh;
+  logic [8:0]      stage_entry;
+  logic [7:0]      stage_len;
+  logic [4:0]      stage_id;
+  logic [8:0]      stage_first;
+  logic            stage_drop;
+  logic [1:0]      stage_status;
+  logic            stage_has_next;
+  logic [8:0]      stage_next;
+  logic            stage_tried;
+  logic            stage_followed;
+
   logic            last_follow;
-  logic            prefer_write;
   logic [CW-1:0]   credits;
+  logic            follow_ready;
+  logic [8:0]      follow_ready_entry;
 
   logic [4:0]      id_now;
   logic [SW-1:0]   slot_now;
   logic            drop_now;
   logic            last_now;
+  logic            maybe_last;
   logic            issue;
   logic            done;
-  logic            want;
-  logic            any_select;
-  logic            follow;
-  logic            pick_write;
-  logic            take_next;
-  logic            idle;
-  logic            direct;
-  logic [8:0]      request_entry;
-  logic            request_write;
-  logic            start;
+  logic            moving;
+  logic            may_finish;
   logic            cur_link;
-  logic            take_link;
+  logic            stage_link;
+  logic            look_link;
   logic            next_known;
+
+  logic            tail_valid;
+  logic            tail_has_next;
+  logic [8:0]      tail_next;
+  logic            tail_tried;
+  logic            follow_try;
+  logic            follow_known;
+  logic            space;
+  logic            look_ok;
+  logic            found;
+  logic            to_cur;
+  logic            to_stage;
+  logic            mark_tried;
+  logic            mark_followed;
+
+  logic [4:0]      stage_id_now;
+  logic [7:0]      stage_len_now;
+  logic [8:0]      stage_first_now;
 
   function automatic logic [1:0] response_of(input logic [1:0] status);
     return (status == 2'b01) ? 2'b00 : status;
   endfunction
 
   // CURRENT BEAT
-  assign id_now   = cur_start ? attr_id : cur_id;
-  assign slot_now = cur_start ? {attr_first[SW-2:0], 1'b0} : cur_slot;
-  assign drop_now = cur_drop || !port_active;
-  assign last_now = cur_write || (cur_start ? (attr_len == 8'd0) : (cur_beat == cur_len));
+  assign id_now     = cur_fresh ? attr_id : cur_id;
+  assign slot_now   = cur_fresh ? {attr_first[SW-2:0], 1'b0} : cur_slot;
+  assign drop_now   = cur_drop || !port_active;
+  assign last_now   = WRITE || (cur_fresh ? (attr_len == 8'd0) : (cur_beat == cur_len));
+  assign maybe_last = WRITE || cur_fresh || (cur_beat == cur_len);
 
   // A dropped beat is not read, so it needs neither a credit nor the bank.
-  assign read_valid = cur_valid && !cur_write && !drop_now && (credits != '0);
+  assign read_valid = !WRITE && cur_valid && !drop_now && (credits != '0);
   assign read_slot  = slot_now;
-  assign issue      = cur_valid && (cur_write || drop_now || ((credits != '0) && read_ready));
+  assign issue      = cur_valid && (WRITE || drop_now || ((credits != '0) && read_ready));
   assign done       = issue && last_now;
+  assign moving     = !cur_valid || done;
+  assign may_finish = !cur_valid || (maybe_last && (WRITE || drop_now || (credits != '0)));
 
-  assign beat_valid  = issue && !cur_write && !drop_now;
+  assign beat_valid  = !WRITE && issue && !drop_now;
   assign beat_last   = last_now;
   assign beat_id     = ID_W'(id_now);
   assign beat_status = cur_status;
   assign beat_tag    = cur_entry;
   assign beat_index  = cur_beat;
 
-  assign chunk_free_valid = issue && !cur_write && (slot_now[0] || last_now);
+  assign chunk_free_valid = !WRITE && issue && (slot_now[0] || last_now);
   assign chunk_free       = slot_now[SW-1:1];
+
+  // Appends are watched in every stage, since a successor can be linked
+  // after the lookup and even in the cycle in which the entry ends.
+  assign cur_link   = link_valid && link_tail == cur_entry;
+  assign stage_link = link_valid && link_tail == stage_entry;
+  assign look_link  = link_valid && link_tail == look_entry;
+  assign next_known = cur_has_next || cur_link;
+
+  // NEXT LOOKUP
+  // The successor of the last entry in the engine is followed when it is
+  // complete, unless the last take was a follower and another list has a
+  // ready head. A follower of unknown state is tried only when no head is
+  // ready and only once, then again when the tracker reports it complete.
+  assign tail_valid    = stage_valid || cur_valid;
+  assign tail_has_next = stage_valid ? stage_has_next : cur_has_next;
+  assign tail_next     = stage_valid ? stage_next : cur_next;
+  assign tail_tried    = stage_valid ? stage_tried : cur_tried;
+  assign follow_entry  = tail_next;
+
+  assign follow_known = follow_ready && follow_ready_entry == tail_next;
+  assign follow_try   = tail_valid && tail_has_next && !(last_follow && select_valid)
+                        && (follow_known || (!tail_tried && !select_valid));
+
+  // The request does not wait for the current beat, so the store read is
+  // made even if the entry then finds no room and is looked up again.
+  assign look_valid  = (!stage_valid || may_finish) && (follow_try || select_valid);
+  assign look_sure   = !follow_try || follow_known;
+  assign look_entry  = follow_try ? tail_next : select_entry;
+  assign space       = !stage_valid || moving;
+  // A looked-up entry is loaded whatever the lookup finds, and a follower
+  // found incomplete is loaded as invalid. This keeps the wide lookup off
+  // the load enables.
+  assign look_ok     = look_valid && look_grant && space;
+  assign found       = !follow_try || info_complete;
+  assign select_take = look_ok && !follow_try;
+  assign to_cur      = look_ok && !stage_valid && moving;
+  assign to_stage    = look_ok && !to_cur;
+
+  assign mark_tried    = look_ok && follow_try;
+  assign mark_followed = look_ok && follow_try && info_complete;
+
+  assign stage_id_now    = stage_fresh ? attr_id : stage_id;
+  assign stage_len_now   = stage_fresh ? attr_len : stage_len;
+  assign stage_first_now = stage_fresh ? attr_first : stage_first;
 
   // ENTRY END
   assign free_valid = done;
   assign free_entry = cur_entry;
-  assign free_write = cur_write;
   assign free_id    = id_now;
   assign free_tail  = !next_known;
 
-  // NEXT ENTRY
-  // The successor of a finished entry is taken directly when it is complete,
-  // unless the last take was a follower and another list has a ready head.
-  assign idle         = !cur_valid && !take_valid;
-  assign want         = done || idle;
-  assign any_select   = select_valid[0] || select_valid[1];
-  assign follow_entry = cur_next;
-  assign follow       = done && cur_has_next && follow_complete && !(last_follow && any_select);
-  assign pick_write   = select_valid[1] && (prefer_write || !select_valid[0]);
-  assign select_take[0] = want && !follow && select_valid[0] && !pick_write;
-  assign select_take[1] = want && !follow && pick_write;
-  assign take_next      = follow || select_take[0] || select_take[1];
-
-  assign head_set_valid = done && next_known && !follow;
+  assign head_set_valid = done && next_known && !cur_followed && !(mark_followed && !stage_valid);
   assign head_set_entry = cur_link ? link_entry : cur_next;
 
-  // An idle engine reads the attributes of a selected head in the cycle of
-  // the selection. A take at the end of an entry passes the take register.
-  assign direct          = DIRECT && idle && any_select;
-  assign request_entry   = take_valid ? take_entry : select_entry[pick_write];
-  assign request_write   = take_valid ? take_write : pick_write;
-  assign start           = (take_valid || direct) && attr_ready;
-  assign attr_read_valid = take_valid || direct;
-  assign attr_read_entry = request_entry;
-
-  // Appends are watched, since the successor may be linked after the lookup
-  // and even in the cycle in which the entry ends.
-  assign take_link  = link_valid && link_tail == request_entry;
-  assign cur_link   = link_valid && link_tail == cur_entry;
-  assign next_known = cur_has_next || cur_link;
-
-  // STATE
+  // CONTROL STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_valid   <= 1'b0;
       cur_valid    <= 1'b0;
-      cur_start    <= 1'b0;
+      cur_fresh    <= 1'b0;
+      stage_valid  <= 1'b0;
+      stage_fresh  <= 1'b0;
       last_follow  <= 1'b0;
-      prefer_write <= 1'b0;
+      follow_ready <= 1'b0;
       credits      <= CW'(R_CREDITS);
     end else begin
-      take_valid <= (take_next && !(direct && attr_ready)) || (take_valid && !attr_ready);
-      if (start) begin
-        cur_valid <= 1'b1;
-      end else if (done) begin
-        cur_valid <= 1'b0;
+      if (moving) begin
+        cur_valid <= stage_valid || (to_cur && found);
+        cur_fresh <= to_cur;
+      end else begin
+        cur_fresh <= 1'b0;
       end
-      cur_start <= start;
-      if (take_next) begin
-        last_follow <= follow;
+      if (to_stage) begin
+        stage_valid <= found;
+        stage_fresh <= 1'b1;
+      end else begin
+        stage_valid <= stage_valid && !moving;
+        stage_fresh <= 1'b0;
       end
-      if (select_take[0] || select_take[1]) begin
-        prefer_write <= !pick_write;
+      if (look_ok) begin
+        last_follow <= follow_try && info_complete;
       end
-      credits <= credits + CW'(r_credit) - CW'(beat_valid);
+      follow_ready <= follow_complete;
+      credits      <= credits + CW'(r_credit) - CW'(beat_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_next && !take_valid) begin
-      take_entry <= follow ? cur_next : select_entry[pick_write];
-      take_write <= follow ? cur_write : pick_write;
-    end
+    follow_ready_entry <= tail_next;
+  end
 
-    if (start) begin
-      cur_entry    <= request_entry;
-      cur_write    <= request_write;
+  // CURRENT ENTRY
+  always_ff @(posedge clk) begin
+    if (moving && stage_valid) begin
+      cur_entry    <= stage_entry;
+      cur_beat     <= '0;
+      cur_len      <= stage_len_now;
+      cur_id       <= stage_id_now;
+      cur_slot     <= {stage_first_now[SW-2:0], 1'b0};
+      cur_status   <= stage_status;
+      cur_drop     <= stage_drop || !port_active;
+      cur_has_next <= stage_has_next || stage_link;
+      cur_next     <= stage_link ? link_entry : stage_next;
+      cur_tried    <= stage_tried || mark_tried;
+      cur_followed <= stage_followed || mark_followed;
+    end else if (to_cur) begin
+      cur_entry    <= look_entry;
       cur_beat     <= '0;
       cur_status   <= info_status;
       cur_drop     <= info_orphan || !port_active;
-      cur_has_next <= info_has_next || take_link;
-      cur_next     <= take_link ? link_entry : info_next;
+      cur_has_next <= info_has_next || look_link;
+      cur_next     <= look_link ? link_entry : info_next;
+      cur_tried    <= 1'b0;
+      cur_followed <= 1'b0;
     end else begin
-      if (cur_start) begin
+      if (cur_fresh) begin
         cur_len <= attr_len;
         cur_id  <= attr_id;
       end
@@ -226,6 +289,42 @@ module niu_release_ctrl #(
         cur_has_next <= 1'b1;
         cur_next     <= link_entry;
       end
+      if (!stage_valid && mark_tried) begin
+        cur_tried <= 1'b1;
+      end
+      if (!stage_valid && mark_followed) begin
+        cur_followed <= 1'b1;
+      end
+    end
+  end
+
+  // STAGED ENTRY
+  always_ff @(posedge clk) begin
+    if (to_stage) begin
+      stage_entry    <= look_entry;
+      stage_status   <= info_status;
+      stage_drop     <= info_orphan || !port_active;
+      stage_has_next <= info_has_next || look_link;
+      stage_next     <= look_link ? link_entry : info_next;
+      stage_tried    <= 1'b0;
+      stage_followed <= 1'b0;
+    end else begin
+      stage_drop <= stage_drop || !port_active;
+      if (stage_link) begin
+        stage_has_next <= 1'b1;
+        stage_next     <= link_entry;
+      end
+      if (stage_valid && mark_tried) begin
+        stage_tried <= 1'b1;
+      end
+      if (stage_valid && mark_followed) begin
+        stage_followed <= 1'b1;
+      end
+    end
+    if (stage_fresh) begin
+      stage_id    <= attr_id;
+      stage_len   <= attr_len;
+      stage_first <= attr_first;
     end
   end
 
@@ -236,13 +335,13 @@ module niu_release_ctrl #(
       b_push        <= 1'b0;
       b_slot_return <= 1'b0;
     end else begin
-      b_push        <= done && cur_write && !drop_now;
-      b_slot_return <= done && cur_write && drop_now;
+      b_push        <= WRITE && done && !drop_now;
+      b_slot_return <= WRITE && done && drop_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done && cur_write) begin
+    if (WRITE && done) begin
       b_id   <= ID_W'(id_now);
       b_resp <= response_of(cur_status);
     end

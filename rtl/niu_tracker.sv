@@ -40,22 +40,22 @@ module niu_tracker #(
   output logic [3:0][8:0]        select_entry,
   input  logic [3:0]             select_take,
 
-  // RELEASE (index 0 port A, 1 port B; the entry lookup is shared)
+  // RELEASE (one engine per class; the entry lookup is shared)
   input  logic [8:0]             info_entry,
+  output logic                   info_complete,
   output logic                   info_has_next,
   output logic [8:0]             info_next,
   output logic [1:0]             info_status,
   output logic                   info_orphan,
   output logic [UPPER-1:0][8:0]  upper_first,     // entries from 384 up
-  input  logic [1:0][8:0]        follow_entry,
-  output logic [1:0]             follow_complete,
-  input  logic [1:0]             head_set_valid,
-  input  logic [1:0][8:0]        head_set_entry,
-  input  logic [1:0]             free_valid,
-  input  logic [1:0][8:0]        free_entry,
-  input  logic [1:0]             free_write,
-  input  logic [1:0][4:0]        free_id,
-  input  logic [1:0]             free_tail        // the freed entry was the last of its list
+  input  logic [3:0][8:0]        follow_entry,
+  output logic [3:0]             follow_complete,
+  input  logic [3:0]             head_set_valid,
+  input  logic [3:0][8:0]        head_set_entry,
+  input  logic [3:0]             free_valid,
+  input  logic [3:0][8:0]        free_entry,
+  input  logic [3:0][4:0]        free_id,
+  input  logic [3:0]             free_tail        // the freed entry was the last of its list
 );
 
   logic [ENTRIES-1:0]      complete;
@@ -81,8 +81,13 @@ module niu_tracker #(
   logic                    link_now;
   logic                    tail_leaving;
   logic [3:0][ENTRIES-1:0] ready;
-  logic [1:0]              taken;
-  logic [1:0][8:0]         taken_entry;
+  logic [1:0]              alloc_class;
+  logic                    take_q;
+  logic [8:0]              take_entry_q;
+  logic [8:0]              take_entry;
+  logic [3:0]              head_set_q;
+  logic [3:0][8:0]         head_set_entry_q;
+  logic [ENTRIES-1:0]      head_new;
 
   // LIST APPEND
   // The link into the old tail is written one cycle after the allocation.
@@ -90,7 +95,8 @@ module niu_tracker #(
   // on its own, since the tracker offers it to both engines.
   assign alloc_tail_valid = alloc_port ? b_tail_valid[{alloc_write, alloc_id[3:0]}] : a_tail_valid[{alloc_write, alloc_id}];
   assign alloc_tail       = alloc_port ? b_tail_entry[{alloc_write, alloc_id[3:0]}] : a_tail_entry[{alloc_write, alloc_id}];
-  assign tail_leaving     = free_valid[alloc_port] && free_entry[alloc_port] == alloc_tail;
+  assign alloc_class      = {alloc_port, alloc_write};
+  assign tail_leaving     = free_valid[alloc_class] && free_entry[alloc_class] == alloc_tail;
   assign link_now         = alloc_valid && alloc_tail_valid && !tail_leaving;
   assign alloc_head   = !link_now;
 
@@ -115,14 +121,16 @@ module niu_tracker #(
       for (int list = 0; list < 64; list++) begin
         if (alloc_valid && !alloc_port && {alloc_write, alloc_id} == 6'(list)) begin
           a_tail_valid[list] <= 1'b1;
-        end else if (free_valid[0] && free_tail[0] && {free_write[0], free_id[0]} == 6'(list)) begin
+        end else if ((free_valid[0] && free_tail[0] && {1'b0, free_id[0]} == 6'(list))
+                     || (free_valid[1] && free_tail[1] && {1'b1, free_id[1]} == 6'(list))) begin
           a_tail_valid[list] <= 1'b0;
         end
       end
       for (int list = 0; list < 32; list++) begin
         if (alloc_valid && alloc_port && {alloc_write, alloc_id[3:0]} == 5'(list)) begin
           b_tail_valid[list] <= 1'b1;
-        end else if (free_valid[1] && free_tail[1] && {free_write[1], free_id[1][3:0]} == 5'(list)) begin
+        end else if ((free_valid[2] && free_tail[2] && {1'b0, free_id[2][3:0]} == 5'(list))
+                     || (free_valid[3] && free_tail[3] && {1'b1, free_id[3][3:0]} == 5'(list))) begin
           b_tail_valid[list] <= 1'b0;
         end
       end
@@ -138,10 +146,41 @@ module niu_tracker #(
     end
   end
 
-  // A release engine takes from one of its two classes at a time.
-  for (genvar engine = 0; engine < 2; engine++) begin : g_taken
-    assign taken[engine]       = select_take[2 * engine] || select_take[2 * engine + 1];
-    assign taken_entry[engine] = select_take[2 * engine + 1] ? select_entry[2 * engine + 1] : select_entry[2 * engine];
+  // HEAD FLAG UPDATES
+  // Takes and head sets reach the flags a cycle late, which keeps the
+  // release engines' lookup out of the flags' fan-out. A registered head set
+  // already counts as a head for the selection, and the selectors mask a
+  // taken entry for two cycles. The engines share one lookup, so at most
+  // one entry is taken a cycle.
+  always_comb begin
+    take_entry = select_entry[0];
+    for (int class_index = 1; class_index < 4; class_index++) begin
+      if (select_take[class_index]) begin
+        take_entry = select_entry[class_index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q     <= 1'b0;
+      head_set_q <= '0;
+    end else begin
+      take_q     <= select_take != '0;
+      head_set_q <= head_set_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_entry_q     <= take_entry;
+    head_set_entry_q <= head_set_entry;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_new[e] = (head_set_q[0] && head_set_entry_q[0] == 9'(e)) || (head_set_q[1] && head_set_entry_q[1] == 9'(e))
+                    || (head_set_q[2] && head_set_entry_q[2] == 9'(e)) || (head_set_q[3] && head_set_entry_q[3] == 9'(e));
+    end
   end
 
   // ENTRY STATE
@@ -152,7 +191,8 @@ module niu_tracker #(
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_valid && alloc_entry == 9'(e)) begin
           busy[e] <= 1'b1;
-        end else if ((free_valid[0] && free_entry[0] == 9'(e)) || (free_valid[1] && free_entry[1] == 9'(e))) begin
+        end else if ((free_valid[0] && free_entry[0] == 9'(e)) || (free_valid[1] && free_entry[1] == 9'(e))
+                     || (free_valid[2] && free_entry[2] == 9'(e)) || (free_valid[3] && free_entry[3] == 9'(e))) begin
           busy[e] <= 1'b0;
         end
       end
@@ -185,10 +225,9 @@ module niu_tracker #(
 
       if (alloc_valid && alloc_entry == 9'(e)) begin
         head[e] <= alloc_head;
-      end else if ((head_set_valid[0] && head_set_entry[0] == 9'(e))
-                   || (head_set_valid[1] && head_set_entry[1] == 9'(e))) begin
+      end else if (head_new[e]) begin
         head[e] <= 1'b1;
-      end else if ((taken[0] && taken_entry[0] == 9'(e)) || (taken[1] && taken_entry[1] == 9'(e))) begin
+      end else if (take_q && take_entry_q == 9'(e)) begin
         head[e] <= 1'b0;
       end
 
@@ -225,11 +264,13 @@ module niu_tracker #(
   // RELEASE LOOKUP
   always_comb begin
     if (info_entry < 9'(ENTRIES)) begin
+      info_complete = complete[info_entry];
       info_has_next = has_next[info_entry];
       info_next     = next[info_entry];
       info_status   = status[info_entry];
       info_orphan   = orphan[info_entry];
     end else begin
+      info_complete = 1'b0;
       info_has_next = 1'b0;
       info_next     = '0;
       info_status   = 2'b00;
@@ -245,7 +286,7 @@ module niu_tracker #(
     assign upper_first = '0;
   end
 
-  for (genvar engine = 0; engine < 2; engine++) begin : g_engine
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine
     assign follow_complete[engine] = (follow_entry[engine] < 9'(ENTRIES)) && complete[follow_entry[engine]];
   end
 
@@ -253,7 +294,7 @@ module niu_tracker #(
   for (genvar class_index = 0; class_index < 4; class_index++) begin : g_class
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
-        ready[class_index][e] = busy[e] && complete[e] && head[e]
+        ready[class_index][e] = busy[e] && complete[e] && (head[e] || head_new[e])
                                 && port[e] == class_index[1] && write[e] == class_index[0];
       end
     end

@@ -21,6 +21,7 @@ module niu_tracker_ram #(
   input  logic [UPPER-1:0][8:0] upper_first
 );
 
+  logic             macro_write;
   logic [6:0]       write_word;
   logic [1:0]       write_macro;
   logic [6:0]       read_word;
@@ -43,17 +44,30 @@ module niu_tracker_ram #(
     return 2'(entry - 9'(word_of(entry)) * 9'd3);
   endfunction
 
-  assign write_word  = word_of(write_entry);
-  assign write_macro = macro_of(write_entry);
   assign read_word   = word_of(read_entry);
   assign read_macro  = macro_of(read_entry);
-  assign write_data  = {42'd0, write_first, write_len, write_id};
+
+  // WRITE STAGE
+  // The macro write is made one cycle after the grant, so that its word and
+  // macro come from registers. An entry is read only after its responses
+  // have arrived, long after this write.
+  always_ff @(posedge clk) begin
+    macro_write <= write_valid && write_entry < 9'd384;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_word  <= word_of(write_entry);
+      write_macro <= macro_of(write_entry);
+      write_data  <= {42'd0, write_first, write_len, write_id};
+    end
+  end
 
   // MACROS
   for (genvar macro = 0; macro < 3; macro++) begin : g_macro
     niu_regfile_128x64 u_regfile (
       .clk   (clk),
-      .wen   (write_valid && write_entry < 9'd384 && write_macro == 2'(macro)),
+      .wen   (macro_write && write_macro == 2'(macro)),
       .waddr (write_word),
       .wdata (write_data),
       .ren   (read_valid && read_entry < 9'd384 && read_macro == 2'(macro)),

@@ -1,0 +1,942 @@
+  // COMMON STEPS
+  task automatic wait_admission_open();
+    while (cycle < noc.no_request_until + 8) wait_cycles(8);
+    noc.quiet_tracking = 0;
+  endtask
+
+  task automatic set_round_trip(int low, int high, bit ordered, int spread);
+    noc.latency_min = low;
+    noc.latency_max = high;
+    noc.in_order = ordered;
+    noc.beat_spread = spread;
+  endtask
+
+  // A rate goal holds only where the read quotas carry the round trip.
+  function automatic bit rate_goal_applies(int round_trip);
+    int chunks_b;
+    chunks_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
+    return (quota_read_a * 2 - 10 >= round_trip) && (chunks_b * 4 - 10 >= round_trip);
+  endfunction
+
+  task automatic wait_write_done(axi_txn t, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!t.b_seen) begin
+      wait_cycles(4);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %s without its B response after %0d cycles (%0d beats accepted, %0d packets sent)",
+                       what, t.describe(), limit, t.w_accepted, t.packets_sent));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_read_done(axi_txn t, int limit, string what);
+    longint start;
+    start = cycle;
+    while (t.beats_out < t.beats()) begin
+      wait_cycles(4);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %s not returned after %0d cycles", what, t.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until no header has left for the given number of cycles.
+  task automatic wait_headers_settle(int quiet);
+    int last_count;
+    longint last_change;
+    last_count = -1;
+    last_change = cycle;
+    while (cycle - last_change < quiet) begin
+      wait_cycles(8);
+      if (model.headers_sent[0][0] + model.headers_sent[0][1] + model.headers_sent[1][0] + model.headers_sent[1][1] != last_count) begin
+        last_count = model.headers_sent[0][0] + model.headers_sent[0][1] + model.headers_sent[1][0] + model.headers_sent[1][1];
+        last_change = cycle;
+      end
+    end
+  endtask
+
+  // Uncontended read latency, from the response register to the R output register.
+  task automatic latency_probe(int port);
+    axi_txn t;
+    longint response_cycle;
+    longint seen;
+    int limit;
+    t = single_read(port, 3);
+    push(t);
+    while (!t.sent) wait_cycles(1);
+    while (t.responses_left != 0) wait_cycles(1);
+    response_cycle = noc.last_response_cycle;
+    // the response sits in the NoC response register one edge after the bench drives it
+    limit = (port == PORT_A) ? 12 : 14;
+    seen = -1;
+    while (seen < 0) begin
+      @(negedge clk_core);
+      if ((port == PORT_A ? pa_rvalid : pb_rvalid) === 1'b1) seen = cycle;
+      if (cycle - response_cycle > 100) begin
+        fail("latency probe: no R beat");
+        return;
+      end
+    end
+    note($sformatf("port %s response to R register: %0d core cycles", port ? "B" : "A", seen - response_cycle - 1));
+    if (seen - response_cycle - 1 > limit)
+      fail($sformatf("port %s response reached the R register %0d cycles after the response register, limit %0d",
+                     port ? "B" : "A", seen - response_cycle - 1, limit));
+    wait_drain(2000, "latency probe");
+  endtask
+
+  // Random traffic on both ports until the given cycle.
+  task automatic random_traffic(int until_cycle, int max_len, int error_percent, int write_percent, int outstanding);
+    axi_txn t;
+    int port;
+    int region;
+    while (cycle < until_cycle) begin
+      port = model.random.below(2);
+      if ((port == PORT_A && master_a.ar_queue.size() + master_a.aw_queue.size() < outstanding) ||
+          (port == PORT_B && master_b.ar_queue.size() + master_b.aw_queue.size() < outstanding)) begin
+        region = model.random.chance(error_percent) ? model.random.range(1, 6) : 0;
+        t = random_txn(port, model.random.chance(write_percent), max_len, region);
+        push(t);
+      end
+      wait_cycles(model.random.range(1, 12));
+    end
+  endtask
+
+  bit traffic_done = 1;
+  bit ring_done = 1;
+  logic [31:0] ring_data;
+
+  task automatic start_traffic(int until_cycle, int max_len, int error_percent, int write_percent, int outstanding);
+    traffic_done = 0;
+    fork
+      begin
+        random_traffic(until_cycle, max_len, error_percent, write_percent, outstanding);
+        traffic_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_traffic();
+    while (!traffic_done) wait_cycles(8);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    set_round_trip(100, 500, 0, 0);
+    noc.credit_delay = 19;
+    stream_ids = 32;
+    wait_admission_open();
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(1500);
+    measure_rates(10000);
+    stream_a = 0;
+    stream_b = 0;
+    $display("FIGURE read_rate_a_pct %0.2f", rate_a);
+    $display("FIGURE read_rate_b_pct %0.2f", rate_b);
+    $display("FIGURE round_trip_max_cycles %0d", noc.round_trip_max);
+    // The goals judge these figures, while test_rt500 fails below them.
+    if (rate_a < 99.0 || rate_b < 99.0) note("a read rate is below the 99% goal");
+  endtask
+
+  // Fixed 500-cycle round trip on many IDs; the quotas leave 2 cycles of margin.
+  task automatic test_rt500();
+    int headers0;
+    real grant_rate;
+    set_round_trip(500, 500, 1, 0);
+    noc.credit_delay = 19;
+    stream_ids = 32;
+    wait_admission_open();
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(1500);
+    headers0 = model.headers_sent[0][0] + model.headers_sent[1][0];
+    measure_rates(10000);
+    grant_rate = real'(model.headers_sent[0][0] + model.headers_sent[1][0] - headers0) / 10000.0;
+    $display("FIGURE grant_rate_rt500 %0.3f", grant_rate);
+    stream_a = 0;
+    stream_b = 0;
+    $display("FIGURE read_rate_a_rt500_pct %0.2f", rate_a);
+    $display("FIGURE read_rate_b_rt500_pct %0.2f", rate_b);
+    $display("FIGURE round_trip_rt500_max_cycles %0d", noc.round_trip_max);
+    if (rate_goal_applies(500)) begin
+      if (grant_rate < 0.74) fail($sformatf("%0.3f grants a cycle at full rate, expected 0.75", grant_rate));
+      if (rate_a < 99.0) fail($sformatf("port A read rate %0.2f%% below 99%% at a 500-cycle round trip", rate_a));
+      if (rate_b < 99.0) fail($sformatf("port B read rate %0.2f%% below 99%% at a 500-cycle round trip", rate_b));
+    end
+    wait_drain(4000, "round trip stream");
+    latency_probe(PORT_A);
+    latency_probe(PORT_B);
+  endtask
+
+  // One ARID at full rate must keep port A busy every cycle.
+  task automatic test_one_id();
+    longint edges0;
+    longint beats0;
+    set_round_trip(100, 100, 1, 0);
+    noc.credit_delay = 4;
+    stream_ids = 1;
+    wait_admission_open();
+    latency_probe(PORT_A);
+    stream_a = 1;
+    wait_cycles(800);
+    edges0 = master_a.edges;
+    beats0 = master_a.r_beats;
+    wait_cycles(10000);
+    rate_a = 100.0 * real'(master_a.r_beats - beats0) / real'(master_a.edges - edges0);
+    stream_a = 0;
+    $display("FIGURE read_rate_a_one_id_pct %0.2f", rate_a);
+    if (master_a.r_beats - beats0 != master_a.edges - edges0)
+      fail($sformatf("one ID: %0d R beats in %0d port A cycles", master_a.r_beats - beats0, master_a.edges - edges0));
+
+    // the same on port B
+    wait_drain(2000, "one ID on port A");
+    stream_b = 1;
+    wait_cycles(800);
+    edges0 = master_b.edges;
+    beats0 = master_b.r_beats;
+    wait_cycles(4000);
+    stream_b = 0;
+    if (master_b.r_beats - beats0 != master_b.edges - edges0)
+      fail($sformatf("one ID: %0d R beats in %0d port B cycles", master_b.r_beats - beats0, master_b.edges - edges0));
+  endtask
+
+  // CREDITS AND WRITE PACKETS
+  // Longest wait of a packet from its last W beat to its header. The credit hold lets a
+  // buffered packet wait about one credit loop, plus the crossing into the core.
+  localparam int PACKET_WAIT_LIMIT = 64;
+
+  function automatic int packet_wait(axi_txn t);
+    int worst;
+    int last_beat;
+    worst = 0;
+    for (int index = 0; index < t.packets_total; index++) begin
+      last_beat = (8 * index + 7 < t.len) ? 8 * index + 7 : t.len;
+      if (t.packet_cycle[index] - t.beat_cycle[last_beat] > worst) worst = int'(t.packet_cycle[index] - t.beat_cycle[last_beat]);
+    end
+    return worst;
+  endfunction
+
+  task automatic packet_wait_expect(axi_txn t, string what);
+    int wait_cycles_seen;
+    wait_cycles_seen = packet_wait(t);
+    note($sformatf("%s: longest packet wait %0d core cycles", what, wait_cycles_seen));
+    if (wait_cycles_seen > PACKET_WAIT_LIMIT)
+      fail($sformatf("%s: a packet of %s waited %0d core cycles for its grant with all its beats buffered",
+                     what, t.describe(), wait_cycles_seen));
+  endtask
+  task automatic test_credit_write();
+    axi_txn write_b;
+    axi_txn gate;
+    axi_txn long_write;
+    axi_txn packet_a;
+    axi_txn packet_b;
+    axi_txn multi;
+    longint edges0;
+    longint beats0;
+
+    set_round_trip(100, 300, 0, 4);
+    noc.credit_delay = 19;
+    wait_admission_open();
+
+    // a DMA write whose second half waits on a read issued after its eighth beat
+    stream_ids = 32;
+    stream_a = 1;
+    write_b = make_txn(PORT_B, 1, 3, 40'h00_0010_0000, 15, 4, BURST_INCR);
+    gate = make_txn(PORT_B, 0, 5, 40'h00_0020_0000, 3, 4, BURST_INCR);
+    write_b.gate_read = gate;
+    write_b.w_hold_from = 8;
+    push(write_b);
+    begin
+      longint start;
+      start = cycle;
+      while (write_b.w_accepted < 8 && cycle - start < 3000) wait_cycles(4);
+      if (write_b.w_accepted < 8) fail("first 8 beats of the DMA write not accepted");
+    end
+    push(gate);
+    wait_read_done(gate, 4000, "read behind the open DMA write");
+    wait_write_done(write_b, 4000, "DMA write");
+    if (write_b.b_seen) packet_wait_expect(write_b, "DMA write");
+    stream_a = 0;
+    wait_drain(4000, "DMA write");
+
+    // port A reads while port B writes 256 beats over a 21-cycle credit loop
+    stream_a = 1;
+    wait_cycles(600);
+    long_write = make_txn(PORT_B, 1, 9, 40'h00_0030_0000, 255, 4, BURST_INCR);
+    push(long_write);
+    edges0 = master_a.edges;
+    beats0 = master_a.r_beats;
+    wait_write_done(long_write, 9000, "256-beat port B write");
+    if (long_write.b_seen) packet_wait_expect(long_write, "256-beat port B write");
+    $display("FIGURE read_rate_a_during_b_write_pct %0.2f",
+             100.0 * real'(master_a.r_beats - beats0) / real'(master_a.edges - edges0));
+    stream_a = 0;
+    wait_drain(4000, "256-beat write");
+
+    // packets needing 9 credits are granted while both ports stream reads
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(800);
+    packet_a = make_txn(PORT_A, 1, 7, 40'h00_0040_0000, 7, 5, BURST_INCR);
+    packet_b = make_txn(PORT_B, 1, 2, 40'h00_0050_0000, 7, 4, BURST_INCR);
+    multi = make_txn(PORT_A, 1, 8, 40'h00_0060_0000, 63, 5, BURST_INCR);
+    push(packet_a);
+    push(packet_b);
+    push(multi);
+    wait_write_done(packet_a, 3000, "credit hold, port A packet");
+    wait_write_done(packet_b, 3000, "credit hold, port B packet");
+    wait_write_done(multi, 6000, "credit hold, 8-packet write");
+    if (packet_a.b_seen) packet_wait_expect(packet_a, "credit hold, port A packet");
+    if (packet_b.b_seen) packet_wait_expect(packet_b, "credit hold, port B packet");
+    if (multi.b_seen) packet_wait_expect(multi, "credit hold, 8-packet write");
+    stream_a = 0;
+    stream_b = 0;
+    wait_drain(4000, "credit hold");
+  endtask
+
+  // CORE RESET
+  task automatic core_reset_pulse(int length, bit stretch);
+    rst_core_n = 0;
+    a_initiator_reset = 1;
+    b_initiator_reset = 1;
+    master_a.drop_all();
+    master_b.drop_all();
+    model.core_reset();
+    noc.core_reset_begin();
+    if (stretch) noc.delay_old(700, 900);
+    wait_cycles(length);
+    rst_core_n = 1;
+    noc.core_reset_end();
+    noc.pause_until = cycle + 8;
+    noc.no_request_until = cycle + QUIET_CYCLES;
+    noc.quiet_tracking = 1;
+    master_a.ready_at = divided_edge_after(cycle + 2, 2, 1) + 4;
+    master_b.ready_at = divided_edge_after(cycle + 2, 4, 1) + 8;
+    a_initiator_reset = 0;
+    b_initiator_reset = 0;
+  endtask
+
+  task automatic test_reset_core();
+    axi_txn after_a;
+    axi_txn after_b;
+    axi_txn write_a;
+    int headers0;
+    longint reopen;
+    logic [31:0] data;
+
+    set_round_trip(500, 500, 1, 0);
+    noc.credit_delay = 19;
+    stream_ids = 32;
+    wait_admission_open();
+    stream_a = 1;
+    stream_b = 1;
+    repeat (4) push(random_txn(PORT_A, 1, 16, 0));
+    repeat (2) push(random_txn(PORT_B, 1, 16, 0));
+    wait_cycles(1200);
+    stream_a = 0;
+    stream_b = 0;
+
+    // core reset alone for 10 cycles with about 700 responses owed
+    note($sformatf("core reset with %0d responses in the NoC", noc.pending_responses()));
+    core_reset_pulse(10, 1);
+    after_a = single_read(PORT_A, 17);
+    after_b = single_read(PORT_B, 1);
+    write_a = make_txn(PORT_A, 1, 4, 40'h00_0070_0000, 3, 5, BURST_INCR);
+    push(after_a);
+    push(after_b);
+    push(write_a);
+    headers0 = model.headers_sent[0][0] + model.headers_sent[1][0] + model.headers_sent[0][1];
+
+    // quiet window: closed admission and counted drops
+    wait_cycles(300);
+    status_expect(0, 1, 1, 1);
+    while (noc.pending_old() > 0) wait_cycles(16);
+    reg_expect(REG_RSP_DROPPED, 32'(model.exp_dropped), 32'hFFFF_FFFF, "RSP_DROPPED in the quiet window");
+    reopen = noc.last_old_response + QUIET_CYCLES;
+    while (model.headers_sent[0][0] + model.headers_sent[1][0] + model.headers_sent[0][1] == headers0) begin
+      wait_cycles(1);
+      if (cycle > reopen + 64) begin
+        fail($sformatf("admission still closed %0d cycles after the last dropped response", cycle - noc.last_old_response));
+        break;
+      end
+    end
+    note($sformatf("first request %0d cycles after the last of %0d dropped responses", cycle - noc.last_old_response, noc.old_sent));
+    noc.quiet_tracking = 0;
+    wait_read_done(after_a, 3000, "read after core reset");
+    wait_read_done(after_b, 3000, "read after core reset");
+    wait_write_done(write_a, 3000, "write after core reset");
+    status_expect(0, 0, 1, 1);
+
+    // traffic again, reusing the tags of the dropped responses
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(1500);
+    stream_a = 0;
+    stream_b = 0;
+    wait_drain(4000, "traffic after core reset");
+    reg_read(REG_RSP_DROPPED, data);
+    if (data !== 32'(model.exp_dropped)) fail($sformatf("RSP_DROPPED %0d, expected %0d", data, model.exp_dropped));
+
+    // a ring read that meets a long core reset is answered afterwards with the reset value
+    reg_write(REG_RSP_UNEXPECTED, 32'h0000_0055);
+    ring_done = 0;
+    fork
+      begin
+        reg_read(REG_RSP_UNEXPECTED, ring_data);
+        ring_done = 1;
+      end
+    join_none
+    wait_cycles(4);
+    core_reset_pulse(400, 0);
+    while (!ring_done) wait_cycles(8);
+    if (ring_data !== 32'd0) fail($sformatf("ring read across a core reset returned %h, expected the reset value 0", ring_data));
+    wait_admission_open();
+  endtask
+
+  // PORT RESETS
+  task automatic port_reset_pulse(int port, int length, bit check_status);
+    if (port == PORT_A) begin
+      rst_a_n = 0;
+      a_initiator_reset = 1;
+      master_a.drop_all();
+    end else begin
+      rst_b_n = 0;
+      b_initiator_reset = 1;
+      master_b.drop_all();
+    end
+    model.port_reset(port);
+    if (check_status) begin
+      wait_cycles(20);
+      reg_expect(REG_STATUS, {13'd0, port == PORT_A, port == PORT_B, 17'd0}, 32'hFFFF_FE00, "STATUS in a port reset");
+    end else begin
+      wait_cycles(length);
+    end
+    if (trace) note($sformatf("port %s reset pin rises", port ? "B" : "A"));
+    if (port == PORT_A) begin
+      rst_a_n = 1;
+      master_a.ready_at = divided_edge_after(cycle, 2, 4);
+      a_initiator_reset = 0;
+    end else begin
+      rst_b_n = 1;
+      master_b.ready_at = divided_edge_after(cycle, 4, 4);
+      b_initiator_reset = 0;
+    end
+    model.purge_awaiting(port);
+  endtask
+
+  task automatic test_reset_ports();
+    axi_txn first;
+    axi_txn second;
+    axi_txn never;
+    axi_txn after_read;
+    axi_txn after_write;
+    noc_memory expected;
+    logic [39:0] address;
+    int port;
+
+    set_round_trip(30, 80, 0, 4);
+    noc.credit_delay = 4;
+    wait_admission_open();
+
+    // a granted split write is finished on the link, and the next write keeps its own beats
+    expected = new();
+    never = make_txn(PORT_A, 0, 0, 40'h0, 0, 5, BURST_INCR);
+    first = make_txn(PORT_A, 1, 1, 40'h00_0080_0000, 23, 5, BURST_INCR);
+    first.gate_read = never;
+    first.w_hold_from = 10;
+    first.keep_beats = 10;
+    second = make_txn(PORT_A, 1, 1, 40'h00_0090_0000, 15, 5, BURST_INCR);
+    for (int beat = 0; beat < 24; beat++) begin
+      address = beat_address(first.address, beat, first.size, first.len, first.burst);
+      expected.lines[address[39:5]] = model.memory.line_of(address[39:5]);
+      if (beat < 10) expected.write_beat(PORT_A, address, first.wdata[beat], first.wstrb[beat]);
+    end
+    for (int beat = 0; beat < 16; beat++) begin
+      address = beat_address(second.address, beat, second.size, second.len, second.burst);
+      expected.lines[address[39:5]] = model.memory.line_of(address[39:5]);
+      expected.write_beat(PORT_A, address, second.wdata[beat], second.wstrb[beat]);
+    end
+    stream_b = 1;
+    push(first);
+    while (!(first.sent && first.w_accepted == 10)) wait_cycles(2);
+    wait_cycles(30);
+    port_reset_pulse(PORT_A, 24, 0);
+    push(second);
+    wait_write_done(second, 3000, "write in the first cycle after a port A reset");
+    stream_b = 0;
+    wait_drain(3000, "writes around a port A reset");
+    foreach (expected.lines[line])
+      if (model.memory.line_of(line) !== expected.lines[line])
+        fail($sformatf("memory line %h after the port A reset: %h, expected %h", {line, 5'd0}, model.memory.line_of(line), expected.lines[line]));
+    if (first.packets_sent != 3) fail($sformatf("split write finished with %0d of 3 packets", first.packets_sent));
+
+    // a write that was never granted is dropped with its buffered beats
+    noc.hold_credits = 1;
+    for (int i = 0; i < NOC_CREDITS; i++) push(single_read(PORT_B, i % 16));
+    while (noc.credits != 0) wait_cycles(4);
+    first = make_txn(PORT_A, 1, 5, 40'h00_0098_0000, 7, 5, BURST_INCR);
+    push(first);
+    while (first.w_accepted < 8) wait_cycles(2);
+    wait_cycles(20);
+    if (first.sent) fail("write granted without credits");
+    port_reset_pulse(PORT_A, 24, 0);
+    second = make_txn(PORT_A, 1, 5, 40'h00_0099_0000, 7, 5, BURST_INCR);
+    push(second);
+    noc.hold_credits = 0;
+    wait_write_done(second, 3000, "write after a port A reset that dropped an ungranted write");
+    wait_drain(3000, "ungranted write around a port A reset");
+    if (first.sent) fail("a write that was not granted before the port reset was sent after it");
+
+    // each port reset alone in mid-traffic, with an access in the first cycle after it
+    for (int round = 0; round < 2; round++) begin
+      port = round;
+      set_round_trip(50, 400, 0, 16);
+      start_traffic(int'(cycle) + 2500, 32, 10, 40, 4);
+      stream_a = 1;
+      stream_b = 1;
+      stream_ids = 8;
+      wait_cycles(1200);
+      if (port == PORT_A) stream_a = 0;
+      else stream_b = 0;
+      port_reset_pulse(port, 0, 1);
+      after_read = single_read(port, 2);
+      after_write = make_txn(port, 1, 2, 40'h00_00A0_0000 + 40'(port) * 40'h1000, 5, full_size(port), BURST_INCR);
+      push(after_read);
+      push(after_write);
+      if (port == PORT_A) stream_a = 1;
+      else stream_b = 1;
+      wait_cycles(800);
+      stream_a = 0;
+      stream_b = 0;
+      wait_traffic();
+      wait_drain(8000, $sformatf("traffic around a port %s reset", port ? "B" : "A"));
+      if (after_read.beats_out != 1) fail("read in the first cycle after the port reset not returned");
+      if (!after_write.b_seen) fail("write in the first cycle after the port reset not answered");
+      status_expect(0, 0, 1, 1);
+      reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a port reset");
+    end
+  endtask
+
+  // RING AND DIVIDER RESETS
+  task automatic test_reset_ring_div();
+    axi_txn after_a;
+    axi_txn after_b;
+    logic [31:0] data;
+
+    set_round_trip(40, 300, 0, 16);
+    noc.credit_delay = 8;
+    wait_admission_open();
+
+    // ring reset alone: registers keep their values and traffic goes on
+    reg_write(REG_ECC_CORR_B, 32'h0000_00AB);
+    model.exp_corr[PORT_B] = 32'hAB;
+    reg_write(REG_RSP_UNEXPECTED, 32'h0000_0123);
+    model.exp_unexpected = 32'h123;
+    start_traffic(int'(cycle) + 3000, 32, 10, 40, 4);
+    wait_cycles(600);
+    @(posedge clk_ring);
+    #1;
+    rst_ring_n = 0;
+    ring_in_reset = 1;
+    wait_ring_cycles(6);
+    @(posedge clk_ring);
+    #1;
+    rst_ring_n = 1;
+    ring_in_reset = 0;
+    ring.send_foreign({2'b01, 6'd5, 12'd0, 10'h3, 2'b00}, 32'h1234_5678);
+    reg_expect(REG_ECC_CORR_B, 32'h0000_00AB, 32'hFFFF_FFFF, "ECC_CORR_B after a ring reset");
+    reg_expect(REG_RSP_UNEXPECTED, 32'h0000_0123, 32'hFFFF_FFFF, "RSP_UNEXPECTED after a ring reset");
+    wait_traffic();
+    wait_drain(8000, "traffic around a ring reset");
+
+    // divider reset alone: both ports count as in reset until the clocks run again
+    start_traffic(int'(cycle) + 2500, 32, 10, 40, 4);
+    stream_a = 1;
+    stream_b = 1;
+    stream_ids = 8;
+    wait_cycles(1000);
+    stream_a = 0;
+    stream_b = 0;
+    a_initiator_reset = 1;
+    b_initiator_reset = 1;
+    master_a.drop_all();
+    master_b.drop_all();
+    model.port_reset(PORT_A);
+    model.port_reset(PORT_B);
+    div_rst_n = 0;
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FE00, "STATUS in a divider reset");
+    div_rst_n = 1;
+    master_a.ready_at = cycle + 1 + 6;
+    master_b.ready_at = cycle + 1 + 12;
+    model.purge_awaiting(PORT_A);
+    model.purge_awaiting(PORT_B);
+    a_initiator_reset = 0;
+    b_initiator_reset = 0;
+    after_a = single_read(PORT_A, 6);
+    after_b = single_read(PORT_B, 6);
+    push(after_a);
+    push(after_b);
+    push(make_txn(PORT_A, 1, 6, 40'h00_00B0_0000, 7, 5, BURST_INCR));
+    push(make_txn(PORT_B, 1, 6, 40'h00_00B1_0000, 7, 4, BURST_INCR));
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(600);
+    stream_a = 0;
+    stream_b = 0;
+    wait_traffic();
+    wait_drain(8000, "traffic around a divider reset");
+    if (after_a.beats_out != 1 || after_b.beats_out != 1) fail("reads in the first cycle after a divider reset not returned");
+    reg_read(REG_RSP_UNEXPECTED, data);
+    if (data !== 32'(model.exp_unexpected)) fail($sformatf("RSP_UNEXPECTED %h after the divider reset", data));
+  endtask
+
+  // ECC, REGISTERS AND RING
+  // kind 0 single, 1 double, 2 both bits set, which makes the double injection
+  task automatic ecc_case(int port, int kind, logic [39:0] address);
+    axi_txn t;
+    logic [31:0] bit_mask;
+    bit_mask = (kind == 2) ? 32'(3) << (2 * port) : 32'(1) << (2 * port + kind);
+    reg_write(REG_ECC_INJECT, bit_mask);
+    reg_expect(REG_ECC_INJECT, bit_mask, 32'hFFFF_FFFF, "ECC_INJECT armed");
+    if (kind != 0) model.inject_double[port] = 1;
+    else model.inject_single[port] = 1;
+    t = make_txn(port, 0, 9, address, 3, full_size(port), BURST_INCR);
+    push(t);
+    wait_drain(3000, "ECC read");
+    counters_expect();
+  endtask
+
+  task automatic test_ecc_ring();
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [11:0] counters[6];
+    int events_before;
+    int events_after;
+    axi_txn t;
+    axi_txn w;
+
+    // reset values, with the quiet window of the power-on reset still running
+    status_expect(0, 1, 1, 1);
+    counters_expect();
+    reg_expect(12'h00C, 0, 32'hFFFF_FFFF, "unused 0x00C");
+    reg_expect(12'h02C, 0, 32'hFFFF_FFFF, "unused 0x02C");
+    reg_expect(12'hFFC, 0, 32'hFFFF_FFFF, "unused 0xFFC");
+    wait_admission_open();
+    status_expect(0, 0, 1, 1);
+
+    // read-only and unused registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, {8'h45, 2'b00, NODE_ID, 7'd0, 9'(entries)}, 32'hFFFF_FFFF, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    status_expect(0, 0, 1, 1);
+    reg_write(12'h030, 32'hDEAD_BEEF);
+    reg_expect(12'h030, 0, 32'hFFFF_FFFF, "unused 0x030 after a write");
+
+    // counters take written values
+    counters = '{REG_ECC_CORR_A, REG_ECC_UNCORR_A, REG_ECC_CORR_B, REG_ECC_UNCORR_B, REG_RSP_DROPPED, REG_RSP_UNEXPECTED};
+    foreach (counters[i]) reg_write(counters[i], 32'h0000_5A00 + 32'(i * 32'h111));
+    foreach (counters[i]) reg_expect(counters[i], 32'h0000_5A00 + 32'(i * 32'h111), 32'hFFFF_FFFF, "counter after a write");
+    foreach (counters[i]) reg_write(counters[i], 32'hFFFF_0000 | 32'(i));
+    foreach (counters[i]) reg_expect(counters[i], 32'(i), 32'hFFFF_FFFF, "counter after a write to bits above 15");
+    foreach (counters[i]) reg_write(counters[i], 32'd0);
+    counters_expect();
+
+    // single and double errors on both ports; the log keeps the first error
+    set_round_trip(20, 60, 0, 6);
+    noc.credit_delay = 6;
+    ecc_case(PORT_A, 0, 40'h00_00C0_0000);
+    ecc_case(PORT_B, 1, 40'h00_00C1_0000);
+    reg_write(REG_ERR_LOG, 32'd0);
+    model.exp_err_log[31] = 0;
+    counters_expect();
+    ecc_case(PORT_A, 1, 40'h00_00C2_0040);
+    reg_write(REG_ERR_LOG, 32'hFFFF_FFFF);
+    model.exp_err_log[31] = 0;
+    ecc_case(PORT_B, 0, 40'h00_00C3_0000);
+    reg_write(REG_ERR_LOG, 32'd0);
+    model.exp_err_log[31] = 0;
+    // a corrected beat keeps its read's status
+    ecc_case(PORT_A, 0, 40'h50_00C4_0000);
+    ecc_case(PORT_B, 0, 40'h30_00C5_0000);
+    // saturation
+    reg_write(REG_ECC_CORR_A, 32'h0000_FFFF);
+    model.exp_corr[PORT_A] = 65535;
+    ecc_case(PORT_A, 0, 40'h00_00C6_0000);
+    reg_write(REG_ECC_UNCORR_B, 32'h0000_FFFE);
+    model.exp_uncorr[PORT_B] = 65534;
+    ecc_case(PORT_B, 1, 40'h00_00C7_0000);
+    ecc_case(PORT_B, 1, 40'h00_00C7_1000);
+    ecc_case(PORT_A, 2, 40'h00_00C8_0000);
+    ecc_case(PORT_B, 2, 40'h00_00C8_1000);
+
+    // responses that fit no entry, on an idle block
+    noc.inject(511, 0, 0, RESP_OKAY, model.random.wide());
+    noc.inject(entries - 1, 0, 1, RESP_OKAY, 0);
+    noc.inject(0, 2, 0, RESP_SLVERR, model.random.wide());
+    wait_cycles(20);
+    reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED, idle");
+
+    // responses that don't fit an outstanding read: repeated beat, beat past the end, wrong kind
+    for (int stray = 0; stray < 3; stray++) begin
+      noc.hold_responses = 1;
+      t = make_txn(PORT_A, 0, 11 + stray, 40'h00_00D0_0000 + 40'(stray) * 40'h100, 3, 5, BURST_INCR);
+      push(t);
+      while (!t.sent) wait_cycles(1);
+      void'(noc.release_response(t.tag, 0, 0));
+      wait_cycles(4);
+      case (stray)
+        0: noc.inject(t.tag, 0, 0, RESP_SLVERR, ~t.rdata[0]);
+        1: noc.inject(t.tag, 4, 0, RESP_OKAY, ~t.rdata[0]);
+        default: noc.inject(t.tag, 1, 1, RESP_DECERR, ~t.rdata[1]);
+      endcase
+      wait_cycles(4);
+      reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF,
+                 $sformatf("RSP_UNEXPECTED after a stray read response, case %0d", stray));
+      noc.hold_responses = 0;
+      wait_drain(2000, $sformatf("read with a stray response, case %0d", stray));
+    end
+
+    // and an outstanding write: packet past the end, read kind, repeated packet
+    for (int stray = 0; stray < 3; stray++) begin
+      noc.hold_responses = 1;
+      w = make_txn(PORT_B, 1, 12 + stray, 40'h00_00D1_0000 + 40'(stray) * 40'h100, 15, 4, BURST_INCR);
+      push(w);
+      while (w.packets_sent < 2) wait_cycles(1);
+      wait_cycles(4);
+      void'(noc.release_response(w.tag, 0, 1));
+      wait_cycles(4);
+      case (stray)
+        0: noc.inject(w.tag, 2, 1, RESP_DECERR, 0);
+        1: noc.inject(w.tag, 1, 0, RESP_DECERR, model.random.wide());
+        default: noc.inject(w.tag, 0, 1, RESP_DECERR, 0);
+      endcase
+      wait_cycles(4);
+      reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF,
+                 $sformatf("RSP_UNEXPECTED after a stray write response, case %0d", stray));
+      noc.hold_responses = 0;
+      wait_drain(2000, $sformatf("write with a stray response, case %0d", stray));
+    end
+    counters_expect();
+
+    // frames for other nodes and words that are no request pass through unchanged
+    ring.send_foreign({2'b01, 6'd5, 12'd0, 10'h001, 2'b00}, 32'd0);
+    ring.send_foreign({2'b10, 6'd63, 12'd0, 10'h00A, 2'b00}, {2'b01, NODE_ID, 12'd0, 10'h001, 2'b00});
+    ring.send_foreign({2'b00, NODE_ID, 12'd0, 10'h002, 2'b00}, 32'hCAFE_F00D);
+    ring.send_foreign({2'b11, NODE_ID, 1'b1, 11'd0, 10'h00A, 2'b00}, 32'h0BAD_CAFE);
+    ring.send_foreign({2'b10, 6'(NODE_ID + 1), 12'd0, 10'h00A, 2'b00}, 32'h1);
+    wait_ring_cycles(12);
+    reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after foreign frames");
+
+    // frames of other nodes stream past while this node answers, so its response meets them
+    for (int round = 0; round < 3; round++) begin
+      ring_done = 0;
+      fork
+        begin
+          reg_read(REG_ID, ring_data);
+          ring_done = 1;
+        end
+      join_none
+      wait_ring_cycles(1);
+      for (int i = 0; i < 24; i++) begin
+        ring.send_foreign({2'b11, 6'(i + round), 1'b0, 11'd0, 10'(i), 2'b00}, 32'(i * 32'h0101_0101));
+        if ((i + round) % 3 != 2) ring.send_gap();
+      end
+      while (!ring_done) wait_ring_cycles(1);
+      if (ring_data !== {8'h45, 2'b00, NODE_ID, 7'd0, 9'(entries)}) fail($sformatf("ID read among foreign frames gave %h", ring_data));
+      wait_ring_cycles(60);
+    end
+    note($sformatf("%0d forwarded words met a response data word", ring.held_words));
+
+    // a ring write and a ring read racing a counter that counts every other cycle
+    events_before = 0;
+    traffic_done = 0;
+    fork
+      begin
+        for (int i = 0; i < 700; i++) begin
+          noc.inject(511, 0, 0, RESP_OKAY, 0);
+          wait_cycles(2);
+        end
+        traffic_done = 1;
+      end
+    join_none
+    wait_cycles(200);
+    events_before = model.exp_unexpected;
+    reg_write(REG_RSP_UNEXPECTED, 32'd1000);
+    events_after = model.exp_unexpected;
+    reg_read(REG_RSP_UNEXPECTED, data);
+    low = 1000;
+    high = 1000 + (model.exp_unexpected - events_before);
+    if (data < low || data > high)
+      fail($sformatf("RSP_UNEXPECTED %0d outside %0d..%0d while racing a ring write", data, low, high));
+    wait_traffic();
+    wait_cycles(8);
+    reg_read(REG_RSP_UNEXPECTED, data);
+    high = 1000 + (model.exp_unexpected - events_before);
+    low = 1000 + (model.exp_unexpected - events_after);
+    if (data < low || data > high)
+      fail($sformatf("RSP_UNEXPECTED %0d outside %0d..%0d after the race", data, low, high));
+    model.exp_unexpected = int'(data);
+    reg_write(REG_RSP_UNEXPECTED, 32'hFFFE);
+    model.exp_unexpected = 32'hFFFE;
+    repeat (3) noc.inject(511, 1, 0, RESP_OKAY, 0);
+    wait_cycles(10);
+    counters_expect();
+  endtask
+
+  // BURSTS AND STATUSES
+  task automatic test_bursts();
+    set_round_trip(20, 300, 0, 40);
+    noc.credit_delay = 8;
+    master_a.rready_percent = 85;
+    master_b.rready_percent = 85;
+    master_a.bready_percent = 70;
+    master_b.bready_percent = 70;
+    master_a.w_gap_percent = 15;
+    master_b.w_gap_percent = 15;
+    wait_admission_open();
+
+    // every type and length class on both ports
+    for (int port = 0; port < 2; port++)
+      for (int write = 0; write < 2; write++) begin
+        push(make_txn(port, write, 1, 40'h00_00E0_0000 + 40'(port*2+write) * 40'h1000, 255, full_size(port), BURST_INCR));
+        push(make_txn(port, write, 2, 40'h00_00E1_0003 + 40'(port*2+write) * 40'h1000, 15, 0, BURST_FIXED));
+        push(make_txn(port, write, 3, 40'h00_00E2_0030 + 40'(port*2+write) * 40'h1000, 15, full_size(port), BURST_WRAP));
+        push(make_txn(port, write, 4, 40'h00_00E3_0006 + 40'(port*2+write) * 40'h1000, 3, 1, BURST_WRAP));
+        push(make_txn(port, write, 5, 40'h00_00E4_0005 + 40'(port*2+write) * 40'h1000, 9, 2, BURST_INCR));
+      end
+    random_traffic(int'(cycle) + 14000, 256, 30, 50, 3);
+    wait_drain(12000, "burst mix");
+  endtask
+
+  // RESOURCE EXHAUSTION
+  task automatic test_exhaust();
+    int base[2][2];
+    int expect_read_a;
+    int expect_read_b;
+    int expect_write_a;
+    int expect_write_b;
+    int flits0;
+    int in_use;
+    logic [31:0] data;
+
+    set_round_trip(30, 120, 0, 8);
+    noc.credit_delay = 4;
+    wait_admission_open();
+
+    // entries: every class fills to its quota, or to the resource behind it
+    noc.hold_responses = 1;
+    base = model.headers_sent;
+    for (int i = 0; i < quota_read_a + 20; i++) push(single_read(PORT_A, i % 32));
+    for (int i = 0; i < quota_read_b + 10; i++) push(single_read(PORT_B, i % 16));
+    for (int i = 0; i < quota_write + 4; i++) push(make_txn(PORT_A, 1, i % 32, 40'h00_00F0_0000 + 40'(i) * 64, 0, 5, BURST_INCR));
+    for (int i = 0; i < quota_write + 4; i++) push(make_txn(PORT_B, 1, i % 16, 40'h00_00F1_0000 + 40'(i) * 64, 0, 4, BURST_INCR));
+    wait_headers_settle(400);
+    expect_read_a = (quota_read_a < CHUNKS_A) ? quota_read_a : CHUNKS_A;
+    expect_read_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
+    expect_write_a = (quota_write < B_SLOTS_A) ? quota_write : B_SLOTS_A;
+    expect_write_b = (quota_write < B_SLOTS_B) ? quota_write : B_SLOTS_B;
+    if (model.headers_sent[0][0] - base[0][0] != expect_read_a)
+      fail($sformatf("%0d port A reads admitted with responses held, expected %0d", model.headers_sent[0][0] - base[0][0], expect_read_a));
+    if (model.headers_sent[1][0] - base[1][0] != expect_read_b)
+      fail($sformatf("%0d port B reads admitted with responses held, expected %0d", model.headers_sent[1][0] - base[1][0], expect_read_b));
+    if (model.headers_sent[0][1] - base[0][1] != expect_write_a)
+      fail($sformatf("%0d port A writes admitted with responses held, expected %0d", model.headers_sent[0][1] - base[0][1], expect_write_a));
+    if (model.headers_sent[1][1] - base[1][1] != expect_write_b)
+      fail($sformatf("%0d port B writes admitted with responses held, expected %0d", model.headers_sent[1][1] - base[1][1], expect_write_b));
+    in_use = expect_read_a + expect_read_b + expect_write_a + expect_write_b;
+    $display("FIGURE entries_filled %0d", in_use);
+    if (in_use != entries) note($sformatf("only %0d of %0d entries can be filled at this size", in_use, entries));
+    status_expect(in_use, 0, 1, 1);
+    noc.hold_responses = 0;
+    wait_drain(6000, "entry fill");
+    status_expect(0, 0, 1, 1);
+
+    // chunks: four 256-beat reads fill port A, one fills port B
+    noc.hold_responses = 1;
+    base = model.headers_sent;
+    for (int i = 0; i < 5; i++) push(make_txn(PORT_A, 0, i, 40'h00_0100_0000 + 40'(i) * 40'h2000, 255, 5, BURST_INCR));
+    push(single_read(PORT_A, 20));
+    for (int i = 0; i < 2; i++) push(make_txn(PORT_B, 0, i, 40'h00_0110_0000 + 40'(i) * 40'h1000, 255, 4, BURST_INCR));
+    wait_headers_settle(300);
+    if (model.headers_sent[0][0] - base[0][0] != 4)
+      fail($sformatf("%0d port A reads admitted into 512 chunks, expected 4", model.headers_sent[0][0] - base[0][0]));
+    if (model.headers_sent[1][0] - base[1][0] != 1)
+      fail($sformatf("%0d port B reads admitted into 128 chunks, expected 1", model.headers_sent[1][0] - base[1][0]));
+    status_expect(5, 0, 1, 1);
+    noc.hold_responses = 0;
+    wait_drain(12000, "chunk fill");
+
+    // B slots: responses waiting on bready hold them
+    set_round_trip(10, 30, 0, 0);
+    master_a.hold_b = 1;
+    master_b.hold_b = 1;
+    base = model.headers_sent;
+    for (int i = 0; i < B_SLOTS_A + 6; i++) push(make_txn(PORT_A, 1, i % 32, 40'h00_0120_0000 + 40'(i) * 32, 0, 5, BURST_INCR));
+    for (int i = 0; i < B_SLOTS_B + 6; i++) push(make_txn(PORT_B, 1, i % 16, 40'h00_0121_0000 + 40'(i) * 16, 0, 4, BURST_INCR));
+    wait_headers_settle(400);
+    if (model.headers_sent[0][1] - base[0][1] != B_SLOTS_A)
+      fail($sformatf("%0d port A writes admitted with bready low, expected %0d", model.headers_sent[0][1] - base[0][1], B_SLOTS_A));
+    if (model.headers_sent[1][1] - base[1][1] != B_SLOTS_B)
+      fail($sformatf("%0d port B writes admitted with bready low, expected %0d", model.headers_sent[1][1] - base[1][1], B_SLOTS_B));
+    status_expect(0, 0, 1, 1);
+    master_a.hold_b = 0;
+    master_b.hold_b = 0;
+    wait_drain(4000, "B slot fill");
+
+    // credits: exactly sixteen flits leave while none return
+    noc.hold_credits = 1;
+    flits0 = model.flits_sent;
+    for (int i = 0; i < 12; i++) push(single_read(PORT_A, i));
+    for (int i = 0; i < 8; i++) push(single_read(PORT_B, i));
+    wait_cycles(400);
+    if (model.flits_sent - flits0 != NOC_CREDITS)
+      fail($sformatf("%0d flits sent without returned credits, expected %0d", model.flits_sent - flits0, NOC_CREDITS));
+    noc.hold_credits = 0;
+    wait_drain(4000, "credit exhaustion");
+
+    // a port that stalls its R channel fills only its own class
+    master_a.hold_r = 1;
+    base = model.headers_sent;
+    for (int i = 0; i < quota_read_a + 16; i++) push(single_read(PORT_A, i % 32));
+    wait_cycles(1500);
+    push(make_txn(PORT_B, 1, 1, 40'h00_0140_0000, 7, 4, BURST_INCR));
+    for (int i = 0; i < 40; i++) push(single_read(PORT_B, i % 16));
+    push(make_txn(PORT_A, 1, 2, 40'h00_0141_0000, 7, 5, BURST_INCR));
+    wait_cycles(2000);
+    if (trace) note($sformatf("stalled port A: write %s, %0d packets sent", model.writes[PORT_A][2].size() ? "outstanding" : "done",
+                              model.writes[PORT_A][2].size() ? model.writes[PORT_A][2][0].packets_sent : 0));
+    if (!master_b.quiet() || model.outstanding(PORT_B) != 0) fail("port B stopped behind port A's stalled reads");
+    if (model.writes[PORT_A][2].size() != 0) fail("port A write stopped behind port A's stalled reads");
+    master_a.hold_r = 0;
+    wait_drain(8000, "stalled port A");
+  endtask
+
+  // MIXED TRAFFIC
+  task automatic test_mixed();
+    set_round_trip(10, 500, 0, 24);
+    noc.credit_delay = 12;
+    master_a.rready_percent = 90;
+    master_b.rready_percent = 75;
+    master_a.bready_percent = 80;
+    master_b.bready_percent = 60;
+    master_a.w_gap_percent = 10;
+    master_b.w_gap_percent = 25;
+    master_a.ar_gap_percent = 10;
+    master_b.aw_gap_percent = 10;
+    wait_admission_open();
+    start_traffic(int'(cycle) + 16000, 64, 15, 45, 6);
+    stream_ids = 4;
+    stream_a = 1;
+    wait_cycles(5000);
+    stream_a = 0;
+    stream_b = 1;
+    wait_cycles(5000);
+    stream_b = 0;
+    wait_traffic();
+    wait_drain(10000, "mixed traffic");
+  endtask

@@ -202,7 +202,6 @@ module etsch_niu #(
     .ID_W          (5),
     .DATA_W        (256),
     .R_QUEUE_DEPTH (8),
-    .R_START       (4),
     .B_SLOTS       (32)
   ) u_port_a (
     .clk_core    (clk_core),
@@ -337,7 +336,6 @@ module etsch_niu #(
     .ID_W          (4),
     .DATA_W        (128),
     .R_QUEUE_DEPTH (16),
-    .R_START       (16),
     .B_SLOTS       (16)
   ) u_port_b (
     .clk_core    (clk_core),
@@ -611,6 +609,7 @@ module etsch_niu #(
   logic [3:0]          select_valid;
   logic [3:0][8:0]     select_entry;
   logic [3:0]          select_take;
+  logic [3:0]          select_look;
   logic [8:0]          info_entry;
   logic                info_complete;
   logic                info_has_next;
@@ -622,6 +621,8 @@ module etsch_niu #(
   logic [3:0]          look_sure;
   logic [3:0]          look_request;
   logic [3:0][8:0]     look_entry;
+  logic [3:0]          look_pick;
+  logic [8:0]          look_pick_entry;
   logic [3:0]          look_grant;
   logic                write_turn;
   logic [4:0]          attr_id;
@@ -636,37 +637,46 @@ module etsch_niu #(
   // The four release engines share the entry lookup and the attribute read.
   // A follower of unknown state is looked up only when no other engine asks.
   // Then port A reads go first for their latency, and writes take turns
-  // with port B reads, so neither can hold the other off.
+  // with port B reads, so neither can hold the other off. The winner and its
+  // entry are registered, and the lookup is made in the next cycle.
   assign look_request = ((look_valid & look_sure) != '0) ? (look_valid & look_sure) : look_valid;
 
   always_comb begin
-    look_grant = '0;
+    look_pick = '0;
     if (look_request[0]) begin
-      look_grant[0] = 1'b1;
+      look_pick[0] = 1'b1;
     end else if (look_request[2] && !(write_turn && (look_request[1] || look_request[3]))) begin
-      look_grant[2] = 1'b1;
+      look_pick[2] = 1'b1;
     end else if (look_request[1] && !(write_turn && look_request[3])) begin
-      look_grant[1] = 1'b1;
+      look_pick[1] = 1'b1;
     end else if (look_request[3]) begin
-      look_grant[3] = 1'b1;
+      look_pick[3] = 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       write_turn <= 1'b0;
-    end else if (look_grant != '0) begin
-      write_turn <= !write_turn;
+      look_grant <= '0;
+    end else begin
+      look_grant <= look_pick;
+      if (look_pick != '0) begin
+        write_turn <= !write_turn;
+      end
     end
   end
 
   always_comb begin
-    info_entry = look_entry[0];
+    look_pick_entry = look_entry[0];
     for (int engine = 3; engine >= 1; engine--) begin
-      if (look_grant[engine]) begin
-        info_entry = look_entry[engine];
+      if (look_pick[engine]) begin
+        look_pick_entry = look_entry[engine];
       end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    info_entry <= look_pick_entry;
   end
 
   niu_tracker #(
@@ -702,6 +712,7 @@ module etsch_niu #(
     .select_valid    (select_valid),
     .select_entry    (select_entry),
     .select_take     (select_take),
+    .select_look     (select_look),
     .info_entry      (info_entry),
     .info_complete   (info_complete),
     .info_has_next   (info_has_next),
@@ -858,6 +869,7 @@ module etsch_niu #(
     .select_valid     (select_valid[0]),
     .select_entry     (select_entry[0]),
     .select_take      (select_take[0]),
+    .select_look      (select_look[0]),
     .look_valid       (look_valid[0]),
     .look_sure        (look_sure[0]),
     .look_entry       (look_entry[0]),
@@ -909,6 +921,7 @@ module etsch_niu #(
     .select_valid     (select_valid[2]),
     .select_entry     (select_entry[2]),
     .select_take      (select_take[2]),
+    .select_look      (select_look[2]),
     .look_valid       (look_valid[2]),
     .look_sure        (look_sure[2]),
     .look_entry       (look_entry[2]),
@@ -978,6 +991,7 @@ module etsch_niu #(
     .select_valid     (select_valid[1]),
     .select_entry     (select_entry[1]),
     .select_take      (select_take[1]),
+    .select_look      (select_look[1]),
     .look_valid       (look_valid[1]),
     .look_sure        (look_sure[1]),
     .look_entry       (look_entry[1]),
@@ -1042,6 +1056,7 @@ module etsch_niu #(
     .select_valid     (select_valid[3]),
     .select_entry     (select_entry[3]),
     .select_take      (select_take[3]),
+    .select_look      (select_look[3]),
     .look_valid       (look_valid[3]),
     .look_sure        (look_sure[3]),
     .look_entry       (look_entry[3]),

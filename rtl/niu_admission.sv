@@ -112,6 +112,7 @@ module niu_admission #(
   // Sources and entry classes share one numbering:
   // 0 port A read, 1 port A write, 2 port B read, 3 port B write.
   logic [3:0][8:0]      in_use;
+  logic [3:0]           entry_freed;       // registered entry frees
   logic [3:0]           room;
   logic [CREDIT_W-1:0]  credits;
   logic [5:0]           a_slots;
@@ -188,9 +189,11 @@ module niu_admission #(
   assign b_chunks_ok = b_bonus ? ({1'b0, b_ar_len[7:1]} <= b_run) : ({1'b0, b_ar_len[7:1]} < b_run);
 
   // CHECKS
+  // An entry freed in the last cycle makes room before it leaves the count,
+  // which never exceeds the quota.
   always_comb begin
     for (int class_index = 0; class_index < 4; class_index++) begin
-      room[class_index] = (in_use[class_index] < QUOTA[class_index]);
+      room[class_index] = (in_use[class_index] < QUOTA[class_index]) || entry_freed[class_index];
     end
   end
 
@@ -244,12 +247,14 @@ module niu_admission #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_use <= '0;
+      in_use      <= '0;
+      entry_freed <= '0;
     end else begin
+      entry_freed <= entry_free_valid;
       for (int class_index = 0; class_index < 4; class_index++) begin
         in_use[class_index] <= in_use[class_index]
                                + 9'(grant[class_index] && takes_entry[class_index])
-                               - 9'(entry_free_valid[class_index]);
+                               - 9'(entry_freed[class_index]);
       end
     end
   end

@@ -25,17 +25,26 @@ module niu_clocks (
 );
 
   logic       div_run;
+  logic       div_count;
+  logic [2:0] run_history;  // div_run in the last three cycles
   logic [1:0] phase;
   logic       a_rst_core_n;
   logic       b_rst_core_n;
 
   // DIVIDER
+  // After the divider reset falls, the dividers run on until the phase is
+  // back at zero. The last clk_b edge then comes with the ports in reset, so
+  // that no port side keeps its ready through the clock stop. A divider
+  // reset that ends early clears the phase at once.
   always_ff @(posedge clk_core) begin
-    div_run <= div_rst_n;
+    div_run     <= div_rst_n;
+    run_history <= {run_history[1:0], div_run};
   end
 
+  assign div_count = div_run || ((run_history != 3'd0) && (phase != 2'd0) && !div_rst_n);
+
   always_ff @(posedge clk_core) begin
-    if (!div_run) begin
+    if (!div_count) begin
       phase       <= 2'd0;
       b_edge_core <= 1'b0;
     end else begin

@@ -58,6 +58,8 @@ module niu_entry_finder #(
   assign promote = (held_count != 2'd2) && (cand_valid != '0);
 
   // GROUP SEARCH
+  // The group that would promote hides its candidate whether or not a
+  // promotion is made, which keeps the held count off the search.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [31:0] open;
     logic [4:0]  first;
@@ -80,7 +82,7 @@ module niu_entry_finder #(
       if (pending_valid && pending_entry[8:5] == 4'(group)) begin
         open[pending_entry[4:0]] = 1'b0;
       end
-      if (promote && promote_select[group]) begin
+      if (promote_select[group]) begin
         open[cand_index[group]] = 1'b0;
       end
     end

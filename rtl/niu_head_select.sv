@@ -7,7 +7,9 @@ module niu_head_select #(
   input  logic               rst_n,
 
   input  logic [ENTRIES-1:0] ready,
-  input  logic               take,        // the entry at the output is taken in this cycle
+  input  logic               take,
+  input  logic [8:0]         take_entry,  // an entry shown at the output in an earlier cycle
+  input  logic               look,        // take_entry is being looked up, and may be taken
   output logic               out_valid,
   output logic [8:0]         out_entry
 );
@@ -15,17 +17,12 @@ module niu_head_select #(
 
   logic [GROUPS-1:0] cand_valid;
   logic [4:0]        cand_index [GROUPS];
-  logic              taken_valid;
-  logic [8:0]        taken_entry;
-  logic              taken_old_valid;
-  logic [8:0]        taken_old_entry;
   logic [3:0]        pointer;
   logic [GROUPS-1:0] live;
   logic [GROUPS-1:0] upper;
   logic              pick_valid;
   logic [3:0]        pick_group;
   logic [4:0]        pick_index;
-  logic              repeat_taken;
 
   // FIRST LEVEL
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -59,13 +56,11 @@ module niu_head_select #(
   end
 
   // SECOND LEVEL
-  // A first-level result can still hold an entry taken in the last two
-  // cycles, since the tracker clears its head flag a cycle after the take.
+  // A first-level result can still hold the entry being looked up. It is
+  // hidden, so that the next request finds another entry at the output.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      live[group] = cand_valid[group]
-                    && !(taken_valid && taken_entry == {4'(group), cand_index[group]})
-                    && !(taken_old_valid && taken_old_entry == {4'(group), cand_index[group]});
+      live[group] = cand_valid[group] && !(look && take_entry == {4'(group), cand_index[group]});
       upper[group] = live[group] && (4'(group) >= pointer);
     end
   end
@@ -89,29 +84,20 @@ module niu_head_select #(
     end
   end
 
-  // A new output can still be the entry taken in this cycle.
-  assign repeat_taken = take && {pick_group, pick_index} == out_entry;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid       <= 1'b0;
-      taken_valid     <= 1'b0;
-      taken_old_valid <= 1'b0;
-      pointer     <= '0;
+      out_valid <= 1'b0;
+      pointer   <= '0;
     end else begin
-      out_valid       <= pick_valid && !repeat_taken;
-      taken_valid     <= take;
-      taken_old_valid <= taken_valid;
+      out_valid <= pick_valid;
       if (take) begin
-        pointer <= (out_entry[8:5] == 4'(GROUPS - 1)) ? 4'd0 : out_entry[8:5] + 4'd1;
+        pointer <= (take_entry[8:5] == 4'(GROUPS - 1)) ? 4'd0 : take_entry[8:5] + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    out_entry       <= {pick_group, pick_index};
-    taken_entry     <= out_entry;
-    taken_old_entry <= taken_entry;
+    out_entry <= {pick_group, pick_index};
   end
 
 endmodule

@@ -3,7 +3,6 @@ module niu_port_b #(
   parameter int ID_W          = 4,
   parameter int DATA_W        = 128,
   parameter int R_QUEUE_DEPTH = 8,
-  parameter int R_START       = 4,
   parameter int B_SLOTS       = 16,
   localparam int STRB_W = DATA_W / 8
 ) (
@@ -115,7 +114,6 @@ module niu_port_b #(
     .ID_W          (ID_W),
     .DATA_W        (DATA_W),
     .R_QUEUE_DEPTH (R_QUEUE_DEPTH),
-    .R_START       (R_START),
     .B_SLOTS       (B_SLOTS)
   ) u_unit (
     .*

@@ -2,6 +2,7 @@
 module niu_port_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 8,                      // a power of two
+  parameter bit HEAD_REG = 1'b0,                // head_data comes from a register
   localparam int PTR_W = $clog2(DEPTH),
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (
@@ -18,12 +19,23 @@ module niu_port_fifo #(
   output logic [WIDTH-1:0]   head_data
 );
 
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [DEPTH-1:0] slot_clk;
-  logic [WIDTH-1:0] slot [DEPTH];
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [COUNT_W-1:0] count_step;
+  logic [DEPTH-1:0]   slot_clk;
+  logic [WIDTH-1:0]   slot [DEPTH];
 
   // POINTERS
+  // The count steps are formed from the register, so that push and pop
+  // only select among them.
+  always_comb begin
+    case ({push, pop})
+      2'b10:   count_step = count + COUNT_W'(1);
+      2'b01:   count_step = count - COUNT_W'(1);
+      default: count_step = count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -32,7 +44,7 @@ module niu_port_fifo #(
     end else begin
       write_ptr <= write_ptr + PTR_W'(push) - PTR_W'(drop);
       read_ptr  <= read_ptr + PTR_W'(pop);
-      count     <= count + COUNT_W'(push) - COUNT_W'(pop) - drop;
+      count     <= count_step - drop;
     end
   end
 
@@ -54,6 +66,26 @@ module niu_port_fifo #(
     assign slot[i] = value;
   end
 
-  assign head_data = slot[read_ptr];
+  // HEAD
+  // The registered head is loaded with the slot that becomes the head, or
+  // with the pushed word when it is written into that slot.
+  if (HEAD_REG) begin : g_head_reg
+    logic [PTR_W-1:0] read_next;
+    logic [WIDTH-1:0] head_q;
+
+    assign read_next = read_ptr + PTR_W'(pop);
+
+    always_ff @(posedge clk) begin
+      if (push && write_ptr == read_next) begin
+        head_q <= push_data;
+      end else begin
+        head_q <= slot[read_next];
+      end
+    end
+
+    assign head_data = head_q;
+  end else begin : g_head_mux
+    assign head_data = slot[read_ptr];
+  end
 
 endmodule

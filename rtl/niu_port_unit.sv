@@ -4,7 +4,6 @@ module niu_port_unit #(
   parameter int DATA_W        = 256,
   parameter int R_QUEUE_DEPTH = 8,
   parameter int B_SLOTS       = 32,
-  parameter int R_START       = 4,           // beats queued before a longer read starts
   localparam int STRB_W = DATA_W / 8
 ) (
   input  logic              clk_core,
@@ -121,12 +120,14 @@ module niu_port_unit #(
   localparam int BQ_CNT_W = $clog2(B_SLOTS + 1);
 
   // PORT RESET
-  // The divider reset pin is used before its register as well, because the
-  // divided clock can stop on the edge that registers it. The port side then
-  // always sees a reset on its last edge and never restarts with a stale ready.
+  // The port side also takes the divider reset pin, because its clock can
+  // stop on the edge that registers the pin. The core side moves nothing
+  // while port_run is low, which follows the pin a cycle later.
   logic open_link;
+  logic open_core;
 
   assign open_link   = port_rst_n && port_run && div_rst_n;
+  assign open_core   = port_rst_n && port_run;
   assign port_active = port_run;
 
   // READ ADDRESS
@@ -150,7 +151,7 @@ module niu_port_unit #(
     .out_data  (ar_skid_data)
   );
 
-  assign ar_take = port_edge && open_link && ar_skid_valid && (ar_count != 2'(Q_DEPTH));
+  assign ar_take = port_edge && open_core && ar_skid_valid && (ar_count != 2'(Q_DEPTH));
 
   niu_port_fifo #(
     .WIDTH (ADDR_W),
@@ -193,7 +194,7 @@ module niu_port_unit #(
     .out_data  (aw_skid_data)
   );
 
-  assign aw_take = port_edge && open_link && aw_skid_valid && (aw_count != 2'(Q_DEPTH));
+  assign aw_take = port_edge && open_core && aw_skid_valid && (aw_count != 2'(Q_DEPTH));
 
   // A port reset keeps only a head write that has started on the link.
   always_comb begin
@@ -244,11 +245,12 @@ module niu_port_unit #(
     .out_data  ({w_skid_last, w_skid_data})
   );
 
-  assign w_take = port_edge && open_link && w_skid_valid && (w_count != 4'(W_DEPTH)) && !finishing;
+  assign w_take = port_edge && open_core && w_skid_valid && (w_count != 4'(W_DEPTH)) && !finishing;
 
   niu_port_fifo #(
-    .WIDTH (WBEAT_W),
-    .DEPTH (W_DEPTH)
+    .WIDTH    (WBEAT_W),
+    .DEPTH    (W_DEPTH),
+    .HEAD_REG (1'b1)
   ) u_w_buffer (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
@@ -340,35 +342,26 @@ module niu_port_unit #(
 
   // READ DATA
   logic [RQ_CNT_W-1:0] r_count;
-  logic [RBEAT_W:0]    r_head;
+  logic [RBEAT_W-1:0]  r_head;
   logic                r_skid_ready;
   logic                r_move;
   logic                r_discard;
   logic                r_push_discard;
   logic [RBEAT_W-1:0]  r_out;
-  logic                r_push_first;           // the next pushed beat starts a read
-  logic [RQ_CNT_W-1:0] r_lasts;                // queued beats with RLAST
-  logic                r_head_first;
-  logic                r_start_ok;
 
-  // Release reads can wait behind response writes to their bank, so a read
-  // leaves the queue only once its last beat or R_START beats are queued.
-  // Its beats then leave back to back.
-  assign r_head_first = r_head[RBEAT_W];
-  assign r_start_ok   = !r_head_first || (r_lasts != '0) || (r_count >= RQ_CNT_W'(R_START));
-  assign r_move       = port_edge && open_link && (r_count != '0) && r_skid_ready && r_start_ok;
+  assign r_move         = port_edge && open_core && (r_count != '0) && r_skid_ready;
   assign r_discard      = !port_run && (r_count != '0);
   assign r_push_discard = !port_run && (r_count == '0) && r_push;
 
   niu_port_fifo #(
-    .WIDTH (RBEAT_W + 1),
+    .WIDTH (RBEAT_W),
     .DEPTH (R_QUEUE_DEPTH)
   ) u_r_queue (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .push      (r_push && !r_push_discard),
-    .push_data ({r_push_first, r_id, r_resp, r_last, r_data}),
+    .push_data ({r_id, r_resp, r_last, r_data}),
     .pop       (r_move || r_discard),
     .drop      ('0),
     .count     (r_count),
@@ -383,21 +376,6 @@ module niu_port_unit #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      r_push_first <= 1'b1;
-      r_lasts      <= '0;
-    end else begin
-      if (!port_run) begin
-        r_push_first <= 1'b1;
-      end else if (r_push) begin
-        r_push_first <= r_last;
-      end
-      r_lasts <= r_lasts + RQ_CNT_W'(r_push && !r_push_discard && r_last)
-                         - RQ_CNT_W'((r_move || r_discard) && r_head[RBEAT_W - ID_W - 3]);
-    end
-  end
-
   niu_port_skid #(
     .WIDTH (RBEAT_W)
   ) u_r_skid (
@@ -406,7 +384,7 @@ module niu_port_unit #(
     .scan_en   (scan_en),
     .in_valid  (r_move),
     .in_ready  (r_skid_ready),
-    .in_data   (r_head[RBEAT_W-1:0]),
+    .in_data   (r_head),
     .out_valid (rvalid),
     .out_pop   (rready),
     .out_data  (r_out)
@@ -430,7 +408,7 @@ module niu_port_unit #(
   // discarded, so the master's bready bounds the writes in flight. At most
   // one slot returns a cycle, and a discard waits for a take in progress.
   assign b_accept       = port_edge && b_taken;
-  assign b_move         = port_edge && open_link && (b_count != '0) && b_skid_ready;
+  assign b_move         = port_edge && open_core && (b_count != '0) && b_skid_ready;
   assign b_discard      = !port_run && (b_count != '0) && !b_accept;
   assign b_push_discard = !port_run && (b_count == '0) && b_push && !b_accept;
   assign b_flush        = !port_run && (b_held != 2'd0) && !b_taken && !b_discard && !b_push_discard;

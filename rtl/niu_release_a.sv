@@ -10,6 +10,7 @@ module niu_release_a #(
   input  logic            select_valid,
   input  logic [8:0]      select_entry,
   output logic            select_take,
+  output logic            select_look,
 
   // ENTRY LOOKUP
   output logic            look_valid,
@@ -107,6 +108,7 @@ module niu_release_a #(
     .select_valid     (select_valid),
     .select_entry     (select_entry),
     .select_take      (select_take),
+    .select_look      (select_look),
     .look_valid       (look_valid),
     .look_sure        (look_sure),
     .look_entry       (look_entry),
@@ -201,14 +203,20 @@ module niu_release_a #(
 
   // PUSH
   // Every beat of a read carries the worst status of the read, unless the
-  // beat itself is uncorrectable.
+  // beat itself is uncorrectable. The decoded beat goes straight into the R
+  // queue, which registers it.
+  assign r_push = data_valid;
+  assign r_id   = data_id;
+  assign r_data = corrected;
+  assign r_resp = (double_error != '0) ? 2'b10 : ((data_status == 2'b01) ? 2'b00 : data_status);
+  assign r_last = data_last;
+
+  // ERROR COUNTING
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_push     <= 1'b0;
       ecc_corr   <= 1'b0;
       ecc_uncorr <= 1'b0;
     end else begin
-      r_push     <= data_valid;
       ecc_corr   <= data_valid && (single_error != '0) && (double_error == '0);
       ecc_uncorr <= data_valid && (double_error != '0);
     end
@@ -216,10 +224,6 @@ module niu_release_a #(
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      r_id     <= data_id;
-      r_data   <= corrected;
-      r_resp   <= (double_error != '0) ? 2'b10 : ((data_status == 2'b01) ? 2'b00 : data_status);
-      r_last   <= data_last;
       ecc_tag  <= data_tag;
       ecc_beat <= data_beat;
     end

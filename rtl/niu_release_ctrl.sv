@@ -13,12 +13,13 @@ module niu_release_ctrl #(
   input  logic            select_valid,
   input  logic [8:0]      select_entry,
   output logic            select_take,
+  output logic            select_look,    // a selected entry is being looked up
 
-  // ENTRY LOOKUP (shared, attributes one cycle later)
+  // ENTRY LOOKUP (shared, made a cycle after the request, attributes a cycle later)
   output logic            look_valid,
   output logic            look_sure,      // not a follower of unknown state
   output logic [8:0]      look_entry,
-  input  logic            look_grant,
+  input  logic            look_grant,     // the lookup requested last cycle is made now
   input  logic            info_complete,
   input  logic            info_has_next,
   input  logic [8:0]      info_next,
@@ -98,6 +99,11 @@ module niu_release_ctrl #(
   logic            stage_followed;
 
   logic            last_follow;
+  logic            pend_follow;    // the lookup in progress is a follower
+  logic            pend_orphan;    // its predecessor left with the request
+  logic [8:0]      pend_entry;
+  logic            hand_over;      // the entry ends while its successor is requested
+  logic            orphan_head;    // that successor was not taken, so it becomes a head
   logic [CW-1:0]   credits;
   logic            follow_ready;
   logic [8:0]      follow_ready_entry;
@@ -167,7 +173,7 @@ module niu_release_ctrl #(
   // after the lookup and even in the cycle in which the entry ends.
   assign cur_link   = link_valid && link_tail == cur_entry;
   assign stage_link = link_valid && link_tail == stage_entry;
-  assign look_link  = link_valid && link_tail == look_entry;
+  assign look_link  = link_valid && link_tail == pend_entry;
   assign next_known = cur_has_next || cur_link;
 
   // NEXT LOOKUP
@@ -185,23 +191,45 @@ module niu_release_ctrl #(
   assign follow_try   = tail_valid && tail_has_next && !(last_follow && select_valid)
                         && (follow_known || (!tail_tried && !select_valid));
 
-  // The request does not wait for the current beat, so the store read is
-  // made even if the entry then finds no room and is looked up again.
-  assign look_valid  = (!stage_valid || may_finish) && (follow_try || select_valid);
+  // The request does not wait for the current beat, so the lookup is made
+  // even if the entry then finds no room and is looked up again. No request
+  // is made while a lookup is in progress, because it can change the tail.
+  assign look_valid  = !look_grant && (!stage_valid || may_finish) && (follow_try || select_valid);
   assign look_sure   = !follow_try || follow_known;
   assign look_entry  = follow_try ? tail_next : select_entry;
-  assign space       = !stage_valid || moving;
+
+  // An entry that ends while the engine requests its successor leaves the
+  // successor to that lookup. The successor becomes a list head in the next
+  // cycle unless the lookup took it.
+  assign hand_over = done && !stage_valid && look_valid && follow_try;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_orphan <= 1'b0;
+    end else begin
+      pend_orphan <= hand_over;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pend_follow <= follow_try;
+    pend_entry  <= look_entry;
+  end
+
+  // LOOKUP
   // A looked-up entry is loaded whatever the lookup finds, and a follower
   // found incomplete is loaded as invalid. This keeps the wide lookup off
   // the load enables.
-  assign look_ok     = look_valid && look_grant && space;
-  assign found       = !follow_try || info_complete;
-  assign select_take = look_ok && !follow_try;
+  assign space       = !stage_valid || moving;
+  assign look_ok     = look_grant && space;
+  assign found       = !pend_follow || info_complete;
+  assign select_take = look_ok && !pend_follow;
+  assign select_look = look_grant && !pend_follow;
   assign to_cur      = look_ok && !stage_valid && moving;
   assign to_stage    = look_ok && !to_cur;
 
-  assign mark_tried    = look_ok && follow_try;
-  assign mark_followed = look_ok && follow_try && info_complete;
+  assign mark_tried    = look_ok && pend_follow;
+  assign mark_followed = look_ok && pend_follow && info_complete;
 
   assign stage_id_now    = stage_fresh ? attr_id : stage_id;
   assign stage_len_now   = stage_fresh ? attr_len : stage_len;
@@ -213,8 +241,10 @@ module niu_release_ctrl #(
   assign free_id    = id_now;
   assign free_tail  = !next_known;
 
-  assign head_set_valid = done && next_known && !cur_followed && !(mark_followed && !stage_valid);
-  assign head_set_entry = cur_link ? link_entry : cur_next;
+  assign orphan_head    = pend_orphan && !(look_grant && info_complete);
+  assign head_set_valid = (done && next_known && !cur_followed && !(mark_followed && !stage_valid) && !hand_over)
+                          || orphan_head;
+  assign head_set_entry = pend_orphan ? pend_entry : (cur_link ? link_entry : cur_next);
 
   // CONTROL STATE
   always_ff @(posedge clk) begin
@@ -241,7 +271,7 @@ module niu_release_ctrl #(
         stage_fresh <= 1'b0;
       end
       if (look_ok) begin
-        last_follow <= follow_try && info_complete;
+        last_follow <= pend_follow && info_complete;
       end
       follow_ready <= follow_complete;
       credits      <= credits + CW'(r_credit) - CW'(beat_valid);
@@ -267,7 +297,7 @@ module niu_release_ctrl #(
       cur_tried    <= stage_tried || mark_tried;
       cur_followed <= stage_followed || mark_followed;
     end else if (to_cur) begin
-      cur_entry    <= look_entry;
+      cur_entry    <= pend_entry;
       cur_beat     <= '0;
       cur_status   <= info_status;
       cur_drop     <= info_orphan || !port_active;
@@ -301,7 +331,7 @@ module niu_release_ctrl #(
   // STAGED ENTRY
   always_ff @(posedge clk) begin
     if (to_stage) begin
-      stage_entry    <= look_entry;
+      stage_entry    <= pend_entry;
       stage_status   <= info_status;
       stage_drop     <= info_orphan || !port_active;
       stage_has_next <= info_has_next || look_link;

@@ -69,7 +69,8 @@ module niu_rsp_ingress (
   logic         entry_write_1;
   logic [7:0]   left_1;
   logic [1:0]   entry_status_1;
-  logic [9:0]   slot_1;
+  logic [8:0]   first_1;
+  logic [7:0]   beat_1;
   logic [255:0] data_1;
 
   // Check stage
@@ -99,8 +100,6 @@ module niu_rsp_ingress (
   logic         complete_now;
   logic         fits;
   logic [31:0]  check_1;
-  logic         a_inject_used;
-  logic         b_inject_used;
   logic         a_inject;
   logic         b_inject;
 
@@ -171,7 +170,8 @@ module niu_rsp_ingress (
     entry_write_1  <= lookup_write;
     left_1         <= lookup_left;
     entry_status_1 <= lookup_status;
-    slot_1         <= {lookup_first, 1'b0} + {2'b00, beat_0};
+    first_1        <= lookup_first;
+    beat_1         <= beat_0;
     data_1         <= data_0;
   end
 
@@ -224,7 +224,7 @@ module niu_rsp_ingress (
     tag_2          <= tag_1;
     write_2        <= write_1;
     port_2         <= port_1;
-    slot_2         <= slot_1;
+    slot_2         <= {first_1, 1'b0} + {2'b00, beat_1};
     status_2       <= status_1;
     left_2         <= left_now - 8'd1;
     entry_status_2 <= worst(entry_status_now, status_1);
@@ -259,22 +259,12 @@ module niu_rsp_ingress (
   assign b_write_valid = valid_2 && !write_2 && port_2;
 
   // ERROR INJECTION
-  // A request is used once. It stays in use until the register clears it, so
-  // the beats behind the corrupted one are written as they are.
-  assign a_inject = a_write_valid && (inject_a_single || inject_a_double) && !a_inject_used;
-  assign b_inject = b_write_valid && (inject_b_single || inject_b_double) && !b_inject_used;
+  // The register clears a request at the end of the cycle that uses it. A
+  // write in that cycle is a new request and corrupts the next beat.
+  assign a_inject = a_write_valid && (inject_a_single || inject_a_double);
+  assign b_inject = b_write_valid && (inject_b_single || inject_b_double);
   assign inject_a_done = a_inject;
   assign inject_b_done = b_inject;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_inject_used <= 1'b0;
-      b_inject_used <= 1'b0;
-    end else begin
-      a_inject_used <= (a_inject_used || a_inject) && (inject_a_single || inject_a_double);
-      b_inject_used <= (b_inject_used || b_inject) && (inject_b_single || inject_b_double);
-    end
-  end
 
   assign a_write_slot  = slot_2;
   assign a_write_data  = {data_2[255:2],

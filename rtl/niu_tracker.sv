@@ -38,7 +38,8 @@ module niu_tracker #(
   // SELECTION (class 0 A read, 1 A write, 2 B read, 3 B write)
   output logic [3:0]             select_valid,
   output logic [3:0][8:0]        select_entry,
-  input  logic [3:0]             select_take,
+  input  logic [3:0]             select_take,     // the entry of the release lookup is taken
+  input  logic [3:0]             select_look,     // a selected entry is being looked up
 
   // RELEASE (one engine per class; the entry lookup is shared)
   input  logic [8:0]             info_entry,
@@ -84,10 +85,10 @@ module niu_tracker #(
   logic [1:0]              alloc_class;
   logic                    take_q;
   logic [8:0]              take_entry_q;
-  logic [8:0]              take_entry;
   logic [3:0]              head_set_q;
   logic [3:0][8:0]         head_set_entry_q;
   logic [ENTRIES-1:0]      head_new;
+  logic [ENTRIES-1:0]      hidden;
 
   // LIST APPEND
   // The link into the old tail is written one cycle after the allocation.
@@ -149,17 +150,9 @@ module niu_tracker #(
   // HEAD FLAG UPDATES
   // Takes and head sets reach the flags a cycle late, which keeps the
   // release engines' lookup out of the flags' fan-out. A registered head set
-  // already counts as a head for the selection, and the selectors mask a
-  // taken entry for two cycles. The engines share one lookup, so at most
-  // one entry is taken a cycle.
-  always_comb begin
-    take_entry = select_entry[0];
-    for (int class_index = 1; class_index < 4; class_index++) begin
-      if (select_take[class_index]) begin
-        take_entry = select_entry[class_index];
-      end
-    end
-  end
+  // already counts as a head for the selection. The engines share one
+  // lookup, so at most one entry is taken a cycle, and it is the entry being
+  // looked up.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,7 +165,7 @@ module niu_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    take_entry_q     <= take_entry;
+    take_entry_q     <= info_entry;
     head_set_entry_q <= head_set_entry;
   end
 
@@ -291,10 +284,19 @@ module niu_tracker #(
   end
 
   // HEAD-READY SELECTION
+  // An entry keeps its head flag until the end of the cycle after its take,
+  // so the entry being looked up and the entry taken in the last cycle are
+  // hidden from the first level of the selectors.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      hidden[e] = ((select_look != '0) && info_entry == 9'(e)) || (take_q && take_entry_q == 9'(e));
+    end
+  end
+
   for (genvar class_index = 0; class_index < 4; class_index++) begin : g_class
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
-        ready[class_index][e] = busy[e] && complete[e] && (head[e] || head_new[e])
+        ready[class_index][e] = busy[e] && complete[e] && (head[e] || head_new[e]) && !hidden[e]
                                 && port[e] == class_index[1] && write[e] == class_index[0];
       end
     end
@@ -302,12 +304,14 @@ module niu_tracker #(
     niu_head_select #(
       .ENTRIES (ENTRIES)
     ) u_select (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .ready     (ready[class_index]),
-      .take      (select_take[class_index]),
-      .out_valid (select_valid[class_index]),
-      .out_entry (select_entry[class_index])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .ready      (ready[class_index]),
+      .take       (select_take[class_index]),
+      .take_entry (info_entry),
+      .look       (select_look[class_index]),
+      .out_valid  (select_valid[class_index]),
+      .out_entry  (select_entry[class_index])
     );
   end
 

@@ -24,8 +24,6 @@ module niu_tracker_ram #(
   logic             macro_write;
   logic [6:0]       write_word;
   logic [1:0]       write_macro;
-  logic [6:0]       read_word;
-  logic [1:0]       read_macro;
   logic [1:0]       read_macro_q;
   logic             read_upper_q;
   logic [63:0]      write_data;
@@ -33,53 +31,40 @@ module niu_tracker_ram #(
   logic [21:0]      macro_word;
   logic [21:0]      upper_word;
 
-  // ADDRESS
-  // Entry e sits in macro e mod 3 at word e div 3. Below entry 384, e div 3
-  // equals (e * 171) >> 9.
-  function automatic logic [6:0] word_of(input logic [8:0] entry);
-    return 7'((18'(entry) * 18'd171) >> 9);
-  endfunction
-
-  function automatic logic [1:0] macro_of(input logic [8:0] entry);
-    return 2'(entry - 9'(word_of(entry)) * 9'd3);
-  endfunction
-
-  assign read_word   = word_of(read_entry);
-  assign read_macro  = macro_of(read_entry);
-
   // WRITE STAGE
   // The macro write is made one cycle after the grant, so that its word and
   // macro come from registers. An entry is read only after its responses
   // have arrived, long after this write.
   always_ff @(posedge clk) begin
-    macro_write <= write_valid && write_entry < 9'd384;
+    macro_write <= write_valid && write_entry[8:7] != 2'd3;
   end
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      write_word  <= word_of(write_entry);
-      write_macro <= macro_of(write_entry);
+      write_word  <= write_entry[6:0];
+      write_macro <= write_entry[8:7];
       write_data  <= {42'd0, write_first, write_len, write_id};
     end
   end
 
   // MACROS
+  // Entry e below 384 sits in macro e[8:7] at word e[6:0].
   for (genvar macro = 0; macro < 3; macro++) begin : g_macro
     niu_regfile_128x64 u_regfile (
       .clk   (clk),
       .wen   (macro_write && write_macro == 2'(macro)),
       .waddr (write_word),
       .wdata (write_data),
-      .ren   (read_valid && read_entry < 9'd384 && read_macro == 2'(macro)),
-      .raddr (read_word),
+      .ren   (read_valid && read_entry[8:7] == 2'(macro)),
+      .raddr (read_entry[6:0]),
       .rdata (macro_data[macro])
     );
   end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      read_macro_q <= read_macro;
-      read_upper_q <= (read_entry >= 9'd384);
+      read_macro_q <= read_entry[8:7];
+      read_upper_q <= (read_entry[8:7] == 2'd3);
     end
   end
 

@@ -1,0 +1,81 @@
+DESIGN_TOP := etsch_niu
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include mk/flow.mk
+-include tools/equiv.mk
+-include mk/scan.mk
+-include mk/layout.mk
+
+# MODEL CHECKS
+ifneq ($(wildcard mk/model.mk),)
+include mk/model.mk
+else
+model:
+	@echo "mk/model.mk is missing, so the protocol models can't run"
+	@exit 1
+.PHONY: model
+endif
+
+# FLOORPLAN RULES
+floorplan-rules: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def $<
+
+# The rules check must reject a layout that breaks them: exit 1, as opposed
+# to 2 for inputs that it can't read.
+floorplan-rules-selftest:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_floorplan.py --settings tests/cases/floorplan_bad/settings.tcl \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def tests/cases/floorplan_bad/bad.def \
+	    > $(BUILD)/floorplan_bad.txt 2>&1; status=$$?; cat $(BUILD)/floorplan_bad.txt; \
+	if [ $$status -ne 1 ]; then echo "floorplan rules ended with $$status on the bad layout"; exit 1; fi
+	@echo "floorplan rules rejected the bad layout as they must"
+
+# LAYOUT RESULT
+# Negative slack or router violations of the last stage fail unless
+# signoff/pending lists them.
+layout-result: $(BUILD)/6_final.odb
+	python3 scripts/check_layout_result.py --summary $(BUILD)/reports/final.summary \
+	    --logs '$(BUILD)/logs/6_final*.log'
+
+layout-result-selftest:
+	@if python3 scripts/check_layout_result.py --summary tests/cases/layout_result_negative/final.summary \
+	    --logs 'tests/cases/layout_result_negative/6_final*.log' \
+	    --pending tests/cases/layout_result_negative/pending; then \
+	    echo "the layout result check passed a failing layout"; exit 1; fi
+	@echo "the layout result check rejected the failing layout as it must"
+
+# SIGN-OFF
+# Each run gets a folder of its own, since a run empties its folder first.
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+signoff-early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
+
+# The whole sign-off on the final layout, and the project's own checks of
+# what it doesn't measure. Not part of CI.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_TOP)
+
+own-checks: scan-shift reset-check clock-reports slvt-share utilization floorplan-rules layout-result
+
+# CONTINUOUS INTEGRATION
+CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
+                layout-targets-selftest
+
+ci: signoff-function reset-check $(CI_SELFTESTS) place floorplan-rules signoff-early \
+    final layout-result equivalence
+
+.PHONY: ci floorplan-rules floorplan-rules-selftest layout-result layout-result-selftest \
+        signoff-function signoff-early signoff own-checks
+
+# BUILD FOLDER
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: clean

@@ -1,0 +1,31 @@
+# Numbers that the floorplan scripts use and scripts/check_floorplan.py holds
+# the layout to. Lengths in um. One "set NAME VALUE" a line.
+
+# RUN
+set thread_count 8
+
+# OUTLINE
+set core_utilization 0.62           ;# cells, taps and macros over the core
+set core_aspect 1.2                 ;# width over height
+set cell_growth 0.25                ;# scan flops, taps, repair and tree over the synthesized cells
+set core_margin 1.08                ;# core to die on every side, four rows
+set utilization_max 0.70            ;# placed cells, taps and macros over the core
+
+# MACROS
+set north_strip 30.0                ;# port A boundary logic above the macro rows
+set west_strip 25.0                 ;# port B boundary and ring node
+set east_strip 30.0                 ;# NoC boundary, response ingress and packetizer
+set pin_channel 6.0                 ;# between the pin edges of a facing pair
+set macro_halo 2.0                  ;# no rows this close to a macro
+set macro_orientations {R0 MY}      ;# pins on M4 at the left or the right edge
+
+# PINS
+set corner_pin_span 40.0            ;# clock, reset and test pins from the south-west corner
+
+# LAYERS
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set power_only_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.68

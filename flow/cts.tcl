@@ -1,0 +1,252 @@
+source flow/setup.tcl
+source flow/report.tcl
+
+# HOLD CELLS
+# setup.tcl bars the narrow cells, the delay cells among them. Hold repair
+# gets them back, since they give more delay for their width than buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+set block [ord::get_db_block]
+set time_unit [sta::unit_scale time]
+
+# SRAM CLOCK TAPS
+# The tree builder would put the SRAMs on a macro tree of their own, not
+# balanced against the registers. Each SRAM instead gets a buffer beside
+# its clock pin before the tree is built, so that the tree balances the
+# buffer with the registers. The buffer is moved up the tree afterwards.
+set dbu [$block getDbUnitsPerMicron]
+set sram_pins {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend sram_pins [$inst getName] [[$iterm getMTerm] getName]
+    }
+}
+foreach inst_name [dict keys $sram_pins] {
+    set pins [dict get $sram_pins $inst_name]
+    lassign [[[$block findInst $inst_name] findITerm [lindex $pins 0]] getAvgXY] found x y
+    set tap_buffer($inst_name) [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL \
+        -load_pins [lmap pin $pins {get_pins "$inst_name/$pin"}] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_tap -net_name sram_clock]
+    set tap_pin($inst_name) "$inst_name/[lindex $pins 0]"
+}
+detailed_placement
+puts "CTS [dict size $sram_pins] SRAM clock taps"
+
+# CLOCK TREE
+# SLVT buffers keep clk_core within its insertion limit. The skew bound
+# leaves half of the 60 ps limit to routing and the corners.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set_cts_config -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
+clock_tree_synthesis -max_skew 30 -no_inverters -apply_ndr root_only
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+# Latest rising arrival of a clock at a pin, in ps.
+proc clock_arrival {pin_name {clock clk_core}} {
+    global time_unit
+    set pin [get_pins $pin_name]
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set iterator [sta::Vertex_path_iterator $vertex rise max]
+    set arrival ""
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {[regexp "\\s$clock \\^ \\(clock" [$path tag]]} {
+            set value [expr {[$path arrival] / $time_unit}]
+            if {$arrival eq "" || $value > $arrival} {
+                set arrival $value
+            }
+        }
+    }
+    $iterator finish
+    return $arrival
+}
+
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk_core] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set arrival [clock_arrival [get_full_name $pin]]
+    if {$arrival ne ""} {
+        lappend register_arrivals $arrival
+    }
+}
+set register_mean [expr {[::tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set sram_target [expr {$register_mean - 50.0}]
+puts [format "CTS clk_core registers: %d, mean arrival %.1f ps" [llength $register_arrivals] $register_mean]
+
+# SRAM LEAD
+# SRAM clock pins lead the register mean by 50 ps. Each tap is tried on its
+# leaf net and on the two nets above it, and stays where its clock pin comes
+# nearest that target. The nets above lie close to the leaf buffer, so the
+# branch is short and the registers' arrivals hardly move.
+proc net_above {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                return ""
+            }
+            return [[$driver findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+foreach inst_name [dict keys $sram_pins] {
+    set input [[$block findInst [get_full_name $tap_buffer($inst_name)]] findITerm A]
+    set candidates [list [$input getNet]]
+    foreach level {1 2} {
+        set above [net_above [lindex $candidates end]]
+        if {$above eq "" || $above eq "NULL"} break
+        lappend candidates $above
+    }
+    set best ""
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [clock_arrival $tap_pin($inst_name)]
+        if {$best eq "" || abs($arrival - $sram_target) < abs($best_arrival - $sram_target)} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    $input disconnect
+    $input connect $best
+    set tap_net($inst_name) [$best getName]
+    set_dont_touch $tap_buffer($inst_name)
+}
+estimate_parasitics -placement
+
+set file [open $build/reports/cts.sram_clocks w]
+puts $file [format "register mean arrival %.1f ps, SRAM clock pin target %.1f ps" $register_mean $sram_target]
+foreach inst_name [dict keys $sram_pins] {
+    set arrival [clock_arrival $tap_pin($inst_name)]
+    puts $file [format "%-50s %-26s pin %6.1f  lead %6.1f" $inst_name $tap_net($inst_name) \
+        $arrival [expr {$register_mean - $arrival}]]
+}
+close $file
+
+# UNBUFFERED CLOCK NETS
+# The tree builder stops at a plain gate in a clock path, such as the ring
+# clock mux, and leaves its registers on the gate's own output. Such a net
+# gets a tree of its own, and one with ten registers or fewer a single
+# buffer, which the builder may not give it.
+array unset unbuffered
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    if {[string match BUF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} continue
+    incr unbuffered([get_full_name $net])
+}
+set tree_nets {}
+foreach net_name [array names unbuffered] {
+    if {$unbuffered($net_name) > 10} {
+        lappend tree_nets $net_name
+    } else {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets $net_name] \
+            -buffer_name small_clock -net_name small_clock
+    }
+    puts "CTS unbuffered clock net $net_name, $unbuffered($net_name) registers"
+}
+if {[llength $tree_nets] > 0} {
+    clock_tree_synthesis -clk_nets $tree_nets -max_skew 30 -no_inverters -apply_ndr none
+}
+estimate_parasitics -placement
+
+# TEST CLOCK AT THE RING MUX
+# In test mode clk_core reaches the ring registers through the ring clock
+# mux, which the tree builder hangs on a core leaf, and the ring tree behind
+# it, so they would be clocked about 100 ps after the core registers and
+# paths into them would miss hold in shift mode. The mux's clk_core inputs
+# are fed from the trunk instead, through delay cells beside the mux, until
+# the ring registers meet the core register mean. A branch of the trunk
+# delays every register alike, so the core tree keeps its skew.
+source flow/ring_clock_mux.tcl
+set root_buffer [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
+set trunk [[$root_buffer findITerm Y] getNet]
+foreach mux $ring_clock_muxes {
+    set core_pins {}
+    set ring_input ""
+    foreach pin [get_pins -of_objects [get_cells $mux] -filter "direction == input"] {
+        if {[clock_arrival [get_full_name $pin] clk_ring] ne ""} {
+            set ring_input [get_full_name $pin]
+        } elseif {[clock_arrival [get_full_name $pin]] ne ""} {
+            lappend core_pins [get_full_name $pin]
+        }
+    }
+    if {$ring_input eq "" || [llength $core_pins] == 0} continue
+
+    set ring_arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock clk_ring] {
+        lappend ring_arrivals [clock_arrival [get_full_name $pin] clk_ring]
+    }
+    set ring_latency [expr {[::tcl::mathop::+ {*}$ring_arrivals] / [llength $ring_arrivals]
+                            - [clock_arrival $ring_input clk_ring]}]
+    set target [expr {$register_mean - $ring_latency}]
+
+    set inst [$block findInst $mux]
+    foreach pin $core_pins {
+        set iterm [$inst findITerm [lindex [split $pin /] end]]
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    estimate_parasitics -placement
+    set arrival [clock_arrival [lindex $core_pins 0]]
+    # Each step takes the largest cell whose delay, guessed first and then
+    # as measured, still fits.
+    set step_delay [dict create HB4xp67_ASAP7_75t_R 70.0 HB1xp67_ASAP7_75t_R 45.0 BUFx2_ASAP7_75t_R 18.0]
+    set cells 0
+    while {$target - $arrival > 10.0 && $cells < 16} {
+        set cell BUFx2_ASAP7_75t_R
+        foreach candidate {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {
+            if {[dict get $step_delay $candidate] <= $target - $arrival + 5.0} {
+                set cell $candidate
+                break
+            }
+        }
+        set delay_cell [insert_buffer -buffer_cell $cell -load_pins [get_pins $core_pins] \
+                            -location $location -buffer_name ring_test_clock -net_name ring_test_clock]
+        set_dont_touch $delay_cell
+        incr cells
+        estimate_parasitics -placement
+        set before $arrival
+        set arrival [clock_arrival [lindex $core_pins 0]]
+        dict set step_delay $cell [expr {$arrival - $before}]
+    }
+    puts [format "CTS ring mux %s: clk_core at %.1f ps after %d delay cells, target %.1f ps" \
+        $mux $arrival $cells $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays count from the mean register arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source flow/ring_clock_mux.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_stage cts_tree
+report_clock_skew -digits 1 > $build/reports/cts_tree.skew
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew -digits 1 > $build/reports/cts.skew
+report_cts -out_file $build/reports/cts.tree
+
+write_db $build/4_1_cts.odb

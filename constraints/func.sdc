@@ -81,9 +81,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # shift mode, where these paths are timed.
 set_false_path -to [get_ports scan_out*]
 # scan_in feeds only the scan inputs of the chains' first flops, which take
-# their functional input while scan_en is low. Without this the pin would be
-# timed into the ring flops on the core clock's budget.
-set_false_path -from [get_ports scan_in*]
+# their functional input while scan_en is low. The pins are bounded at one
+# shift period, since chain 15 starts in the ring domain and the path would
+# otherwise be timed on the core clock's budget.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 
 # PORT A (NORTH)
 set outside [at_mean_arrival clk_a]

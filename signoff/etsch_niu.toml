@@ -35,3 +35,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the clock gates' test enables join scan_en there"
+
+# PORTS THAT THE SPECIFICATION'S LIMITS DON'T NAME
+# Clocks, resets and test pins come from the SoC like the other inputs, and
+# the tester drives and samples every port in shift mode a fifth of the
+# shift period from the clock edge.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

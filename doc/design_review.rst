@@ -7,6 +7,12 @@ Findings R1 to R10 come from the first review, and each was fixed in the plan.
 A second review, made by reading the plan and the requirements with nothing run, found S1 to S3, which are fixed by the design decisions in the specification (entry quotas, credit hold and quiet window).
 No fix relaxed a requirement.
 
+M1 to M5 are the counterexamples of the protocol models that needed a decision of their own (the credit hold and the closed admission in the quiet window are S2 and S3).
+C1 is a change of the architecture made after the review, and it is reviewed in the same way.
+
+The last column names the testbench run (``+test=`` name) or the check that covers each case.
+The size regression runs the testbench at 96 and 448 entries, and the four-state reset check is the short four-state simulation of the reset sequence.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 26
@@ -21,56 +27,57 @@ No fix relaxed a requirement.
        Each released head needs a head-flag update and two selector levels before its successor goes, so the ID releases once every 3 core cycles, 67% of full rate.
      - high
      - The release engine follows the list and releases a complete successor without passing the selector.
-     - Port A single-beat reads on one ARID at a fixed 100-cycle round trip, read rate 100%.
+     - ``one_id``: single-beat reads on one ID at a fixed 100-cycle round trip must give a beat at every port cycle, first on port A, then on port B.
    * - R2
      - A 256-beat port B write admitted with 8 beats buffered holds the link for about 1,000 cycles.
        Queued read headers take the credits the open packet needs, and a DMA whose later W beats wait on a read queued behind the packet never finishes.
      - high
      - Writes leave as packets of at most 8 beats, each granted only with all its beats buffered and its credits taken at the grant.
        The entry counts the packets' responses.
-     - Port B 16-beat write whose beats 9 to 16 wait on a read issued after beat 8, with a progress watchdog.
-       Port A reads during a 256-beat port B write at a 21-cycle credit loop.
+     - ``credit_write``: a port B 16-beat write whose beats 9 to 16 wait on a read issued after beat 8, under a watchdog, and port A reads during a 256-beat port B write at a 21-cycle credit loop.
    * - R3
      - A core reset alone in mid-traffic.
        A new read reuses a tag while the old response to that tag is still in the NoC, and the old data is returned as the new read's data with OKAY.
      - high
      - A core reset also resets both ports' core side.
        Afterwards admission stays closed and responses are dropped and counted (see S3 for the window's length).
-     - Core reset alone for 10 cycles with 500-cycle responses in flight, the scoreboard checking every beat's tag, port and ID.
+     - ``reset_core``: a 10-cycle core reset with about 700 responses owed at a 500-cycle round trip, then reads that reuse the tags, every beat checked.
        Message model: no tag outstanding twice across a core reset.
    * - R4
      - A port A reset while a granted port A write waits behind another packet.
        The packetizer either takes the next write's beats, corrupting it, or drops the entry, which then never completes.
      - high
      - On a port reset every granted write of that port is finished on the link, missing beats with zero strobes, and the W buffer takes no new write until then.
-     - Port A reset with a granted write queued, then a new write in the first cycle after the reset.
-       The memory model checks both addresses and that every entry ends free.
+     - ``reset_ports``: a port A reset with a granted 3-packet write in flight, then a new write in the first port cycle after the reset.
+       The memory model checks both addresses, and every entry ends free.
    * - R5
      - With 448 entries, entries 384 to 447 map to a fourth attribute macro that does not exist.
      - high
-     - Entry e is kept in macro e mod 3 at word e div 3, and entries from 384 up keep their attributes in flops.
-       The full range 96 to 448 builds.
-     - Testbench regression at 96 and 448 entries with every entry filled.
+     - Entries from 384 up keep their attributes in flops, so the full range 96 to 448 builds with three macros.
+       The mapping of the lower entries was changed later (C1).
+     - Size regression at 96 and 448 entries, whose ``exhaust`` run fills every class to its quota or to the resource behind it.
    * - R6
      - ``rst_core_n`` released while ``div_rst_n`` still stops the divided clocks.
        The port side has had no clock edge, so admission's request flag is unknown and a random request can be sent.
      - high
      - Port resets are also synchronized into ``clk_core``, and the core treats a port as in reset while its reset or ``div_rst_n`` is low there.
-     - Four-state simulation releasing ``rst_core_n`` 80 cycles before ``div_rst_n``.
-       ``noc_req_valid`` is never unknown and no request leaves before the ports are out of reset.
+     - Four-state reset check, releasing ``rst_core_n`` 80 cycles before ``div_rst_n``: ``noc_req_valid`` is never unknown and no request leaves before the ports are out of reset.
+       Every testbench run starts with the same order.
    * - R7
      - Recycling at a 500-cycle round trip.
        The budget left out the free-entry search and the free-run register, so reuse came at the round trip plus 12 cycles, and port B needed 128.1 of 128 chunks.
      - medium
      - Every resource is reusable 10 cycles plus the round trip after its grant, with the free counted in the next cycle's check.
        The budget now counts every cycle.
-     - Workload run: both ports single-beat reads on many IDs at a fixed 500-cycle round trip, both read rates at least 99%, no admission stall for chunks or entries.
+     - ``rt500``: single-beat reads on 32 IDs on both ports at a fixed 500-cycle round trip, both read rates at least 99% and 0.74 grants a cycle or more.
+       ``workload`` gives the read rates at round trips of 100 to 500 cycles.
    * - R8
      - The free-entry finder held one index, found a cycle ahead.
        Grants in consecutive cycles (two of three at full rate) both take it, and two requests share a tag.
      - medium
      - The finder keeps two indices and masks both from its search.
-     - Assertion that no tag is sent while outstanding, under full-rate reads on both ports, with the grant rate reaching 0.75 a cycle.
+     - Every run: the NoC model fails a header whose tag is outstanding or still has responses in the NoC.
+       ``rt500`` reaches 0.75 grants a cycle.
        Pipeline model: the finder's indices are free, and every granted entry was free.
    * - R9
      - Core clock insertion.
@@ -93,20 +100,60 @@ No fix relaxed a requirement.
        Port B finds no free entry, and an accelerator that must drain write data first can't get an entry for its write.
      - high
      - Entry quotas by class (writes of each port, port B reads, port A reads), with ``TRACKER_ENTRIES`` raised to 416 so that the read quotas keep the 500-cycle round trip.
-     - Stall run: port A single-beat reads with ``pa_rready`` held low, while port B reads and writes on both ports must complete.
+     - ``exhaust``: port A issues its read quota and more with ``pa_rready`` held low, and port B's reads and writes and a port A write must complete meanwhile.
+       The same run fills each class to its quota with the responses held.
    * - S2
      - Writes starve because reads take each request credit as it returns.
        Both ports reading single beats at 0.75 flits a cycle over a 21-cycle loop keep 15.75 of 16 credits in use, and an 8-beat write packet needing 9 never gets them.
      - high
-     - Credit hold: when the round-robin pointer reaches a source that lacks only credits, no other source is granted until they have returned.
-     - Workload run: both ports single-beat reads at a 21-cycle credit loop with 8-beat writes mixed in, every write completing.
+     - Credit hold: admission picks among the sources that are ready apart from credits, and a pick that lacks only credits holds until they have returned.
+     - ``credit_write``: 8-beat packets on both ports and an 8-packet write while both ports stream single-beat reads at a 21-cycle credit loop, each packet granted within 64 cycles of its last W beat.
        Message model: a write packet short of credits is passed by at most three grants.
    * - S3
      - Old read data lands on reused tags after a core reset, because 1,024 cycles is too short.
        Four 256-beat port A reads and one 256-beat port B read owe 1,280 beats at one a cycle, and with a 500-cycle latency about 750 of them arrive after a fixed window.
      - high
      - The quiet window restarts at every dropped response and ends after 1,024 cycles without any.
-     - Core reset alone during four 256-beat port A reads and a 256-beat port B read at a 500-cycle round trip, then new reads on the same tags, the scoreboard checking every beat.
+     - ``reset_core``: two of the old responses are held back 700 and 900 cycles after the rest, and no request may leave until 1,024 cycles after the last one.
+       ``RSP_DROPPED`` must equal the responses sent in the window.
+   * - M1
+     - Message model: a port A read completes, the port is reset and leaves reset, and the read's beat then goes to the new master.
+     - high
+     - At a port reset every entry of the port is marked as an orphan, and release checks the mark on every beat.
+     - ``reset_ports``: each port reset alone in mid-traffic with reads outstanding, then reads and writes on the same IDs, whose beats the scoreboard checks.
+       Directed case ``model_orphan_after_port_reset``.
+   * - M2
+     - Message model with one release engine per port: port A's master never takes R, a read holds the engine with its first beat in the R queue, and a complete write behind it never gets its B response.
+     - high
+     - Each port releases writes apart from reads.
+     - ``exhaust``: a port A write completes while port A's reads are stalled.
+       Directed case ``model_write_response_behind_read``.
+   * - M3
+     - Pipeline model with the free run taken from the pointers: a 2-chunk and a 1-chunk read fill a 3-chunk ring, the pointers meet, and a third read takes an owned chunk.
+     - high
+     - Each chunk allocator keeps its free run in a counter.
+     - ``exhaust``: four 256-beat reads fill port A's 512 chunks and one fills port B's 128 with the responses held, and the next read must wait.
+       Directed case ``model_full_response_ring``.
+   * - M4
+     - Pipeline model: a same-ID read is granted in the cycle the list's only entry is released, and it is never made head.
+     - high
+     - An entry appended to a tail that is released in the same cycle becomes the list's head.
+     - ``one_id``: a single-ID stream appends to the list in every grant cycle while its tail is released.
+       Directed case ``model_append_to_released_tail``.
+   * - M5
+     - Pipeline model: the selector picks a 2-chunk read again while the engine is reading it out, and later releases the freed entry.
+     - high
+     - An entry leaves the head-ready set when release takes it and stays out until it is freed.
+     - ``bursts`` and ``mixed``: multi-beat reads of every burst type on few IDs, with every beat checked.
+       Directed case ``model_reselect_during_release``.
+   * - C1
+     - Change after review.
+       The plan kept entry e in attribute macro e mod 3 at word e div 3.
+       That needs a division by three on the macro address, and the spread bought nothing, because grants write one macro a cycle and the release engines share one attribute read a cycle.
+     - change
+     - Entry e below 384 is kept in macro e[8:7] at word e[6:0], and the write is made one cycle after the grant.
+       The R5 fix holds, since every size from 96 to 448 still builds with the same three macros.
+     - Size regression at 96 and 448 entries, and every run, whose reads and writes return the ID and length kept in the macros.
 
 Also taken into the plan from the first review's budget checks:
 

@@ -45,6 +45,7 @@ Clocking
   They are started by ``div_rst_n`` from the SoC clock controller.
   The initiators on ports A and B (the accelerator cluster and the safety-island DMA) must clock their AXI interfaces from their own copies, made by the same divider rule from the same ``clk_core`` and ``div_rst_n``, so that all copies stay in phase.
   With E0 the first ``clk_core`` edge that samples ``div_rst_n`` high, ``clk_a`` rises at E0 + 2, E0 + 4 and so on, and ``clk_b`` at E0 + 4, E0 + 8 and so on.
+  When ``div_rst_n`` falls, both run on up to and including the next ``clk_b`` edge, and the copies must stop at the same edge (the interface specification, Clock phase).
 - ``div_rst_n`` must be synchronous to ``clk_core``.
   It is registered once inside the block, with no synchronizer, and is timed with a 430 ps outside budget.
 - ``clk_ring`` (50 MHz) comes from the register ring and is asynchronous to the other clocks.
@@ -79,7 +80,9 @@ Reset sequencing
 - Every reset pin is synchronized on its domain's clock, for both edges.
   A reset must stay low for at least four cycles of its domain's clock with that clock running.
   While ``div_rst_n`` is low, the divided clocks are stopped, so a port reset must be held until four port cycles after ``div_rst_n`` has risen.
-- At power-up, hold every reset low with ``clk_core`` running, then release ``div_rst_n`` and ``rst_core_n`` in either order, and release the port resets with their initiators.
+- At power-up, hold every reset low with ``clk_core`` running, then release ``div_rst_n`` and ``rst_core_n`` in either order.
+  Release the port resets last, with their initiators, once the rule above allows.
+  The ports then open as after a port reset alone (the interface specification, Resets).
 - Transactions outstanding at a core reset get no response.
   The initiators of both ports must therefore be reset with the core.
 - Transactions outstanding at a port reset get no response, so that port's initiator must be reset with it.
@@ -102,7 +105,7 @@ The block relies on the NoC for the following.
   Same-ID writes to one address take effect in order only because of this.
 - A write is answered only once it has taken effect, so that a read issued after its B response sees it.
 - The NoC returns exactly one response per read beat and one per write packet, with the tag, beat or packet index and kind of the request, at most one response per core cycle.
-  The block does not check beat and packet indices, so a repeated or out-of-range response would corrupt another transaction.
+  The block does not check beat and packet indices, and the outcome of a repeated or out-of-range response is undefined.
   The response link has no ready, and the block never holds a response back.
 - Responses reach this instance by the source node in header bits [16:11], which is ``ring_node_id``.
 - The NoC computes beat addresses from the header (address, length, size, burst and packet index).

@@ -338,7 +338,9 @@ A testbench or neighbour that drives port A or B makes its own copy from ``clk_c
   ``clk_a`` rises at E0 + 2, E0 + 4, E0 + 6 and so on, and ``clk_b`` at E0 + 4, E0 + 8 and so on.
 - Each divided clock is high for the first half of the core cycle that starts at its rising edge.
 - Let F0 be the first rising edge of ``clk_core`` at which ``div_rst_n`` is sampled low.
-  A divided clock whose next rising edge falls on F0 + 1 still gives it, and gives none after that until the divider is started again.
+  Both divided clocks run on in their pattern up to and including the first ``clk_b`` edge at or after F0, which falls between F0 and F0 + 3 and is also a ``clk_a`` edge.
+  They give no edge after it until the divider is started again.
+  ``div_rst_n`` must stay low for at least four core cycles.
 - With ``test_mode`` high, both divided clocks follow ``clk_core`` edge for edge.
 
 AXI behaviour
@@ -348,7 +350,9 @@ AXI behaviour
   The block does not compute beat addresses, since the NoC target does so from the header.
 - Narrow transfers and strobes are passed through as they are.
 - The ports never interleave read data.
-  The beats of one read leave in beat order, back to back as far as ``rready`` allows, with ``rlast`` on beat ``arlen``.
+  The beats of one read leave in beat order, with ``rlast`` on beat ``arlen``, and no beat of another read comes between them.
+- ``rvalid`` may be low between two beats of one read even while ``rready`` is high, as AXI allows.
+  Response writes win the single-ported buffer banks, and a burst of responses can keep port B's one buffer macro busy for many cycles, so the next beat waits.
 - Write data must follow the order of the write addresses, as AXI4 requires.
   W beats may arrive before their AW, up to the 8 beats of the W buffer and the 2 of the boundary buffer.
 - ``wlast`` must mark beat ``awlen``, since the port uses it to close a write's last packet.
@@ -359,6 +363,8 @@ AXI behaviour
   An exclusive access gets OKAY, which AXI allows as a failed exclusive, and EXOKAY is never returned.
 - Each port's reads are admitted in arrival order, and so are its writes.
   A read that waits for response space (a 256-beat port B read waits for an empty port B buffer) holds back that port's later reads, whatever their IDs.
+- A write holds one of its port's B slots (32 on port A, 16 on port B) from its admission until its B response is taken (``bvalid`` and ``bready`` high) or discarded at a reset.
+  At most 32 writes of port A and 16 of port B are therefore admitted and not yet acknowledged, and while ``bready`` stays low, further writes wait at the port.
 
 Status
 ~~~~~~
@@ -456,18 +462,17 @@ Credits
 NoC response link
 -----------------
 
-The NoC returns one response per read beat (``noc_rsp_write`` = 0, ``noc_rsp_beat`` = beat index 0 to ``len``) and one per write packet (``noc_rsp_write`` = 1, ``noc_rsp_beat`` = packet index).
+The NoC returns one response per read beat (``noc_rsp_write`` = 0, ``noc_rsp_beat`` = beat index 0 to ``len``) and one per write packet (``noc_rsp_write`` = 1, ``noc_rsp_beat`` = packet index 0 to ``ceil((len + 1) / 8) - 1``).
 Responses come in any order, at most one per core cycle, and are never held back, since the block has reserved space for each.
 
-A response is dropped and counted in ``RSP_UNEXPECTED`` if any of these hold:
+A response is dropped and counted in ``RSP_UNEXPECTED`` when one of these holds, and in no other case:
 
 - its tag is not the index of an outstanding entry (a free entry, or an index of ``TRACKER_ENTRIES`` or more)
 - its entry has already received all its responses
 - ``noc_rsp_write`` differs from the entry's kind
 
 Beat and packet indices are not checked.
-The NoC must return exactly one response per read beat, with a beat index from 0 to ``len``, and one per write packet.
-A repeated or out-of-range response to an outstanding entry is not detected, and it can complete the entry early or overwrite another read's beat.
+A read beat index above ``len``, a second response for one read beat and a second response for one write packet are outside the protocol, and the outcome of each is undefined, unless the entry had already received all its responses, when the second rule drops it.
 
 Every response that arrives during the quiet window after a core reset is dropped and counted in ``RSP_DROPPED`` instead, without these checks.
 
@@ -511,8 +516,8 @@ Where requests meet
    * - an error on a port A and a port B beat in one cycle
      - Both counters count, and ``ERR_LOG`` records the port A beat if it was clear.
    * - two responses for one read beat or one write packet
-     - Not allowed on the NoC.
-       Both count as responses of the entry, unless the entry is complete by the second, which is then dropped and counted in ``RSP_UNEXPECTED``.
+     - Not allowed on the NoC, and the outcome is undefined.
+       A response that arrives after its entry is complete is dropped and counted in ``RSP_UNEXPECTED``.
    * - a ring access during a core reset
      - Answered after the core reset has ended, with the registers' reset values.
 
@@ -652,9 +657,41 @@ It falls three core edges after ``rst_a_n`` (``rst_b_n``) or ``rst_core_n`` fall
 It rises only at a rising edge of the port's clock, once the core copy of the port reset (two core cycles), the core reset and the divider reset have all ended.
 The port side is open while its own synchronized reset, the run state and ``div_rst_n`` are all high, and its ready and valid outputs are registered behind that.
 
-- ``awready``, ``wready`` and ``arready`` are low while the port is in reset.
-  They fall, together with ``rvalid`` and ``bvalid``, at the first port clock edge after the port side has closed.
-- They rise at the first port clock edge after the port side has opened again, and from then on every transfer is accepted as usual.
+While a port is in reset, ``awready``, ``wready``, ``arready``, ``rvalid`` and ``bvalid`` are low.
+They fall together:
+
+- after ``rst_a_n`` or ``rst_core_n`` falls, by the third rising edge of ``clk_a`` at the latest
+- after ``rst_b_n`` or ``rst_core_n`` falls, by the second rising edge of ``clk_b`` at the latest
+- after ``div_rst_n`` falls, at the first edge of each divided clock at or after F0 (see `Clock phase`_)
+
+After a reset the three ready outputs rise together at one rising edge of the port's clock, given in the table below, and are low at every edge before it.
+``rvalid`` and ``bvalid`` stay low until there is a response to a transfer accepted after the reset.
+A transfer offered in the port cycle that follows the edge is taken at the end of that cycle.
+When several resets end close together, the ready outputs rise at the latest of the edges that apply.
+
+.. list-table:: Edge at which the ready outputs rise
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Reset that ended
+     - Reference edge
+     - Ready outputs rise at
+   * - ``rst_a_n`` or ``rst_b_n``
+     - P1, the first rising edge of the port's clock after the pin rises
+     - the third edge of the port's clock, P1 + 2 port cycles (two edges for the synchronizer and one for the registered ready)
+   * - ``rst_core_n``
+     - C1, the first core edge that samples the pin high
+     - the second edge of the port's clock at or after C1 + 2 (the run state rises at the first)
+   * - ``div_rst_n``
+     - E0, the first core edge that samples the pin high
+     - the second edge of the restarted clock, E0 + 4 on port A and E0 + 8 on port B (the run state rises at the first)
+   * - power-on, in the order of the integration notes
+     - P1 of the port reset, which is released last
+     - the third edge of the port's clock, as after a port reset
+
+The table holds for pins that change away from a clock edge.
+A synchronizer that resolves late makes its row one edge later.
+
 - A transaction accepted before the ready outputs fall counts as outstanding at the reset.
   Its responses may stop at any beat, and nothing more comes for it once ``rvalid`` and ``bvalid`` have fallen.
 - A write outstanding at a port or core reset may take effect in part.
@@ -674,17 +711,14 @@ The port side is open while its own synchronized reset, the run state and ``div_
        Queued R beats and B responses are discarded.
        Port A's outstanding entries are freed without output when their responses arrive, also after the reset has ended.
        Port B, the NoC link and the registers go on.
-     - The ready outputs are first high after the third rising edge of ``clk_a`` after ``rst_a_n`` rises (two edges for the synchronizer and one for the registered ready).
-       The run state has risen by the second edge.
-       A transfer offered in the port cycle after that third edge is accepted as usual.
+     - Transfers are accepted from the edge in the table above.
        A new request on an ID whose old entries are still outstanding is returned after their responses have been discarded, so its latency can include the rest of their round trip.
    * - ``rst_core_n``
      - Resets the core side of both ports, the tracker, the allocators, the credit counter (to 16) and every register.
        Both ports stop, with their ready and valid outputs low, until it ends.
        Transactions outstanding at that moment get no response.
        A write packet being sent is cut off after the flits already sent.
-     - Each port's run state rises at the first rising edge of its clock at least three core edges after ``rst_core_n`` rises, and its ready outputs are first high after the next port clock edge.
-       Transfers are then accepted as usual, but nothing is granted until the quiet window has ended (at least 1,024 core cycles), after which they proceed normally.
+     - Transfers are accepted from the edge in the table above, but nothing is granted until the quiet window has ended (at least 1,024 core cycles), after which they proceed normally.
        Register accesses work during the window.
    * - ``rst_ring_n``
      - Resets the ring node.
@@ -693,13 +727,12 @@ The port side is open while its own synchronized reset, the run state and ``div_
        Registers and the rest of the block go on.
      - A frame whose header arrives after the synchronizer has released (two ``clk_ring`` cycles after ``rst_ring_n`` rises) is handled as usual.
    * - ``div_rst_n``
-     - Stops ``clk_a`` and ``clk_b`` after at most one more edge (see `Clock phase`_).
+     - Stops ``clk_a`` and ``clk_b`` after the next ``clk_b`` edge (see `Clock phase`_).
        The core treats both ports as in reset, with the outcome of a port reset for each.
        Transactions outstanding on either port may be partly answered or not at all, so their initiators must be reset with it.
        The core, the NoC link and the registers go on.
-     - The divided clocks restart at E0 + 2 (``clk_a``) and E0 + 4 (``clk_b``), and the run states rise at those edges.
-       The ready outputs are low at the first edge of each divided clock and first high after the second (E0 + 4 for port A, E0 + 8 for port B).
-       A transfer offered in the port cycle after that edge is accepted as usual.
+     - The divided clocks restart at E0 + 2 (``clk_a``) and E0 + 4 (``clk_b``).
+       Transfers are accepted from the edge in the table above.
 
 Quiet window
 ~~~~~~~~~~~~

@@ -27,7 +27,7 @@ Units
      - divider counter and gates, test clock mux, reset synchronizers, port run flags
    * - ``niu_port_a``, ``niu_port_b``
      - A or B, core
-     - AXI boundary registers and skid buffers in the port domain, ratio adapters into the core domain, W buffer (8 beats), R output queue, B queue
+     - AXI boundary registers and skid buffers in the port domain, ratio adapters into the core domain, W buffer (8 beats), R output queue (8 beats on port A, 16 on port B), B queue
    * - ``niu_admission``
      - core
      - one-cycle admission loop, class quotas, credit counter and credit hold, free-entry finder
@@ -77,9 +77,10 @@ It then follows the list.
 A next entry that is already complete is released straight away, without passing the selector again, so one ID can keep its port at full rate.
 Chunks are freed as their beats are read out, and the entry when its last beat has been read.
 
-Each port has one release engine for reads and one for writes, so a B response never waits behind a read whose beats the master is not taking.
-The four engines share the tracker's entry lookup and the attribute read.
-Port A's read engine goes first, for its latency, and the other three take turns.
+Each port has a read and a write release engine, four in all, so a B response never waits behind a read whose R data the initiator holds back.
+The four engines share one tracker lookup and one attribute read a cycle.
+Port A's read engine goes first, for its latency, and the writes of both ports alternate with port B's reads.
+A read engine looks up the next entry of its list while the current one is still being read out.
 
 A port's reads are admitted in arrival order.
 A read that waits for response space therefore holds back that port's later reads, whatever their IDs.
@@ -130,7 +131,8 @@ With quotas, a port that stalls fills only its own class.
 Credit hold
 ~~~~~~~~~~~
 
-When the round-robin pointer reaches a source whose request lacks only credits, admission grants no other source until enough credits have returned for it.
+Admission picks round-robin among the sources whose requests are ready apart from credits.
+If the picked source lacks only credits, nothing is granted, and the pick holds until enough credits have returned for it.
 A read needs one credit, and a write packet needs its beats plus one.
 
 The reason (the design review, S2) is that without the hold, reads take each credit as it returns.
@@ -145,8 +147,9 @@ The tag sent on the NoC is the entry index (9 bits).
 Lists are kept per port, direction and ID (32 + 32 + 16 + 16 = 96 lists).
 
 - The attributes that release needs (ID, length and first chunk, 22 of 64 bits) are held in three 128x64 two-port macros.
-  Entry e is stored in macro e mod 3 at word e div 3.
-  Entries from 384 up keep their ID in flops and take length and first chunk from the tracker's own flops, so every size from 96 to 448 builds with the same three macros.
+  Entry e below 384 is stored in macro e[8:7] (0, 1 or 2) at word e[6:0], and entries from 384 up keep their attributes in flops.
+  Every size from 96 to 448 therefore builds with the same three macros.
+  The attribute write is made one cycle after the grant, from registered word and macro numbers.
   Address, size, burst and the other attributes are needed only in the header flit and are not stored.
 - Four selectors (port A reads, port A writes, port B reads, port B writes) each pick one head-ready entry over all entries in two registered levels.
   The first level works in groups of 32 (13 groups at 416 entries) and the second picks among the group winners.
@@ -160,8 +163,8 @@ Response path
 -------------
 
 The ingress registers each NoC response, looks its tag up and checks it against the entry.
-A response whose entry is free or already complete, or whose kind differs from the entry's, is dropped and counted.
-Beat and packet indices are not checked, to save the per-beat map of received beats, so the NoC must return exactly one response per read beat and per write packet.
+A response is dropped and counted when its tag is ``TRACKER_ENTRIES`` or more or names a free entry, when its entry is already complete, or when its kind differs from the entry's.
+Beat and packet indices are not checked, to save the per-beat map of received beats (about 12,000 cells), so the NoC must return exactly one response per read beat and per write packet.
 Read beats are encoded with the (72,64) Hsiao code, 64 data bits per code word, and written into the buffer of the entry's port.
 
 - Port A has no room for status, so its beats return the worst NoC status of their read, kept in the entry.
@@ -171,6 +174,7 @@ Read beats are encoded with the (72,64) Hsiao code, 64 data bits per code word, 
 The buffer macros are single-ported.
 Response writes can't be held, so they win, and a release read waits for a free cycle of its bank.
 Port A's four banks are interleaved by chunk (bank = chunk mod 4), so the beats of consecutive reads land in different banks.
+Port B's beats all sit in one macro, and a long run of response writes there holds its release reads for as long as it lasts, which is why the beats of one read can pause at the port.
 
 Sizes and margins
 -----------------
@@ -242,7 +246,11 @@ The quotas set the figure at other sizes as follows.
      - 544
      - 502 (chunks)
 
-With the quotas, the planned 384 entries no longer carry 500 cycles, so we set 416, the size at which the read quotas are exactly 256 and 128.
+With the quotas, the planned 384 entries no longer carry 500 cycles.
+We set 416, the smallest size whose quotas carry both ports' full-rate single-beat reads at a 500-cycle round trip, since port B's read quota ``N * 4 / 13`` first reaches 128 there.
+
+Above 416 some quota exceeds the resource behind it.
+At 448, port B's read quota (137) is more than its 128 chunks and the write quota (17) more than port B's 16 B slots, so only 277 + 128 + 17 + 16 = 438 entries can be in use at once.
 
 Writes have no rate target.
 For reference, 16 write entries at a 500-cycle round trip carry 16 writes per 510 cycles.
@@ -329,8 +337,8 @@ Response buffers and B slots
   The reclaim pointer passes one chunk a cycle, twice the rate at which port A can free them.
 - A 256-beat read takes 128 chunks, a quarter of port A's space and all of port B's.
   A 256-beat port B read is therefore admitted only once port B's buffer is empty.
-- A B slot is held from the grant of a write's first packet until its B response is accepted at the port.
-  Port A's 32 slots exceed its 16 write entries, so responses waiting on ``pa_bready`` don't stop new writes before the entries do.
+- A write takes its B slot at the grant of its first packet and its entry is freed when its response moves into the B queue, but the slot is held until the response has left the port (the interface specification, AXI behaviour).
+  The slots and not the entries therefore bound the writes that wait on ``bready``.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -436,7 +444,8 @@ The counter's decodes enable two integrated clock gates on ``clk_core``.
 If E0 is the first core edge at which ``div_rst_n`` is sampled high, ``clk_a`` rises at E0 + 2, E0 + 4 and so on, and ``clk_b`` at E0 + 4, E0 + 8 and so on.
 Every ``clk_b`` edge is thus also a ``clk_a`` edge.
 The neighbours' dividers are started by the same ``div_rst_n``, so their copies of the divided clocks are in phase with ours.
-When ``div_rst_n`` is first sampled low, each divided clock can give one more rising edge, on the next core edge, and then stops until the divider is started again.
+When ``div_rst_n`` is first sampled low, the counter runs on until its phase is back at zero and then stops, so both clocks end on a common edge, the next ``clk_b`` edge, at most three core cycles later.
+The ports are closed by then, so no port side keeps its ready high through the stop.
 
 The core domain carries two phase flags, each high in the core cycle that ends on a rising edge of the divided clock.
 The port units use them to move data between their domain and the core domain exactly once per port cycle.
@@ -653,7 +662,7 @@ Memories
    * - tracker attributes
      - ``fakeregfile_128x64``
      - 3
-     - entry e in macro e mod 3, word e div 3, ID, length and first chunk
+     - entry e below 384 in macro e[8:7], word e[6:0], with its ID, length and first chunk
 
 - A port A bank holds 128 chunks of 2 beats in its 256 words.
 - The buffer macros are single-ported, with read data one cycle after the access.

@@ -52,6 +52,7 @@ module axi_master
 );
 
   localparam string NAME = (PORT == PORT_A) ? "A" : "B";
+  localparam int RATIO = (PORT == PORT_A) ? 2 : 4;
 
   // SETTINGS
   int rready_percent = 100;
@@ -75,10 +76,16 @@ module axi_master
   // COUNTERS
   longint edges;
   longint r_beats;
+  longint closing_from;            // core edge after which a reset pin fell, or -1
+  int     closing_edges;           // port edges after it by which the port is closed
   int     reset_edges;
   int     pauses;                  // reads that paused between two of their beats
   bit     armed;                   // the port clock has run long enough for its reset to act
-  longint ready_at;                // core edge after which the ready outputs must first be high
+  longint ready_at;                // port edge from which the ready outputs must be high after a reset
+  longint opened_at;               // the last such edge that was seen
+  bit     first_ar;                // a transfer of each channel was taken at the edge after it
+  bit     first_aw;
+  bit     first_w;
 
   // SAMPLES OF THE LAST EDGE
   logic              awready_q, wready_q, arready_q;
@@ -113,13 +120,29 @@ module axi_master
     edges = 0;
     r_beats = 0;
     reset_edges = 0;
+    closing_from = -1;
+    closing_edges = 2;
     pauses = 0;
     armed = 0;
     w_taken = 0;
     ready_at = -1;
+    opened_at = -1;
+    {first_ar, first_aw, first_w} = '0;
   end
 
   // API
+  function automatic void closing(int edges);
+    closing_from = cycle;
+    closing_edges = edges;
+    reset_edges = 0;
+  endfunction
+
+  function automatic void opening(longint edge_cycle);
+    closing_from = -1;
+    ready_at = edge_cycle;
+    opened_at = -1;
+  endfunction
+
   function automatic void push_read(axi_txn t);
     ar_queue.push_back(t);
   endfunction
@@ -174,6 +197,11 @@ module axi_master
 
       if (!in_reset && armed) begin
         // handshakes at the edge just passed
+        if (opened_at >= 0 && cycle == opened_at + RATIO) begin
+          first_ar = arvalid && arready_q;
+          first_aw = awvalid && awready_q;
+          first_w = wvalid && wready_q;
+        end
         if (arvalid && arready_q) begin
           model.ar_accepted(ar_current);
           ar_current = null;
@@ -199,14 +227,7 @@ module axi_master
           // the beats of one read follow each other, with no other read in between
           if (!rlast_q && rvalid === 1'b1 && rid !== rid_q)
             fail($sformatf("port %s read of id %0d interleaved with id %0d", NAME, rid_q, rid));
-          // one failure tells the fault, the rest are only counted so the run goes on
-          if (!rlast_q && rvalid !== 1'b1) begin
-            if (pauses == 0)
-              fail($sformatf("port %s read paused before beat %0d of %s", NAME,
-                             model.reads[PORT][rid_q].size() ? model.reads[PORT][rid_q][0].beats_out : -1,
-                             model.reads[PORT][rid_q].size() ? model.reads[PORT][rid_q][0].describe() : "?"));
-            pauses++;
-          end
+          if (!rlast_q && rvalid !== 1'b1) pauses++;
         end else if (rvalid_q && (rvalid !== 1'b1 || rid !== rid_q || rdata !== rdata_q || rresp !== rresp_q || rlast !== rlast_q)) begin
           fail($sformatf("port %s R beat changed or withdrawn before it was taken", NAME));
         end
@@ -231,23 +252,29 @@ module axi_master
       rlast_q = rlast;
 
       if (edges > 6) armed = 1;
-      if (port_in_reset) begin
+      // closing: ready and valid are low from the given edge after a reset pin falls
+      if (closing_from >= 0 && cycle > closing_from) begin
         reset_edges++;
-        // ready falls at the edge after the synchronizer, valid at most one edge later
-        if (reset_edges >= 3 && {awready, wready, arready} !== 3'b0)
-          fail($sformatf("port %s ready high %0d edges into its reset", NAME, reset_edges));
-        if (reset_edges >= 4 && {rvalid, bvalid} !== 2'b0)
-          fail($sformatf("port %s valid high %0d edges into its reset", NAME, reset_edges));
-      end else begin
-        reset_edges = 0;
+        if (reset_edges >= closing_edges && {awready, wready, arready, rvalid, bvalid} !== 5'b0)
+          fail($sformatf("port %s ready %b valid %b at edge %0d after its reset began", NAME,
+                         {awready, wready, arready}, {rvalid, bvalid}, reset_edges));
       end
+
+      // After a reset every ready output rises at exactly one edge, with no response waiting.
       if (trace && ready_at >= 0) note($sformatf("port %s edge, ready %b, release edge at %0d, port in reset %b", NAME, {awready, wready, arready}, ready_at, port_in_reset));
       if (ready_at >= 0 && !port_in_reset) begin
+        if ({rvalid, bvalid} !== 2'b0)
+          fail($sformatf("port %s valid %b after its reset, before the first transfer", NAME, {rvalid, bvalid}));
         if (cycle < ready_at && {awready, wready, arready} !== 3'b0)
-          fail($sformatf("port %s ready high %0d core cycles before its release edge", NAME, ready_at - cycle));
+          fail($sformatf("port %s ready %b %0d core cycles before the edge that opens it (%0d)", NAME,
+                         {awready, wready, arready}, ready_at - cycle, ready_at));
+        if (cycle > ready_at)
+          fail($sformatf("port %s: opening edge %0d is no edge of the port clock", NAME, ready_at));
         if (cycle >= ready_at) begin
           if ({awready, wready, arready} !== 3'b111)
-            fail($sformatf("port %s ready outputs %b at the edge that ends its reset, expected 111", NAME, {awready, wready, arready}));
+            fail($sformatf("port %s ready %b at the edge that opens it (%0d), expected 111", NAME, {awready, wready, arready}, ready_at));
+          opened_at = cycle;
+          {first_ar, first_aw, first_w} = '0;
           ready_at = -1;
         end
       end

@@ -148,7 +148,8 @@ module etsch_niu_tb;
 
   // DIVIDER MODEL
   // clk_a rises at E0 + 2k and clk_b at E0 + 4k, where E0 is the first core edge
-  // that samples div_rst_n high; one more edge may follow the edge that samples it low.
+  // that samples div_rst_n high. Once it is sampled low, both run on up to and
+  // including the next clk_b edge.
   longint divider_start;
   longint divider_stop;
   bit     divider_running;
@@ -167,7 +168,7 @@ module etsch_niu_tb;
   function automatic bit divided_edge(longint edge_cycle, int ratio);
     if (edge_cycle < divider_start + ratio) return 0;
     if ((edge_cycle - divider_start) % ratio != 0) return 0;
-    return divider_running || edge_cycle <= divider_stop + 1;
+    return divider_running || edge_cycle <= divider_stop + (4 - (divider_stop - divider_start) % 4) % 4;
   endfunction
 
   // the n-th edge of a divided clock after the given core edge
@@ -459,7 +460,9 @@ module etsch_niu_tb;
     stream_b = 0;
     stream_ids = 32;
 
-    // reset: the core leaves reset 80 cycles before the divider starts
+    // POWER-ON RESET
+    // The core leaves reset 80 cycles before the divider starts, and the port
+    // resets are held for eight clk_b cycles of the running divider.
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
@@ -472,10 +475,9 @@ module etsch_niu_tb;
     a_initiator_reset = 1;
     b_initiator_reset = 1;
     ring_in_reset = 1;
-    wait_cycles(20);
-    rst_a_n = 1;
-    rst_b_n = 1;
-    wait_cycles(20);
+    master_a.closing(1);
+    master_b.closing(1);
+    wait_cycles(40);
     rst_core_n = 1;
     noc.core_reset_end();
     noc.no_request_until = cycle + QUIET_CYCLES;
@@ -490,9 +492,21 @@ module etsch_niu_tb;
     join_none
     wait_cycles(80);
     div_rst_n = 1;
-    wait_cycles(40);
+    wait_cycles(32);
+    rst_a_n = 1;
+    rst_b_n = 1;
+    master_a.opening(divided_edge_after(cycle, 2, 3));
+    master_b.opening(divided_edge_after(cycle, 4, 3));
     a_initiator_reset = 0;
     b_initiator_reset = 0;
+
+    // one read and one write on each port in the first cycle they can be taken
+    push(make_txn(PORT_A, 0, 30, 40'h00_0001_0040, 1, 5, BURST_INCR));
+    push(make_txn(PORT_A, 1, 30, 40'h00_0001_0080, 2, 5, BURST_INCR));
+    push(make_txn(PORT_B, 0, 14, 40'h00_0001_1040, 1, 4, BURST_INCR));
+    push(make_txn(PORT_B, 1, 14, 40'h00_0001_1080, 2, 4, BURST_INCR));
+    first_transfer_expect(PORT_A, 1, 1, "power-on reset");
+    first_transfer_expect(PORT_B, 1, 1, "power-on reset");
 
     // size from the ID register
     wait_ring_cycles(3);

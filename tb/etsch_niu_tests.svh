@@ -1,7 +1,29 @@
   // COMMON STEPS
+  // Requests accepted in the quiet window are granted as it ends, and are finished here.
   task automatic wait_admission_open();
     while (cycle < noc.no_request_until + 8) wait_cycles(8);
     noc.quiet_tracking = 0;
+    wait_drain(4000, "transfers accepted in the quiet window");
+  endtask
+
+  // A transfer offered in the first port cycle with ready high is taken at the edge that ends it.
+  task automatic first_transfer_expect(int port, bit read, bit write, string what);
+    longint opened;
+    int ratio;
+    bit taken_ar;
+    bit taken_aw;
+    bit taken_w;
+    ratio = (port == PORT_A) ? 2 : 4;
+    do begin
+      wait_cycles(1);
+      opened = (port == PORT_A) ? master_a.opened_at : master_b.opened_at;
+    end while (opened < 0 || cycle <= opened + ratio);
+    taken_ar = (port == PORT_A) ? master_a.first_ar : master_b.first_ar;
+    taken_aw = (port == PORT_A) ? master_a.first_aw : master_b.first_aw;
+    taken_w = (port == PORT_A) ? master_a.first_w : master_b.first_w;
+    if ((read && !taken_ar) || (write && !(taken_aw && taken_w)))
+      fail($sformatf("%s: port %s took AR %b AW %b W %b in the first cycle after it opened at edge %0d",
+                     what, port ? "B" : "A", taken_ar, taken_aw, taken_w, opened));
   endtask
 
   task automatic set_round_trip(int low, int high, bit ordered, int spread);
@@ -300,6 +322,8 @@
   // CORE RESET
   task automatic core_reset_pulse(int length, bit stretch);
     rst_core_n = 0;
+    master_a.closing(3);
+    master_b.closing(2);
     a_initiator_reset = 1;
     b_initiator_reset = 1;
     master_a.drop_all();
@@ -313,8 +337,9 @@
     noc.pause_until = cycle + 8;
     noc.no_request_until = cycle + QUIET_CYCLES;
     noc.quiet_tracking = 1;
-    master_a.ready_at = divided_edge_after(cycle + 2, 2, 1) + 4;
-    master_b.ready_at = divided_edge_after(cycle + 2, 4, 1) + 8;
+    // the second port edge at or after the third core edge that samples the pin high
+    master_a.opening(divided_edge_after(cycle + 2, 2, 2));
+    master_b.opening(divided_edge_after(cycle + 2, 4, 2));
     a_initiator_reset = 0;
     b_initiator_reset = 0;
   endtask
@@ -349,6 +374,8 @@
     push(after_b);
     push(write_a);
     headers0 = model.headers_sent[0][0] + model.headers_sent[1][0] + model.headers_sent[0][1];
+    first_transfer_expect(PORT_A, 1, 1, "core reset");
+    first_transfer_expect(PORT_B, 1, 0, "core reset");
 
     // quiet window: closed admission and counted drops
     wait_cycles(300);
@@ -400,10 +427,12 @@
   task automatic port_reset_pulse(int port, int length, bit check_status);
     if (port == PORT_A) begin
       rst_a_n = 0;
+      master_a.closing(3);
       a_initiator_reset = 1;
       master_a.drop_all();
     end else begin
       rst_b_n = 0;
+      master_b.closing(2);
       b_initiator_reset = 1;
       master_b.drop_all();
     end
@@ -417,11 +446,11 @@
     if (trace) note($sformatf("port %s reset pin rises", port ? "B" : "A"));
     if (port == PORT_A) begin
       rst_a_n = 1;
-      master_a.ready_at = divided_edge_after(cycle, 2, 4);
+      master_a.opening(divided_edge_after(cycle, 2, 3));
       a_initiator_reset = 0;
     end else begin
       rst_b_n = 1;
-      master_b.ready_at = divided_edge_after(cycle, 4, 4);
+      master_b.opening(divided_edge_after(cycle, 4, 3));
       b_initiator_reset = 0;
     end
     model.purge_awaiting(port);
@@ -465,6 +494,7 @@
     wait_cycles(30);
     port_reset_pulse(PORT_A, 24, 0);
     push(second);
+    first_transfer_expect(PORT_A, 0, 1, "split write finished after a port reset");
     wait_write_done(second, 3000, "write in the first cycle after a port A reset");
     stream_b = 0;
     wait_drain(3000, "writes around a port A reset");
@@ -485,6 +515,7 @@
     port_reset_pulse(PORT_A, 24, 0);
     second = make_txn(PORT_A, 1, 5, 40'h00_0099_0000, 7, 5, BURST_INCR);
     push(second);
+    first_transfer_expect(PORT_A, 0, 1, "ungranted write dropped at a port reset");
     noc.hold_credits = 0;
     wait_write_done(second, 3000, "write after a port A reset that dropped an ungranted write");
     wait_drain(3000, "ungranted write around a port A reset");
@@ -506,6 +537,7 @@
       after_write = make_txn(port, 1, 2, 40'h00_00A0_0000 + 40'(port) * 40'h1000, 5, full_size(port), BURST_INCR);
       push(after_read);
       push(after_write);
+      first_transfer_expect(port, 1, 1, "port reset in mid-traffic");
       if (port == PORT_A) stream_a = 1;
       else stream_b = 1;
       wait_cycles(800);
@@ -567,11 +599,18 @@
     model.port_reset(PORT_A);
     model.port_reset(PORT_B);
     div_rst_n = 0;
-    wait_cycles(20);
+    master_a.closing(1);
+    master_b.closing(1);
+    wait_cycles(8);
+    if ({pa_awready, pa_wready, pa_arready, pa_rvalid, pa_bvalid, pb_awready, pb_wready, pb_arready, pb_rvalid, pb_bvalid} !== '0)
+      fail($sformatf("ready and valid outputs %b %b with the divided clocks stopped",
+                     {pa_awready, pa_wready, pa_arready, pa_rvalid, pa_bvalid}, {pb_awready, pb_wready, pb_arready, pb_rvalid, pb_bvalid}));
+    wait_cycles(12);
     reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FE00, "STATUS in a divider reset");
     div_rst_n = 1;
-    master_a.ready_at = cycle + 1 + 6;
-    master_b.ready_at = cycle + 1 + 12;
+    // E0 is the next core edge, and each clock opens at its second edge after it
+    master_a.opening(cycle + 1 + 4);
+    master_b.opening(cycle + 1 + 8);
     model.purge_awaiting(PORT_A);
     model.purge_awaiting(PORT_B);
     a_initiator_reset = 0;
@@ -582,6 +621,8 @@
     push(after_b);
     push(make_txn(PORT_A, 1, 6, 40'h00_00B0_0000, 7, 5, BURST_INCR));
     push(make_txn(PORT_B, 1, 6, 40'h00_00B1_0000, 7, 4, BURST_INCR));
+    first_transfer_expect(PORT_A, 1, 1, "divider reset");
+    first_transfer_expect(PORT_B, 1, 1, "divider reset");
     stream_a = 1;
     stream_b = 1;
     wait_cycles(600);
@@ -681,46 +722,56 @@
     wait_cycles(20);
     reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED, idle");
 
-    // responses that don't fit an outstanding read: repeated beat, beat past the end, wrong kind
-    for (int stray = 0; stray < 3; stray++) begin
-      noc.hold_responses = 1;
-      t = make_txn(PORT_A, 0, 11 + stray, 40'h00_00D0_0000 + 40'(stray) * 40'h100, 3, 5, BURST_INCR);
-      push(t);
-      while (!t.sent) wait_cycles(1);
-      void'(noc.release_response(t.tag, 0, 0));
-      wait_cycles(4);
-      case (stray)
-        0: noc.inject(t.tag, 0, 0, RESP_SLVERR, ~t.rdata[0]);
-        1: noc.inject(t.tag, 4, 0, RESP_OKAY, ~t.rdata[0]);
-        default: noc.inject(t.tag, 1, 1, RESP_DECERR, ~t.rdata[1]);
-      endcase
-      wait_cycles(4);
-      reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF,
-                 $sformatf("RSP_UNEXPECTED after a stray read response, case %0d", stray));
-      noc.hold_responses = 0;
-      wait_drain(2000, $sformatf("read with a stray response, case %0d", stray));
-    end
+    // a write-kind response to a read that has one beat in, and a read-kind one to a write
+    noc.hold_responses = 1;
+    t = make_txn(PORT_A, 0, 11, 40'h00_00D0_0000, 3, 5, BURST_INCR);
+    push(t);
+    while (!t.sent) wait_cycles(1);
+    void'(noc.release_response(t.tag, 0, 0));
+    wait_cycles(4);
+    noc.inject(t.tag, 1, 1, RESP_DECERR, ~t.rdata[1]);
+    wait_cycles(4);
+    reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a write response to a read");
+    noc.hold_responses = 0;
+    wait_drain(2000, "read with a write-kind response");
 
-    // and an outstanding write: packet past the end, read kind, repeated packet
-    for (int stray = 0; stray < 3; stray++) begin
-      noc.hold_responses = 1;
-      w = make_txn(PORT_B, 1, 12 + stray, 40'h00_00D1_0000 + 40'(stray) * 40'h100, 15, 4, BURST_INCR);
-      push(w);
-      while (w.packets_sent < 2) wait_cycles(1);
-      wait_cycles(4);
-      void'(noc.release_response(w.tag, 0, 1));
-      wait_cycles(4);
-      case (stray)
-        0: noc.inject(w.tag, 2, 1, RESP_DECERR, 0);
-        1: noc.inject(w.tag, 1, 0, RESP_DECERR, model.random.wide());
-        default: noc.inject(w.tag, 0, 1, RESP_DECERR, 0);
-      endcase
-      wait_cycles(4);
-      reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF,
-                 $sformatf("RSP_UNEXPECTED after a stray write response, case %0d", stray));
-      noc.hold_responses = 0;
-      wait_drain(2000, $sformatf("write with a stray response, case %0d", stray));
-    end
+    noc.hold_responses = 1;
+    w = make_txn(PORT_B, 1, 12, 40'h00_00D1_0000, 15, 4, BURST_INCR);
+    push(w);
+    while (w.packets_sent < 2) wait_cycles(1);
+    wait_cycles(4);
+    void'(noc.release_response(w.tag, 0, 1));
+    wait_cycles(4);
+    noc.inject(w.tag, 1, 0, RESP_DECERR, model.random.wide());
+    wait_cycles(4);
+    reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a read response to a write");
+    noc.hold_responses = 0;
+    wait_drain(2000, "write with a read-kind response");
+
+    // a response to a read that is complete but not yet released
+    master_a.hold_r = 1;
+    t = make_txn(PORT_A, 0, 13, 40'h00_00D2_0000, 15, 5, BURST_INCR);
+    push(t);
+    while (!t.sent || t.responses_left != 0) wait_cycles(1);
+    wait_cycles(20);
+    noc.inject(t.tag, 3, 0, RESP_SLVERR, ~t.rdata[3]);
+    wait_cycles(8);
+    reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a response to a complete read");
+    master_a.hold_r = 0;
+    wait_drain(2000, "complete read with a stray response");
+
+    // and to a write whose B response waits on bready
+    master_b.hold_b = 1;
+    w = make_txn(PORT_B, 1, 14, 40'h00_00D3_0000, 15, 4, BURST_INCR);
+    push(w);
+    while (!w.sent || w.packets_sent < 2 || w.responses_left != 0) wait_cycles(1);
+    wait_cycles(40);
+    if (pb_bvalid !== 1'b1) fail("B response of a complete write not offered");
+    noc.inject(w.tag, 1, 1, RESP_DECERR, 0);
+    wait_cycles(8);
+    reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a response to a complete write");
+    master_b.hold_b = 0;
+    wait_drain(2000, "complete write with a stray response");
     counters_expect();
 
     // frames for other nodes and words that are no request pass through unchanged

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import glob
 import json
 import os
 import shlex
@@ -41,7 +42,7 @@ def main():
         sys.exit("bench sizes: BENCH_SIMULATOR is not set (tools/sim.mk sets it)")
     design, bench = read_design(args.design)
     period = design["clocks"][0]["period_ns"]
-    files = bench["files"] + design["files"]
+    files = bench["files"] + design["files"] + sorted(glob.glob("models/*.v") + glob.glob("models/*.sv"))
     missing = [name for name in files if not os.path.exists(name)]
     if missing:
         sys.exit("bench sizes: missing %s" % " ".join(missing))

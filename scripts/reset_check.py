@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import glob
 import json
 import os
 import shlex
@@ -9,6 +10,7 @@ import sys
 
 TOP = "etsch_niu_reset_tb"
 BENCH = "tb/etsch_niu_reset_tb.sv"
+MODELS = sorted(glob.glob("models/*.v") + glob.glob("models/*.sv"))
 
 
 def design_files(path):
@@ -31,7 +33,7 @@ def main():
     command = os.environ.get("RESET_SIMULATOR")
     if not command:
         sys.exit("reset check: RESET_SIMULATOR is not set (tools/sim.mk sets it)")
-    files = args.rtl if args.rtl else design_files(args.design)
+    files = (args.rtl if args.rtl else design_files(args.design)) + MODELS
     missing = [name for name in files + [BENCH] if not os.path.exists(name)]
     if missing:
         sys.exit("reset check: missing %s" % " ".join(missing))

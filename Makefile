@@ -4,19 +4,12 @@ DESIGN_TOP := etsch_niu
 
 include tools/tools.mk
 include mk/flow.mk
--include tools/equiv.mk
--include mk/scan.mk
--include mk/layout.mk
+include tools/equiv.mk
+include mk/scan.mk
+include mk/layout.mk
 
 # MODEL CHECKS
-ifneq ($(wildcard mk/model.mk),)
 include mk/model.mk
-else
-model:
-	@echo "mk/model.mk is missing, so the protocol models can't run"
-	@exit 1
-.PHONY: model
-endif
 
 # FLOORPLAN RULES
 floorplan-rules: $(BUILD)/3_place.def
@@ -65,6 +58,8 @@ signoff: gds
 own-checks: scan-shift reset-check clock-reports slvt-share utilization floorplan-rules layout-result
 
 # CONTINUOUS INTEGRATION
+# The self-test of the equivalence proof takes about seven minutes and stays
+# out of CI; runs/ records its result.
 CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
                 layout-targets-selftest
 

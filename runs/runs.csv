@@ -1,0 +1,35 @@
+run,record,rtl,stage,tracker_entries,synth_cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,core_um2
+synth-416-a,tracker_size,0f4db04,synth,416,126824,,,,,,33945,
+synth-166,tracker_size,0f4db04,synth,166,77893,,,,,,27134,
+synth-416-b,tracker_size,bd90bac,synth,416,108410,,,,,,31514,
+synth-245,tracker_size,bd90bac,synth,245,78224,,,,,,27292,
+synth-416-c,tracker_size,2776487,synth,416,115239,,,,,,32465,
+synth-208,tracker_size,2776487,synth,208,78145,,,,,,27350,
+synth-416-d,tracker_size,cace184,synth,416,115100,,,,,,32470,
+synth-210,tracker_size,cace184,synth,210,77988,,,,,,27338,
+place-416-first,ring_constraints,working copy,place,416,137809,-9423.5,-2712281,,0.099,,,62561
+place-416-mux,ring_constraints,working copy,place,416,137809,-9205.9,-298545,5.0,0.099,,39664,62561
+place-416-strap,ring_constraints,working copy,place,416,137809,-119.1,-733.3,5.0,0.099,,39726,62561
+place-166,place_166,0f4db04,place,166,77893,-39.4,-134.6,5.0,0.099,,30068,48148
+tree-trial-166,trial_tree,0f4db04,clock tree (trial),166,77893,-322.1,-6767.0,-192.3,,,,48148
+place-245-scan-out,place_245,bd90bac,place,245,78224,-107.4,-145.7,4.3,0.100,,30278,48290
+place-245-narrow,place_245,bd90bac,place,245,78224,-15.1,-47.3,4.5,0.100,,30278,48290
+place-245,place_245,bd90bac,place,245,78224,-45.0,-46.5,4.8,0.099,,30279,49558
+place-245-strips,place_245,bd90bac,place,245,78224,-72.5,-498.0,6.3,0.099,,30330,49558
+place-416,tracker_size,bd90bac,place,416,108410,-42.6,-165.8,4.4,0.099,,35279,58071
+place-208,place_208,2776487,place,208,78145,-110.8,-234.9,5.2,0.099,,30344,49679
+place-210,place_210,cace184,place,210,77988,-15.3,-208.9,4.6,0.099,,30463,49602
+cts-1,cts_1,0f4db04,clock tree,170,78258,0.0,0.0,-19.2,,,,48181
+cts-2,cts_1,0f4db04,clock tree,170,78258,-25.2,-68.6,7.3,,,30804,48181
+route-1,route_1,0f4db04,global route (detail stopped DRT-0073),170,78258,-3.6,-3.6,9.4,101,stopped,,48181
+route-2,route_1,0f4db04,route,166,77893,24.8,0.0,24.1,57,267,31113,48148
+route-3,route_1,0f4db04,final,166,77893,25.9,0.0,4.4,90,0,31267,48148
+hold-4,hold_1,0f4db04,final,166,77893,30.4,0.0,2.3,33,0,30963,48148
+hold-5,hold_1,0f4db04,final,166,77893,51.7,0.0,5.9,64,0,30994,48148
+flow-245,final_1,bd90bac,global route (detail stopped DRT-0073),245,78224,22.7,0.0,6.5,97,stopped,30949,49558
+final-1,final_1,bd90bac,gds,245,78224,24.7,0.0,5.3,188,0,31096,49558
+final-2,final_1,bd90bac,gds,245,78224,10.7,0.0,4.8,155,0,31115,49558
+place-416-cg-1,clock_gating_416,bd90bac,place,416,85863,-50.9,-1254.4,4.9,,,,55255
+final-416-cg-1,clock_gating_416,cace184,gds,416,93205,-122.6,-122.6,4.0,88,0,37188,57219
+final-416-cg-2,clock_gating_416,cace184,gds,416,93205,11.9,0.0,5.6,154,0,36761,57219
+final-416-cg-3,clock_gating_416,cace184,gds,416,93205,31.3,0.0,5.1,152,0,36780,57219

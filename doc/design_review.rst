@@ -67,7 +67,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - Recycling at a 500-cycle round trip.
        The budget left out the free-entry search and the free-run register, so reuse came at the round trip plus 12 cycles, and port B needed 128.1 of 128 chunks.
      - medium
-     - Every resource is reusable 10 cycles plus the round trip after its grant, with the free counted in the next cycle's check.
+     - Every resource is reusable 11 cycles plus the round trip after its grant, with the free counted in the next cycle's check.
        The budget now counts every cycle.
      - ``rt500``: single-beat reads on 32 IDs on both ports at a fixed 500-cycle round trip, both read rates at least 99% and 0.74 grants a cycle or more.
        ``workload`` gives the read rates at round trips of 100 to 500 cycles.
@@ -154,6 +154,15 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - Entry e below 384 is kept in macro e[8:7] at word e[6:0], and the write is made one cycle after the grant.
        The R5 fix holds, since every size from 96 to 448 still builds with the same three macros.
      - Size regression at 96 and 448 entries, and every run, whose reads and writes return the ID and length kept in the macros.
+   * - C2
+     - Change after review.
+       The release engines' shared tracker lookup ran from an engine's stage through the arbitration and the 416-way lookup in one cycle, about 240 ps over the period in synthesis.
+     - change
+     - The request and the arbitration are registered, and the lookup follows a cycle later.
+       Every resource comes back one cycle later (11 cycles plus the round trip), so each port's reads tolerate 501 cycles instead of 502, still above the 500 that the requirements ask.
+       The decoded beat goes straight into the R queue, which keeps 12 cycles to port A's R register.
+       The pipeline model was not updated for the extra stage.
+     - ``rt500`` and ``workload``: both ports at 99% or more with 500-cycle round trips; ``one_id``: 12 cycles and full rate.
 
 Also taken into the plan from the first review's budget checks:
 

@@ -3,9 +3,9 @@ Etsch-NIU integration notes
 
 The Etsch-NIU is delivered as one flat hard block on ASAP7.
 The chip places four instances, one per accelerator cluster, which differ only in the strap ``ring_node_id``.
-Signals use M1 to M7 inside the block, and M8 and M9 carry its power only.
-The architecture plan's first estimate of the outline is 243 x 203 um, wider east-west, and the trial layout at 245 tracker entries has a core of 243.76 x 203.31 um.
-The outline is fixed from the measured area at RTL freeze, which is not yet declared, once the tracker size is settled.
+Signals use M2 to M7 inside the block (M1 carries the rails), and M8 and M9 carry its power only.
+The outline is wider east-west, at about 1.2:1.
+It is fixed from the routed area at RTL freeze, which is not yet declared, and the specification (Floorplan) gives the current core and the outline expected then.
 
 Pins
 ----
@@ -140,7 +140,7 @@ Power
 - One supply pair, VDD and VSS, with no power domains.
 - The block is fed from the SoC bump array over it.
   VDD and VSS bumps alternate at a 50 um pitch, and each lands on the block's M9 straps.
-  Over the first outline that is about 20 bumps, half of them VDD (estimate).
+  Over the current core that is about 20 bumps, half of them VDD (estimate).
 - The block's static IR drop is at most 3% per rail, from the M9 landing to the cells, with the macro powers of the specification and the sustained workload.
   Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's own share of its budget.
 

@@ -393,7 +393,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Both ports sustain full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with NoC round trips up to 500 core cycles.
-  The tolerated round trip is 502 cycles for each port's reads at 416 tracker entries (see the specification, Recycling budget, for other sizes).
+  The tolerated round trip is 501 cycles for each port's reads at 416 tracker entries (see the specification, Recycling budget, for other sizes).
 - Without contention, a beat of a read at the head of its ID's list is on ``pa_rvalid`` from the 12th ``clk_core`` edge after the edge that samples its response on ``noc_rsp_valid``, or earlier.
 - Admission grants at most one read or write packet per core cycle.
 

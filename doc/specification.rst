@@ -8,7 +8,7 @@ Before a request leaves for the NoC, we reserve everything that its response wil
 The NoC response channel therefore has no ready, and no response can be held up by the block.
 Responses return in any order, are written by tag into SEC-DED protected buffers and leave each port in AXI order per ID.
 
-The block is one flat level on ASAP7 at 1.05 GHz, planned at about 78,000 cells, with 25 SRAM macros (see `Cells and area`_ for the first synthesis).
+The block is one flat level on ASAP7 at 1.05 GHz, planned at about 78,000 cells, with 25 SRAM macros (`Cells and area`_ gives what synthesis and layout make of it).
 The chip has four instances, one per accelerator cluster, which differ only in the strap ``ring_node_id``.
 What the ports and registers show is specified in the interface specification, and what the chip must provide in the integration notes.
 
@@ -79,8 +79,12 @@ Chunks are freed as their beats are read out, and the entry when its last beat h
 
 Each port has a read and a write release engine, four in all, so a B response never waits behind a read whose R data the initiator holds back.
 The four engines share one tracker lookup and one attribute read a cycle.
+An engine's request and the arbitration are registered, and the lookup and the attribute read are made in the next cycle.
 Port A's read engine goes first, for its latency, and the writes of both ports alternate with port B's reads.
-A read engine looks up the next entry of its list while the current one is still being read out.
+An engine asks at most every second cycle.
+A read engine asks for the next entry of its list while the current one is still being read out.
+An entry that ends while its engine asks for its successor leaves the successor to that lookup.
+If the lookup does not take it, the successor becomes a list head a cycle later.
 
 A port's reads are admitted in arrival order.
 A read that waits for response space therefore holds back that port's later reads, whatever their IDs.
@@ -153,7 +157,7 @@ Lists are kept per port, direction and ID (32 + 32 + 16 + 16 = 96 lists).
   Address, size, burst and the other attributes are needed only in the header flit and are not stored.
 - Four selectors (port A reads, port A writes, port B reads, port B writes) each pick one head-ready entry over all entries in two registered levels.
   The first level works in groups of 32 (13 groups at 416 entries) and the second picks among the group winners.
-  An entry held in either level is masked from the next pick.
+  The entry being looked up is masked from both levels, and the entry taken in the cycle before from the first level, until its head flag has cleared.
 - A selector only starts a list, and the release engine follows it as described under `Reads`_.
 
 ``TRACKER_ENTRIES`` is 416 and may be set from 96 to 448.
@@ -179,30 +183,30 @@ Port B's beats all sit in one macro, and a long run of response writes there hol
 Sizes and margins
 -----------------
 
-The figures below are derived from the budgets of the architecture plan, except the synthesis results under `Cells and area`_.
+The figures below are derived from the budgets of the architecture plan, except the synthesis and layout results under `Cells and area`_.
 Latencies are in core cycles (952 ps).
 
 Recycling budget
 ~~~~~~~~~~~~~~~~
 
-Every reserved resource (entry, port A chunk, port B chunk) can be used again 10 cycles plus the NoC round trip after its grant:
+Every reserved resource (entry, port A chunk, port B chunk) can be used again 11 cycles plus the NoC round trip after its grant:
 
 - grant to NoC request register: at most 2 cycles
-- NoC response register to the last buffer read: at most 7 cycles
+- NoC response register to the last buffer read: at most 8 cycles
 - free to the next grant's check: 1 cycle
 
 The round trip is counted from the request register to the response register at the NoC ports.
 At full rate on single-beat reads, port A takes 0.5 grants a cycle and port B 0.25, 0.75 in all.
-A class of Q entries at a grant rate g therefore tolerates a round trip of ``Q / g - 10`` cycles.
+A class of Q entries at a grant rate g therefore tolerates a round trip of ``Q / g - 11`` cycles.
 
-- Port A reads: 256 / 0.5 - 10 = 502 cycles.
-- Port B reads: 128 / 0.25 - 10 = 502 cycles.
-- Both together: 384 read entries, ``384 x 4/3 - 10 = 502`` cycles, the plan's ``N x 4/3 - 10`` with N replaced by the read quotas.
+- Port A reads: 256 / 0.5 - 11 = 501 cycles.
+- Port B reads: 128 / 0.25 - 11 = 501 cycles.
+- Both together: 384 read entries, ``384 x 4/3 - 11 = 501`` cycles, the plan's ``N x 4/3`` rule with N replaced by the read quotas.
 
-A single-beat read takes one 2-beat chunk, so chunks bound the same figure, at 512 / 0.5 - 10 = 1,014 cycles for port A and 128 / 0.25 - 10 = 502 cycles for port B.
+A single-beat read takes one 2-beat chunk, so chunks bound the same figure, at 512 / 0.5 - 11 = 1,013 cycles for port A and 128 / 0.25 - 11 = 501 cycles for port B.
 Port B's single macro can hold a release read one cycle behind a response write.
-If it does so for every read, port B's chunks and entries come back one cycle later, and port B tolerates 501 cycles.
-Both figures are above the 500 cycles that the requirements ask for.
+If it does so for every read, port B's chunks and entries come back one cycle later, and port B tolerates 500 cycles.
+Every figure is at least the 500 cycles that the requirements ask for.
 
 The quotas set the figure at other sizes as follows.
 
@@ -219,32 +223,32 @@ The quotas set the figure at other sizes as follows.
      - 3
      - 29
      - 61
-     - 112
-     - 106
+     - 111
+     - 105
    * - 245
      - 9
      - 75
      - 152
-     - 294
-     - 290
+     - 293
+     - 289
    * - 384
      - 14
      - 118
      - 238
-     - 466
-     - 462
+     - 465
+     - 461
    * - 416
      - 16
      - 128
      - 256
-     - 502
-     - 502
+     - 501
+     - 501
    * - 448
      - 17
      - 137
      - 277
-     - 544
-     - 502 (chunks)
+     - 543
+     - 501 (chunks)
 
 With the quotas, the planned 384 entries no longer carry 500 cycles.
 We set 416, the smallest size whose quotas carry both ports' full-rate single-beat reads at a 500-cycle round trip, since port B's read quota ``N * 4 / 13`` first reaches 128 there.
@@ -253,7 +257,7 @@ Above 416 some quota exceeds the resource behind it.
 At 448, port B's read quota (137) is more than its 128 chunks and the write quota (17) more than port B's 16 B slots, so only 277 + 128 + 17 + 16 = 438 entries can be in use at once.
 
 Writes have no rate target.
-For reference, 16 write entries at a 500-cycle round trip carry 16 writes per 510 cycles.
+For reference, 16 write entries at a 500-cycle round trip carry 16 writes per 511 cycles.
 With 8-beat writes that is 0.25 beats a cycle, half of port A's W rate and all of port B's.
 
 Response latency
@@ -279,21 +283,21 @@ The table counts core clock edges from the edge that loads the response register
    * - 4
      - first selection level
    * - 5
-     - second selection level, whose result an idle release engine uses at once to read the attributes
+     - second selection level
    * - 6
-     - attributes, buffer read
+     - lookup request and winner
    * - 7
-     - buffer output
+     - entry state and attributes in the release engine, buffer read
    * - 8
-     - data register, then ECC decode
+     - buffer output
    * - 9
-     - R queue input
+     - data register, then ECC decode
    * - 10
-     - R queue
+     - R queue (the decoded beat is written straight in)
    * - 11 or 12
      - R output register, at the first ``clk_a`` edge after edge 10
 
-The margin is zero at the worst ``clk_a`` phase, so no stage may be added to this path.
+Port A reaches its R output register by edge 12, so the margin is zero at the worst ``clk_a`` phase and no stage may be added to this path.
 A complete successor in the same list is taken without the selection.
 Port B's output register is loaded at the first ``clk_b`` edge after edge 10, by edge 14, unless port A's read engine takes the shared attribute read in the same cycle.
 
@@ -375,36 +379,30 @@ Cells may use LVT freely and SLVT for at most 25% of their number.
 - Cells after tree and repair: about 15,000 um2 at 79,000 cells.
 - At 62% utilization (cells and macros over the core) the plan's core is (15,239 + 15,000) / 0.62 = 48,800 um2, which the first estimate sets as 243 x 203 um (1.2:1, wider east-west).
 
-The first syntheses (run record "Tracker size against the cell budget") do not bear the estimate out.
-At 416 entries the first complete RTL gave 126,824 cells, and the current one, without the per-beat response checks, gives 108,410, just under the 110,000 cells that sign-off handles in one level on our machine.
-The tracker costs about 167 cells an entry against the 135 assumed.
-Most of the difference comes from the kit.
-Its only scan flops have just a QN output, so a register read in its true polarity needs an inverter, and no flop has an enable, so every register that holds its value needs a multiplexer in front.
+Synthesis gives more than the estimate, mostly because of the kit.
+Its only scan flops have just a QN output, so a register read in its true polarity needs an inverter.
+No flop has an enable, so a register that holds its value needs a hold multiplexer in front.
+To avoid most of these multiplexers, synthesis infers an ICGx1 clock gate for every register that shares an enable over four bits or more.
 
-.. list-table:: Synthesis of the current RTL
+.. list-table:: Cells at 416 entries
    :header-rows: 1
 
-   * - ``TRACKER_ENTRIES``
-     - Cells
-     - Area with macros (um2)
-     - A reads tolerate
-     - B reads tolerate
-   * - 245
-     - 78,224
-     - 27,292
-     - 294
-     - 290
-   * - 416
-     - 108,410
-     - 31,514
-     - 502
-     - 502
+   * - Figure
+     - Plan's estimate
+     - Synthesis
+   * - cells
+     - about 84,000 (78,000 at 384 entries)
+     - 93,205
+   * - flops
+     - about 23,000 (at 384 entries)
+     - 31,515
+   * - area of cells and macros (um2)
+     - 30,239 (cells after tree and repair)
+     - 31,097 (before layout)
 
-The trial layout therefore runs at 245 entries, the size nearest the planned 78,000 cells, while the RTL keeps 416.
-At 245 entries the quotas are 152 port A reads, 75 port B reads and 9 writes per port, which carry full-rate single-beat reads only up to a round trip of about 290 cycles instead of 500.
-At 416 entries a trial placement needed a core of 263.90 x 220.05 um (58,071 um2).
-Either the cell budget and outline grow to the 416-entry figure, or the tracker's cost per entry must come down in the RTL.
-This is open, and it must be settled before RTL freeze, since sign-off reads the RTL's default size.
+The synthesis column comes from the run records "Tracker size against the cell budget" and "Clock gating and the full flow at 416 entries".
+The 93,205 cells are 19% over the plan's 78,000.
+After routing, the same netlist takes 36,780 um2 of cells and macros (run ``final-416-cg-3``).
 
 Clocks
 ------
@@ -446,6 +444,7 @@ Every ``clk_b`` edge is thus also a ``clk_a`` edge.
 The neighbours' dividers are started by the same ``div_rst_n``, so their copies of the divided clocks are in phase with ours.
 When ``div_rst_n`` is first sampled low, the counter runs on until its phase is back at zero and then stops, so both clocks end on a common edge, the next ``clk_b`` edge, at most three core cycles later.
 The ports are closed by then, so no port side keeps its ready high through the stop.
+If ``div_rst_n`` rises again before the counter has stopped, the counter is cleared at once.
 
 The core domain carries two phase flags, each high in the core cycle that ends on a rising edge of the divided clock.
 The port units use them to move data between their domain and the core domain exactly once per port cycle.
@@ -567,7 +566,7 @@ Clock trees
   From the corner pin to the far sinks is about 416 um, and with a functional gate and two fanout levels the core tree already needs 347 to 416 ps with derates, so a matched buffer (41 to 56 ps) does not fit the 380 ps budget.
   The divided trees carry the gate delay within their 450 ps and are balanced to the core tree at the crossing registers.
 - SRAM clock pins are clocked about 50 ps ahead of the registers that feed them.
-  That meets the macros' 50 ps hold time with few delay cells and gives the read paths the same time back.
+  That meets the macros' 50 ps hold time (an estimate from their typical view) with few delay cells and gives the read paths the same time back.
 - The ratio crossings are timed at one core period, so any insertion mismatch between a divided tree and the core tree lands directly on them.
 
 Resets
@@ -685,8 +684,10 @@ The floorplan follows the data flow, with the NoC on the east, port A on the nor
 The macro stack sets the core height.
 The north strip, two macro rows with a 2 um halo each and port B's 84 um data macro need 30 + 2 x 42 + 2 x 2 + 84 = 202 um, so the plan's 203 um leaves about 1 um.
 The width follows from the area at 62% utilization.
-In width, the 25 um west strip and a 180.5 um row leave about 37 um of a 243 um core for the east logic.
-The trial layout at 245 entries (run record "Placement at 245 entries") has a core of 243.76 x 203.31 um (1.20:1), 61.1% used after placement.
+In width, the 25 um west strip and a 180.5 um row leave about 37 um of the plan's 243 um core for the east logic.
+
+The routed layout at 416 entries (run ``final-416-cg-3``) has a core of 261.95 x 218.43 um (1.20:1), 64.3% used after routing.
+At RTL freeze the outline becomes 36,780 / 0.62, about 59,300 um2 (about 267 x 222 um), to bring the routed area of `Cells and area`_ to 62%.
 
 Pins
 ~~~~
@@ -719,15 +720,15 @@ Power
 - M1 rails, straps on M5 and M6 over the macros' M4 pins, and M8 and M9 for power only.
   Signals route on M2 to M7.
 - The grid is fed from the SoC bump array over the block, VDD and VSS bumps alternating at a 50 um pitch and each landing on the M9 straps.
-  Over a 243 x 203 um block that is about 20 bumps, half of them VDD.
+  Over a 262 x 218 um core that is about 20 bumps, half of them VDD.
 - Static drop is at most 3% per rail, computed with 2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro (45.5 mW of macros in all) and the cells' power on the sustained workload.
 
 Status
 ------
 
-RTL freeze is not yet declared.
-Until it is, every cell count, area and outline figure in this document is an estimate from the plan, and the outline is not fixed.
-The figures here are derived by hand and have not yet been compared with synthesis or layout.
+RTL freeze is not yet declared, so the outline is not fixed.
+The plan's figures are estimates, and the synthesis and layout figures are those of the runs named beside them.
+Sign-off has not yet been run on the routed layout.
 The macro sizes come from the kit's abstract SRAM views, and the macros have typical timing views only, so any timing through them is an estimate.
 
 .. include:: protocol_models.rst

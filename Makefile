@@ -64,10 +64,14 @@ CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-self
                 layout-targets-selftest
 
 ci: signoff-function reset-check $(CI_SELFTESTS) place floorplan-rules signoff-early \
-    final layout-result equivalence
+    final layout-result final-equivalence
+
+# CI proves the last netlist of the flow, so the proof waits for it.
+final-equivalence: $(BUILD)/6_final.v
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v
 
 .PHONY: ci floorplan-rules floorplan-rules-selftest layout-result layout-result-selftest \
-        signoff-function signoff-early signoff own-checks
+        signoff-function signoff-early signoff own-checks final-equivalence
 
 # BUILD FOLDER
 clean:

@@ -465,6 +465,7 @@
     noc_memory expected;
     logic [39:0] address;
     int port;
+    int headers0;
 
     set_round_trip(30, 80, 0, 4);
     noc.credit_delay = 4;
@@ -550,6 +551,45 @@
       status_expect(0, 0, 1, 1);
       reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a port reset");
     end
+
+    // B responses discarded at a port B reset give back their B slots
+    set_round_trip(10, 30, 0, 0);
+    master_b.hold_b = 1;
+    headers0 = model.headers_sent[1][1];
+    for (int i = 0; i < 10; i++) push(make_txn(PORT_B, 1, i % 16, 40'h00_00A8_0000 + 40'(i) * 16, 0, 4, BURST_INCR));
+    wait_headers_settle(200);
+    if (model.headers_sent[1][1] - headers0 != 10)
+      fail($sformatf("%0d of 10 port B writes admitted before the port reset", model.headers_sent[1][1] - headers0));
+    while (noc.pending_responses() != 0) wait_cycles(4);
+    wait_cycles(40);
+    if (pb_bvalid !== 1'b1) fail("no B response offered on port B with bready low");
+    port_reset_pulse(PORT_B, 40, 0);
+    headers0 = model.headers_sent[1][1];
+    for (int i = 0; i < B_SLOTS_B + 4; i++) push(make_txn(PORT_B, 1, i % 16, 40'h00_00A9_0000 + 40'(i) * 16, 0, 4, BURST_INCR));
+    wait_headers_settle(400);
+    if (model.headers_sent[1][1] - headers0 != B_SLOTS_B)
+      fail($sformatf("%0d port B writes admitted with bready low after a port B reset, expected %0d",
+                     model.headers_sent[1][1] - headers0, B_SLOTS_B));
+    master_b.hold_b = 0;
+    wait_drain(4000, "B slots after a port B reset");
+    status_expect(0, 0, 1, 1);
+
+    // test mode with every reset pin high resets nothing, so a waiting B response stays
+    master_a.hold_b = 1;
+    first = make_txn(PORT_A, 1, 3, 40'h00_00AA_0000, 0, 5, BURST_INCR);
+    push(first);
+    while (!first.sent || first.responses_left != 0) wait_cycles(4);
+    wait_cycles(40);
+    if (pa_bvalid !== 1'b1) fail("no B response offered on port A with bready low");
+    test_mode = 1;
+    wait_cycles(24);
+    test_mode = 0;
+    wait_cycles(24);
+    if (pa_bvalid !== 1'b1 || pa_bid !== 5'd3) fail($sformatf("B response on port A after test mode: bvalid %b bid %0d", pa_bvalid, pa_bid));
+    master_a.hold_b = 0;
+    wait_write_done(first, 2000, "write answered across test mode");
+    wait_drain(2000, "write across test mode");
+    status_expect(0, 0, 1, 1);
   endtask
 
   // RING AND DIVIDER RESETS
@@ -712,6 +752,10 @@
     model.exp_uncorr[PORT_B] = 65534;
     ecc_case(PORT_B, 1, 40'h00_00C7_0000);
     ecc_case(PORT_B, 1, 40'h00_00C7_1000);
+    reg_write(REG_ERR_LOG, 32'd0);
+    model.exp_err_log[31] = 0;
+    ecc_case(PORT_B, 1, 40'h00_00C7_2000);
+    reg_expect(REG_ERR_LOG, 32'hE000_0000, 32'hE000_0000, "ERR_LOG flags after a port B double error");
     ecc_case(PORT_A, 2, 40'h00_00C8_0000);
     ecc_case(PORT_B, 2, 40'h00_00C8_1000);
 
@@ -990,4 +1034,19 @@
     stream_b = 0;
     wait_traffic();
     wait_drain(10000, "mixed traffic");
+
+    // deep port A read lists wait on a slow R channel while port B writes on two IDs
+    // finish out of order, so write successors become list heads over many entries
+    master_a.rready_percent = 20;
+    stream_ids = 2;
+    stream_a = 1;
+    wait_cycles(1500);
+    for (int i = 0; i < 300; i++) begin
+      while (master_b.aw_queue.size() >= 4) wait_cycles(2);
+      push(make_txn(PORT_B, 1, i % 2, 40'h00_0150_0000 + 40'(i) * 16, 0, 4, BURST_INCR));
+      wait_cycles(model.random.range(1, 6));
+    end
+    stream_a = 0;
+    master_a.rready_percent = 90;
+    wait_drain(10000, "read lists with port B writes");
   endtask

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -39,8 +40,8 @@ def read_pending(path):
     return keys
 
 
-def listed(keys, prefix):
-    return any(key == prefix or key.startswith(prefix + ":") for key in keys)
+def listed(keys, item):
+    return any(fnmatch.fnmatchcase(item, key) or key == item.rsplit(":", 1)[0] for key in keys)
 
 
 def main():
@@ -60,13 +61,13 @@ def main():
     failures = []
     print("setup %.1f ps, hold %.1f ps, router violations %d, antenna violations %d"
           % (figures["wns_ps"], figures["hold_ps"], router, antenna))
-    if figures["wns_ps"] < 0 and not listed(pending, args.name + ":slack"):
+    if figures["wns_ps"] < 0 and not listed(pending, args.name + ":slack:setup/func/SS"):
         failures.append("negative setup slack %.1f ps" % figures["wns_ps"])
-    if figures["hold_ps"] < 0 and not listed(pending, args.name + ":slack"):
+    if figures["hold_ps"] < 0 and not listed(pending, args.name + ":slack:hold/func/SS"):
         failures.append("negative hold slack %.1f ps" % figures["hold_ps"])
-    if router > 0 and not listed(pending, args.name + ":routing"):
+    if router > 0 and not listed(pending, args.name + ":routing:router"):
         failures.append("%d router violations" % router)
-    if antenna > 0 and not listed(pending, args.name + ":antenna"):
+    if antenna > 0 and not listed(pending, args.name + ":antenna:antenna"):
         failures.append("%d antenna violations" % antenna)
 
     for failure in failures:

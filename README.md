@@ -19,14 +19,16 @@ target; `signoff/pending` lists each open item with its figure.
 
 Layout figures come from run `final-416-cg-3` (RTL `cace184`, flow and
 constraints `8717787`), read by the flow's own extraction and the project's
-scripts; the bench figures from the sign-off's bench at `93eff96`. The
+scripts, and by the sign-off's timing group where it says so; the bench and
+mutant figures from the sign-off at `0443ac7`. The
 records are in `runs/`.
 
 | target | specification | result | state |
 |---|---|---|---|
-| core clock | 952 ps at SS, 5% OCV, 3% uncertainty | setup +31.3 ps after routing | met (flow's timer) |
+| core clock | 952 ps at SS, 5% OCV, 3% uncertainty | setup +31.3 ps after routing (flow); sign-off: +50.4 ps between registers, but the ring registers are timed on clk_core through the synthesized ring clock mux (-9.99 ns) | open: ring clock mux |
 | clk_a, clk_b | 1904 ps, 3808 ps | +57.6 ps, +63.9 ps | met (flow's timer) |
-| hold | SS and FF, 10 ps uncertainty | functional: +23.5 ps SS, +5.1 ps FF; shift: +1.9 ps SS, -12.6 ps FF | open: shift at FF |
+| hold | SS and FF, 10 ps uncertainty | sign-off: functional +28.5 ps SS, +7.0 ps FF; shift -5.6 ps at FF on one path | open: one shift path |
+| slew | Liberty's limits | sign-off: 76 scan enable pins at 374 ps against 320 ps at SS | open: scan_en tree |
 | read rates | 99% or more on both ports | 99.96% (A), 99.24% (B) over 500-cycle round trips | met |
 | response latency | port A R register within 12 core cycles | 12 cycles | met |
 | clock skew per domain | 60 ps or less | core 57.9, A 28.2, B 17.1 ps at SS | met |
@@ -41,7 +43,8 @@ records are in `runs/`.
 | equivalence | final netlist equal to the RTL | proved (placed netlist of this flow) | met |
 | constraints | both modes, every exception reasoned | early sign-off check passes | met |
 | IR drop | 3% per rail, static | not run | open |
-| sign-off | SIGNOFF PASS in both modes at both corners | not run in full | open |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70.0% | met |
+| sign-off | SIGNOFF PASS in both modes at both corners | timing group only (`runs/signoff_timing_1.rst`) | open |
 
 RTL freeze is not declared.
 

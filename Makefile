@@ -35,7 +35,7 @@ layout-result: $(BUILD)/6_final.odb
 
 layout-result-selftest:
 	@if python3 scripts/check_layout_result.py --summary tests/cases/layout_result_negative/final.summary \
-	    --logs 'tests/cases/layout_result_negative/6_final*.log' \
+	    --logs tests/cases/layout_result_negative/final_stage.txt \
 	    --pending tests/cases/layout_result_negative/pending; then \
 	    echo "the layout result check passed a failing layout"; exit 1; fi
 	@echo "the layout result check rejected the failing layout as it must"

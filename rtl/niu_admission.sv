@@ -277,30 +277,39 @@ module niu_admission #(
     end
   end
 
-  // The credits left by each kind of grant are formed ahead of the grant.
-  logic [CREDIT_W-1:0] credits_base;
-  logic [CREDIT_W-1:0] credits_read;
-  logic [CREDIT_W-1:0] credits_a_write;
-  logic [CREDIT_W-1:0] credits_b_write;
-  logic [CREDIT_W-1:0] credits_idle;
+  // The credits left by each kind of grant are formed ahead of the grant,
+  // once with and once without a credit returned in this cycle. The credit
+  // input comes late in the cycle (its budget from the NoC takes most of
+  // it), so it only selects between the two results.
+  function automatic logic [CREDIT_W-1:0] credits_after(
+    input logic [CREDIT_W-1:0] base,
+    input logic [3:0]          grant_now,
+    input logic [CREDIT_W-1:0] a_beats,
+    input logic [CREDIT_W-1:0] b_beats
+  );
+    if (grant_now[0] || grant_now[2]) begin
+      return base - CREDIT_W'(1);
+    end else if (grant_now[1]) begin
+      return base - a_beats - CREDIT_W'(1);
+    end else if (grant_now[3]) begin
+      return base - b_beats - CREDIT_W'(1);
+    end else begin
+      return (base > CREDIT_W'(NOC_CREDITS)) ? CREDIT_W'(NOC_CREDITS) : base;
+    end
+  endfunction
 
-  assign credits_base    = credits + CREDIT_W'(noc_req_credit);
-  assign credits_read    = credits_base - CREDIT_W'(1);
-  assign credits_a_write = credits_base - CREDIT_W'(a_wp_beats) - CREDIT_W'(1);
-  assign credits_b_write = credits_base - CREDIT_W'(b_wp_beats) - CREDIT_W'(1);
-  assign credits_idle    = (credits_base > CREDIT_W'(NOC_CREDITS)) ? CREDIT_W'(NOC_CREDITS) : credits_base;
+  logic [CREDIT_W-1:0] credits_kept;      // no credit returned this cycle
+  logic [CREDIT_W-1:0] credits_returned;  // one credit returned this cycle
+
+  assign credits_kept     = credits_after(credits, grant, CREDIT_W'(a_wp_beats), CREDIT_W'(b_wp_beats));
+  assign credits_returned = credits_after(credits + CREDIT_W'(1), grant,
+                                          CREDIT_W'(a_wp_beats), CREDIT_W'(b_wp_beats));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(NOC_CREDITS);
-    end else if (grant[0] || grant[2]) begin
-      credits <= credits_read;
-    end else if (grant[1]) begin
-      credits <= credits_a_write;
-    end else if (grant[3]) begin
-      credits <= credits_b_write;
     end else begin
-      credits <= credits_idle;
+      credits <= noc_req_credit ? credits_returned : credits_kept;
     end
   end
 

@@ -202,6 +202,9 @@ module etsch_niu_reset_tb;
     if (cycle > 4) begin
       if ($isunknown(noc_req_valid)) complain("noc_req_valid unknown");
       if ($isunknown(scan_out)) complain("scan_out unknown");
+      // The RTL ties the scan outputs low; the chains that drive them come
+      // in layout, so only this RTL check holds them to zero.
+      if (scan_out !== 16'd0) complain("scan_out not tied low in the RTL");
       if (noc_req_valid === 1'b1) begin
         requests++;
         if ($isunknown({noc_req_head, noc_req_tail, noc_req_strb, noc_req_flit[94:0]}))

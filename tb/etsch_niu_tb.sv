@@ -236,9 +236,10 @@ module etsch_niu_tb;
     .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
     .ring_out_valid (ring_out_valid), .ring_out_data (ring_out_data));
 
-  // STATIC OUTPUTS
-  always @(negedge clk_core)
-    if (rst_core_n && scan_out !== 16'd0) fail($sformatf("scan_out %h, expected zero", scan_out));
+  // SCAN OUTPUTS
+  // The bench also runs on netlists, where the scan chains drive scan_out
+  // in functional mode, so it doesn't judge them. The four-state reset
+  // check holds the RTL's scan_out to zero (Interface specification, Ports).
 
   // RUN CONTROL
   string  test_name;

@@ -34,13 +34,34 @@ foreach inst_name [dict keys $sram_pins] {
 detailed_placement
 puts "CTS [dict size $sram_pins] SRAM clock taps"
 
+# RING CLOCK MUX
+# The tree builder reads no case analysis, so it took the ring clock mux's
+# clk_core input for a path to the 152 ring registers and balanced the whole
+# tree against it: 45 ps more insertion at the tree stage (416 to 445 ps
+# against 372 to 401 ps without it, on the placement of the fixed outline).
+# The input is taken off clk_core for the tree and fed from the trunk after
+# it (TEST CLOCK AT THE RING MUX below).
+source flow/ring_clock_mux.tcl
+set ring_mux_inst [$block findInst $ring_clock_muxes]
+set ring_mux_core [$ring_mux_inst findITerm B1]
+set ring_mux_ring [$ring_mux_inst findITerm A1]
+if {[$ring_mux_core getNet] eq "NULL" || [[$ring_mux_core getNet] getName] ne "clk_core"} {
+    error "RING CLOCK MUX $ring_clock_muxes/B1 is not on clk_core"
+}
+$ring_mux_core disconnect
+
 # CLOCK TREE
 # SLVT buffers keep clk_core within its insertion limit. The skew bound
 # leaves half of the 60 ps limit to routing and the corners.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_cts_config -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
-clock_tree_synthesis -max_skew 30 -no_inverters -apply_ndr root_only
+# Leaves aim at 55 ps of slew at the registers at SS (the builder's own aim
+# was 37.5 ps), so that they drive more registers and the tree is shallower:
+# 342 to 369 ps of insertion at the tree stage, against 377 to 405 ps with
+# the builder's aim, on the same placement. The sign-off's limit on clock
+# slew is 60 ps at TT.
+clock_tree_synthesis -max_skew 30 -no_inverters -apply_ndr root_only -max_slew 55
 estimate_parasitics -placement
 
 # CLOCK ARRIVALS
@@ -133,19 +154,27 @@ close $file
 # The tree builder stops at a plain gate in a clock path, such as the ring
 # clock mux, and leaves its registers on the gate's own output. Such a net
 # gets a tree of its own, and one with ten registers or fewer a single
-# buffer, which the builder may not give it.
+# buffer, which the builder may not give it. A clock gate drives ten
+# registers or fewer itself: a buffer there came after the tree was
+# balanced and made those registers the latest of clk_core, 20 ps behind
+# the rest (run final-416-cg-3).
 array unset unbuffered
+array unset gate_driven
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
-    if {[string match BUF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} continue
+    set driver_cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+    if {[string match BUF* $driver_cell]} continue
     incr unbuffered([get_full_name $net])
+    set gate_driven([get_full_name $net]) [string match ICG* $driver_cell]
 }
 set tree_nets {}
 foreach net_name [array names unbuffered] {
     if {$unbuffered($net_name) > 10} {
         lappend tree_nets $net_name
+    } elseif {$gate_driven($net_name)} {
+        continue
     } else {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets $net_name] \
             -buffer_name small_clock -net_name small_clock
@@ -159,26 +188,19 @@ estimate_parasitics -placement
 
 # TEST CLOCK AT THE RING MUX
 # In test mode clk_core reaches the ring registers through the ring clock
-# mux, which the tree builder hangs on a core leaf, and the ring tree behind
-# it, so they would be clocked about 100 ps after the core registers and
-# paths into them would miss hold in shift mode. The mux's clk_core inputs
-# are fed from the trunk instead, through delay cells beside the mux, until
-# the ring registers meet the core register mean. A branch of the trunk
-# delays every register alike, so the core tree keeps its skew.
-source flow/ring_clock_mux.tcl
+# mux and the ring tree behind it. Hung on a core leaf, they would be
+# clocked about 100 ps after the core registers and paths into them would
+# miss hold in shift mode. The mux's clk_core input is fed from the trunk
+# instead, through delay cells beside the mux, until the ring registers meet
+# the core register mean. A branch of the trunk delays every register alike,
+# so the core tree keeps its skew.
 set root_buffer [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
 set trunk [[$root_buffer findITerm Y] getNet]
 foreach mux $ring_clock_muxes {
-    set core_pins {}
-    set ring_input ""
-    foreach pin [get_pins -of_objects [get_cells $mux] -filter "direction == input"] {
-        if {[clock_arrival [get_full_name $pin] clk_ring] ne ""} {
-            set ring_input [get_full_name $pin]
-        } elseif {[clock_arrival [get_full_name $pin]] ne ""} {
-            lappend core_pins [get_full_name $pin]
-        }
-    }
-    if {$ring_input eq "" || [llength $core_pins] == 0} continue
+    $ring_mux_core connect $trunk
+    estimate_parasitics -placement
+    set core_pins [list $mux/B1]
+    set ring_input $mux/A1
 
     set ring_arrivals {}
     foreach pin [all_registers -edge_triggered -clock_pins -clock clk_ring] {
@@ -189,11 +211,6 @@ foreach mux $ring_clock_muxes {
     set target [expr {$register_mean - $ring_latency}]
 
     set inst [$block findInst $mux]
-    foreach pin $core_pins {
-        set iterm [$inst findITerm [lindex [split $pin /] end]]
-        $iterm disconnect
-        $iterm connect $trunk
-    }
     lassign [$inst getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     estimate_parasitics -placement
@@ -229,7 +246,6 @@ estimate_parasitics -placement
 # Port delays count from the mean register arrival once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source flow/ring_clock_mux.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-source flow/ring_clock_mux.tcl
 source flow/report.tcl
 
 # FILL

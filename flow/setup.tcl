@@ -26,7 +26,6 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
 # CONSTRAINTS
 read_sdc $::env(SDC_FUNC)
 
-source flow/ring_clock_mux.tcl
 
 # WIRES
 # The platform's clock wire value (51 ohm/um) is far above the upper layers

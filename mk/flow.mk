@@ -87,9 +87,9 @@ unit-counts: $(STAMPS)/synth.sha
 # LAYOUT STAGES
 FLOORPLAN_ODB := $(BUILD)/2_floorplan.odb
 PLACE_ODB     := $(BUILD)/3_place.odb
-FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/ring_clock_mux.tcl flow/floorplan.tcl \
+FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
                  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_TCL     := flow/settings.tcl flow/setup.tcl flow/ring_clock_mux.tcl flow/place.tcl \
+PLACE_TCL     := flow/settings.tcl flow/setup.tcl flow/place.tcl \
                  flow/scan_stitch.tcl flow/report.tcl
 
 $(STAMPS)/floorplan.sha: FORCE | $(NETLIST)

@@ -1,22 +1,42 @@
+# ECO ON THE ROUTED DATABASE
+# One round at one corner in one mode, as hold repair runs elsewhere: the
+# extracted wires of the routed layout, the edits of ECO_EDITS, then only
+# the touched nets routed again. Runs between detailed routing and the
+# final stage, which fills and extracts the result.
+set corner $::env(ECO_CORNER)       ;# SS or FF
+set mode $::env(ECO_MODE)           ;# func or shift
+set ::env(LIBERTY_SS) $::env(LIBERTY_$corner)
+if {$mode eq "shift"} {
+    set ::env(SDC_FUNC) $::env(SDC_SHIFT)
+}
 set ::clock_tree_built 1
 source flow/setup.tcl
-source flow/ring_clock_mux.tcl
 source flow/report.tcl
 
 # Delay cells for hold, as in the stages before
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set block [ord::get_db_block]
-read_spef $::env(ECO_SPEF)
+set stage $::env(STAGE_NAME)_${mode}_[string tolower $corner]
 
-# PLACES BEFORE THE EDIT
+# PARASITICS
+# From the routed wires, with the kit's extraction rules.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage ${stage}_before
+
+# PLACES AND CELLS BEFORE THE EDIT
+# A resized cell keeps its place but not its pins, so its nets are routed
+# again too.
+proc place_and_cell {inst} {
+    return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
 array unset location
 foreach inst [$block getInsts] {
-    set location([$inst getName]) [$inst getLocation]
+    set location([$inst getName]) [place_and_cell $inst]
 }
 
 # EDIT
-# ECO_EDITS is the ECO's own script. It may change cells and nets and run
+# ECO_EDITS is the round's own script. It may change cells and nets and run
 # repairs, and it lists in eco_nets the names of the nets whose pins it
 # changed.
 set eco_nets {}
@@ -26,10 +46,13 @@ source $::env(ECO_EDITS)
 detailed_placement
 check_placement -verbose
 
-# Every net of a new or moved cell is routed again, beside those listed.
+# Every net of a new, moved or resized cell is routed again, beside those
+# listed.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists location($name)] && $location($name) eq [$inst getLocation]} continue
+    if {[info exists location($name)] && $location($name) eq [place_and_cell $inst]} continue
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -45,13 +68,14 @@ foreach name $eco_nets {
     }
 }
 global_route -end_incremental
-puts "ECO [llength $eco_nets] nets routed again"
+puts "ECO $stage: $changed new, moved or resized cells, [llength $eco_nets] nets routed again"
 
 # DETAILED ROUTE
 # The router can stop on a pin without access (DRT-1231) on a net that the
 # edit didn't touch. The wires of the nets it names are then destroyed too,
 # and the route is run once more.
-if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt} message]} {
+set drc_report $build/reports/${stage}_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -skip_antennas} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
@@ -68,19 +92,13 @@ if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt} message]} {
         }
     }
     puts "ECO DRT-1231 on [llength $blocked] nets, routed again"
-    detailed_route -output_drc $build/reports/eco_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -skip_antennas
 }
 
-# FILL AND HAND-OFF
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-write_db $::env(ECO_OUTPUT)
-write_def [file rootname $::env(ECO_OUTPUT)].def
-write_verilog [file rootname $::env(ECO_OUTPUT)].v
+# HAND-OFF
+# Written before extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef [file rootname $::env(ECO_OUTPUT)].spef
-read_spef [file rootname $::env(ECO_OUTPUT)].spef
-report_stage eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage $stage

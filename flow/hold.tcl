@@ -11,9 +11,6 @@ if {$mode eq "shift"} {
 }
 set ::clock_tree_built 1
 source flow/setup.tcl
-if {$mode eq "func"} {
-    source flow/ring_clock_mux.tcl
-}
 source flow/report.tcl
 
 # HOLD CELLS
@@ -45,6 +42,14 @@ if {$::env(STAGE_OUTPUT) eq ""} {
     # took 2 to 3 ps of hold at FF. In shift mode only the ends that miss are
     # repaired: with the margin on every end, some 3,000 cells went onto
     # paths that met hold and took their setup slack in functional mode.
+    # The chains' first flops take scan_in with the least delay that the
+    # tester allows, and routing took up to 18 ps from those paths at FF
+    # (-12.6 ps in the flow, -5.6 ps at sign-off, run signoff_timing_1).
+    # For the repair alone, scan_in arrives 15 ps earlier than the shift
+    # constraints say, so that those paths keep a margin after routing.
+    if {$mode eq "shift"} {
+        set_input_delay {*}[at_mean_arrival clk_shift] -min -15 [get_ports scan_in*]
+    }
     set routed [expr {$parasitics eq "global_routing"}]
     set options [list -hold_margin [expr {$routed ? 6 : 4}] -max_buffer_percent 10]
     if {$mode eq "shift"} {

@@ -11,11 +11,13 @@ export LIBERTY_FF SDC_SHIFT
 CTS_ODB      := $(BUILD)/4_cts.odb
 GRT_ODB      := $(BUILD)/5_4_grt.odb
 ROUTE_ODB    := $(BUILD)/5_route.odb
+ECO_ODB      := $(BUILD)/5_eco.odb
 FINAL_ODB    := $(BUILD)/6_final.odb
 FINAL_GDS    := $(BUILD)/6_final.gds
-STAGE_TCL    := flow/settings.tcl flow/setup.tcl flow/report.tcl flow/ring_clock_mux.tcl
-CTS_TCL      := $(STAGE_TCL) flow/cts.tcl flow/hold.tcl
+STAGE_TCL    := flow/settings.tcl flow/setup.tcl flow/report.tcl
+CTS_TCL      := $(STAGE_TCL) flow/ring_clock_mux.tcl flow/cts.tcl flow/hold.tcl
 ROUTE_TCL    := $(STAGE_TCL) flow/route.tcl flow/hold.tcl
+ECO_TCL      := $(STAGE_TCL) flow/eco.tcl flow/eco_timing.tcl
 FINAL_TCL    := $(STAGE_TCL) flow/finish.tcl flow/hold.tcl
 LAYOUT_WORDS  = $(LAYOUT_VERSION) $(PLATFORM_DIR) $(LIBERTY_SS) $(LIBERTY_FF)
 
@@ -28,7 +30,16 @@ define hold_session
 	    || { tail -30 $(7); exit 1; }
 endef
 
-.PHONY: cts route final gds
+# $(call eco_round,INPUT,OUTPUT,CORNER,MODE,LOG): one ECO round on the routed
+# database at one corner in one mode.
+define eco_round
+	@echo "eco, $(4) mode at $(3): $(5)"
+	@STAGE_NAME=eco STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) ECO_CORNER=$(3) ECO_MODE=$(4) \
+	    ECO_EDITS=flow/eco_timing.tcl BUILD_DIR=$(BUILD) $(call run_layout,flow/eco.tcl,$(5)) \
+	    || { tail -30 $(5); exit 1; }
+endef
+
+.PHONY: cts route eco final gds
 
 # CLOCK TREE
 # The tree, setup repair and hold at the slow corner, then hold at the fast
@@ -74,19 +85,36 @@ $(BUILD)/5_route.def: $(ROUTE_ODB) ;
 
 route: $(ROUTE_ODB)
 
+# ECO
+# The last timing misses of the routed layout are repaired on its extracted
+# wires, a round for each corner and mode: setup and hold at SS in
+# functional mode, then hold at FF, and hold in shift mode at both.
+$(STAMPS)/eco.sha: FORCE | $(ROUTE_ODB)
+	$(call stamp,$(ROUTE_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_TCL) tools/tools.mk,$(LAYOUT_WORDS))
+
+$(ECO_ODB): $(STAMPS)/eco.sha
+	@mkdir -p $(BUILD)/logs
+	$(call eco_round,$(ROUTE_ODB),$(BUILD)/5_6_eco.odb,SS,func,$(BUILD)/logs/5_6_eco_func_ss.log)
+	$(call eco_round,$(BUILD)/5_6_eco.odb,$(BUILD)/5_7_eco.odb,FF,func,$(BUILD)/logs/5_7_eco_func_ff.log)
+	$(call eco_round,$(BUILD)/5_7_eco.odb,$(BUILD)/5_8_eco.odb,SS,shift,$(BUILD)/logs/5_8_eco_shift_ss.log)
+	$(call eco_round,$(BUILD)/5_8_eco.odb,$@,FF,shift,$(BUILD)/logs/5_9_eco_shift_ff.log)
+	@grep -h -E '^(STAGE|ECO)' $(BUILD)/logs/5_[6-9]_eco_*.log
+
+eco: $(ECO_ODB)
+
 # FINAL DATABASE
 # Fill, checks and the hand-off files at the slow corner in functional mode,
 # then the routed timing at the fast corner and of shift mode at both, from
 # the same SPEF. The kit has one set of extraction rules, so the SPEF serves both
 # corners, and spef/ names it per corner for the clock reports
 # (CLOCK_SPEF=$(BUILD)/spef).
-$(STAMPS)/final.sha: FORCE | $(ROUTE_ODB)
-	$(call stamp,$(ROUTE_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_TCL) tools/tools.mk,$(LAYOUT_WORDS))
+$(STAMPS)/final.sha: FORCE | $(ECO_ODB)
+	$(call stamp,$(ECO_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_TCL) tools/tools.mk,$(LAYOUT_WORDS))
 
 $(FINAL_ODB): $(STAMPS)/final.sha
 	@mkdir -p $(BUILD)/logs
 	@echo "final: $(BUILD)/logs/6_final.log"
-	@STAGE_INPUT=$(ROUTE_ODB) BUILD_DIR=$(BUILD) \
+	@STAGE_INPUT=$(ECO_ODB) BUILD_DIR=$(BUILD) \
 	    $(call run_layout,flow/finish.tcl,$(BUILD)/logs/6_final.log) \
 	    || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
 	$(call hold_session,final,$@,,$(BUILD)/6_final.spef,FF,func,$(BUILD)/logs/6_final_func_ff.log)

@@ -1,9 +1,8 @@
 source flow/setup.tcl
 
 # OUTLINE
-# The core holds the macros and the synthesized cells with room for the scan
-# flops, repair and the tree at the planned utilization, 1.2:1 wider
-# east-west. It never shrinks below what the macro arrangement needs.
+# The core is fixed in flow/settings.tcl (RTL freeze, from the routed
+# area). It never shrinks below what the macro arrangement needs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -17,18 +16,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($macro_area + $cell_area * (1 + $cell_growth)) / $core_utilization}]
 
 set site_width 0.054
 set site_height 0.270
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
 
 source flow/macros.tcl
 set core_width [expr {max($core_width, $macro_min_width)}]
 set core_height [expr {max($core_height, $macro_min_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $site_height) * $site_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $site_height - 1e-6) * $site_height}]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

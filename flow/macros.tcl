@@ -111,6 +111,7 @@ proc place_one {name x y orientation} {
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    return $x
 }
 
 proc place_sram_macros {} {
@@ -149,12 +150,21 @@ proc place_sram_macros {} {
     place_one $port_b_data $x $core_y R0
     place_one $port_b_check [expr {$x + [lindex $port_b_size 0]}] $core_y MY
 
-    # tracker attributes, south middle: a facing pair and one back to back
+    # tracker attributes, south middle: a facing pair and one back to back.
+    # The router leaves their M4 pins clean only at some offsets to the
+    # tracks and the M5 straps: the group routed clean at x = 116.532 um
+    # (run final-416-cg-3, 115.452 um from the core's west edge), and moved
+    # by 2.5 um or 2.6 um it left 80 and 390 violations at the pins. The
+    # group keeps those offsets on a 10.8 um grid, a common multiple of the
+    # site, the M3 to M5 track pitches and the M5 strap pitch, as near the
+    # middle as the grid allows.
     set group_width [expr {3 * [lindex $tracker_size 0] + $pin_channel}]
-    set x [snap [expr {$core_x + ($core_width - $group_width) / 2}] 0.054]
+    set middle [expr {$core_x + ($core_width - $group_width) / 2}]
+    set clean_x [expr {$core_x + 115.452}]
+    set x [expr {$clean_x + round(($middle - $clean_x) / 10.8) * 10.8}]
     set width [lindex $tracker_size 0]
     place_one [lindex $tracker_attributes 0] $x $core_y MY
-    set x [snap [expr {$x + $width + $pin_channel}] 0.054]
-    place_one [lindex $tracker_attributes 1] $x $core_y R0
+    set x [expr {$x + 14.364}]
+    set x [place_one [lindex $tracker_attributes 1] $x $core_y R0]
     place_one [lindex $tracker_attributes 2] [expr {$x + $width}] $core_y MY
 }

@@ -5,9 +5,13 @@
 set thread_count 8
 
 # OUTLINE
-set core_utilization 0.62           ;# cells, taps and macros over the core
+# Set at RTL freeze from the routed area of run final-416-cg-3: standard
+# cells, taps and macros took 36,800 um2 (64.3% of a 57,230 um2 core, by
+# scripts/utilization.py), which at 62% gives a 59,350 um2 core, here
+# 1.2:1 wider east-west and on the site grid.
+set core_width 266.976              ;# 4,944 sites of 0.054
+set core_height 222.480             ;# 824 rows of 0.270
 set core_aspect 1.2                 ;# width over height
-set cell_growth 0.25                ;# scan flops, taps, repair and tree over the synthesized cells
 set core_margin 1.08                ;# core to die on every side, four rows
 set utilization_max 0.70            ;# placed cells, taps and macros over the core
 

@@ -44,8 +44,9 @@ layout-result-selftest:
 # Each run gets a folder of its own, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
+# Coverage joined at RTL freeze.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early

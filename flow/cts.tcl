@@ -50,6 +50,24 @@ if {[$ring_mux_core getNet] eq "NULL" || [[$ring_mux_core getNet] getName] ne "c
 }
 $ring_mux_core disconnect
 
+# CLOCK GATES
+# Synthesis maps every clock gate to ICGx1_ASAP7_75t_R. Behind a gate the
+# builder adds a buffer, so the gated registers were the latest of clk_core.
+# SLVT gates of twice the drive took the tree stage's register mean from
+# 396.7 to 339.8 ps on the same placement (ICGx3 gave 339.3). The gates are
+# 3,117 cells, 2.6% of the layout's, so the SLVT share stays far under its
+# limit. The swap keeps each gate's function and pins.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+detailed_placement
+puts "CTS $gates clock gates made ICGx2_ASAP7_75t_SL"
+
 # CLOCK TREE
 # SLVT buffers keep clk_core within its insertion limit. The skew bound
 # leaves half of the 60 ps limit to routing and the corners.
@@ -196,10 +214,26 @@ estimate_parasitics -placement
 # so the core tree keeps its skew.
 set root_buffer [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
 set trunk [[$root_buffer findITerm Y] getNet]
+# The builder copies the mux to share out the ring registers, and may size
+# the copies; they take the mux's open clk_core input with them, so every
+# AO22 with an open B1 is joined too (run final-416-freeze-2 missed the
+# resized copies, and the ring scan chain didn't shift).
+set ring_mux_copies {}
+foreach inst [$block getInsts] {
+    if {![string match AO22* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm B1]
+    if {[$input getNet] eq "NULL"} {
+        $input connect $trunk
+        lappend ring_mux_copies [$inst getName]
+    }
+}
+if {[lsearch -exact $ring_mux_copies $ring_clock_muxes] < 0} {
+    error "RING CLOCK MUX $ring_clock_muxes/B1 was not open after the tree"
+}
+puts "CTS ring mux and [expr {[llength $ring_mux_copies] - 1}] copies joined to the trunk"
 foreach mux $ring_clock_muxes {
-    $ring_mux_core connect $trunk
     estimate_parasitics -placement
-    set core_pins [list $mux/B1]
+    set core_pins [lmap copy $ring_mux_copies {string cat $copy /B1}]
     set ring_input $mux/A1
 
     set ring_arrivals {}
@@ -229,12 +263,34 @@ foreach mux $ring_clock_muxes {
         }
         set delay_cell [insert_buffer -buffer_cell $cell -load_pins [get_pins $core_pins] \
                             -location $location -buffer_name ring_test_clock -net_name ring_test_clock]
-        set_dont_touch $delay_cell
-        incr cells
         estimate_parasitics -placement
         set before $arrival
         set arrival [clock_arrival [lindex $core_pins 0]]
         dict set step_delay $cell [expr {$arrival - $before}]
+        # A cell that overshoots the target by more than it leaves short is
+        # taken out again; the loop then tries the next smaller one with its
+        # measured delay. Driving all the mux copies, the delay cells are
+        # slower than their guess.
+        if {$arrival - $target > $target - $before} {
+            set cell_db [$block findInst [get_full_name $delay_cell]]
+            set cell_input [[$cell_db findITerm A] getNet]
+            set cell_output [[$cell_db findITerm Y] getNet]
+            foreach pin $core_pins {
+                set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+                $iterm disconnect
+                $iterm connect $cell_input
+            }
+            odb::dbInst_destroy $cell_db
+            odb::dbNet_destroy $cell_output
+            estimate_parasitics -placement
+            set arrival [clock_arrival [lindex $core_pins 0]]
+            puts [format "CTS ring mux: %s overshot by %.1f ps and was taken out" \
+                $cell [expr {[dict get $step_delay $cell] - ($target - $before)}]]
+            if {$cell eq "BUFx2_ASAP7_75t_R"} break
+            continue
+        }
+        set_dont_touch $delay_cell
+        incr cells
     }
     puts [format "CTS ring mux %s: clk_core at %.1f ps after %d delay cells, target %.1f ps" \
         $mux $arrival $cells $target]

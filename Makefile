@@ -56,7 +56,14 @@ signoff-early: $(BUILD)/3_place.def
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_TOP)
 
-own-checks: scan-shift reset-check clock-reports slvt-share utilization floorplan-rules layout-result
+# The own checks read the final layout: its netlist, database, parasitics
+# and DEF.
+OWN_CHECK_LAYOUT = SCAN_NETLIST=$(BUILD)/6_final.v CLOCK_DB=$(BUILD)/6_final.odb \
+    CLOCK_SPEF=$(BUILD)/spef LAYOUT_DEF=$(BUILD)/6_final.def
+
+own-checks: final
+	$(MAKE) $(OWN_CHECK_LAYOUT) scan-shift reset-check clock-reports slvt-share utilization \
+	    floorplan-rules layout-result
 
 # CONTINUOUS INTEGRATION
 # The self-test of the equivalence proof takes about seven minutes and stays

@@ -113,6 +113,12 @@ set_input_delay {*}$outside -max 10000 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 10000 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
+# The chains are numbered by domain name, so the ring domain's single chain
+# is the last, and its last flop, clocked by clk_ring in this mode, drives
+# scan_out[15]. The pin is timed on clk_ring like the ring's other outputs
+# (and is a false path with the other scan outputs above).
+set_output_delay {*}$outside -max 430 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
 # The four resets are asserted and released with no relation to any clock,

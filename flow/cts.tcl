@@ -168,6 +168,159 @@ foreach inst_name [dict keys $sram_pins] {
 }
 close $file
 
+# LATE CLOCK GATES
+# The builder balances the trees behind clock gates coarsely. In run
+# final-416-freeze-4 two gates of the release unit hung on a leaf with two
+# levels of buffers of their own for five and six registers within 25 um,
+# and those registers came 48 to 72 ps after the register mean at the tree
+# stage (370.5 ps after routing, the latest of clk_core by 28 ps).
+# A gate whose latest register is more than 40 ps after the mean is mended
+# in two steps. First, a tree of two levels behind a gate of 16 registers
+# or fewer loses its leaf buffers, and the registers hang on its first
+# buffer. Then, if still late, the gate is tried on the two nets above its
+# clock net, and stays where its registers' earliest and latest arrivals
+# lie nearest the mean. Moving the gates alone, and judging them by their
+# latest register, put those registers 40 ps before the mean after routing
+# (run final-416-freeze-6); with a 20 ps threshold it also moved six port
+# gates of 69 to 144 registers (21 to 33 ps late here, not after routing)
+# onto one upper net, whose other registers became the latest after routing
+# (run final-416-freeze-5).
+proc gate_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins "[string map {[ \\[ ] \\]} [$inst getName]]/CLK"
+            }
+        }
+    }
+    return $pins
+}
+# Earliest and latest arrival at the pins.
+proc arrival_range {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+proc range_cost {range} {
+    global register_mean
+    lassign $range earliest latest
+    return [expr {max($latest - $register_mean, $register_mean - $earliest)}]
+}
+# Loads of a net other than its driver.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+# A gate that drives one buffer whose loads are all buffers driving only
+# registers: the registers move to the first buffer's net, and the leaf
+# buffers go. Returns the number of buffers removed.
+proc collapse_gate_tree {gate} {
+    set loads [net_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1} { return 0 }
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} { return 0 }
+    set root_net [[$root findITerm Y] getNet]
+    set leaves {}
+    set registers {}
+    foreach iterm [net_loads $root_net] {
+        set leaf [$iterm getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} { return 0 }
+        foreach load [net_loads [[$leaf findITerm Y] getNet]] {
+            if {[[$load getMTerm] getName] ne "CLK"} { return 0 }
+            lappend registers $load
+        }
+        lappend leaves $leaf
+    }
+    if {[llength $registers] > 16} { return 0 }
+    foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm Y] getNet]
+        foreach load [net_loads $leaf_net] {
+            $load disconnect
+            $load connect $root_net
+        }
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+    return [llength $leaves]
+}
+set late_limit [expr {$register_mean + 40.0}]
+set lifted 0
+set collapsed 0
+# The gates are listed first, since collapsing destroys instances.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set pins [gate_registers $gate]
+    if {[llength $pins] == 0} continue
+    set range [arrival_range $pins]
+    if {[llength $range] == 0 || [lindex $range 1] <= $late_limit} continue
+    set before $range
+    set removed [collapse_gate_tree $gate]
+    if {$removed > 0} {
+        incr collapsed
+        estimate_parasitics -placement
+        set range [arrival_range $pins]
+    }
+    set input [$gate findITerm CLK]
+    set start_net [$input getNet]
+    set best $start_net
+    set best_range $range
+    if {[lindex $range 1] > $late_limit} {
+        set candidates [list $start_net]
+        foreach level {1 2} {
+            set above [net_above [lindex $candidates end]]
+            if {$above eq "" || $above eq "NULL"} break
+            lappend candidates $above
+        }
+        foreach net [lrange $candidates 1 end] {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set trial [arrival_range $pins]
+            if {[range_cost $trial] < [range_cost $best_range]} {
+                set best $net
+                set best_range $trial
+            }
+        }
+        $input disconnect
+        $input connect $best
+        estimate_parasitics -placement
+        if {$best ne $start_net} {
+            incr lifted
+        }
+    }
+    puts [format "CTS late gate %s, %d registers: %.1f to %.1f ps on %s; %d leaf buffers removed; %.1f to %.1f ps on %s" \
+        [$gate getName] [llength $pins] {*}$before [$start_net getName] $removed \
+        {*}$best_range [$best getName]]
+}
+puts "CTS late clock gates: $collapsed trees collapsed, $lifted gates moved up the tree"
+
 # UNBUFFERED CLOCK NETS
 # The tree builder stops at a plain gate in a clock path, such as the ring
 # clock mux, and leaves its registers on the gate's own output. Such a net

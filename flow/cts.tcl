@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/scan_enable.tcl
 
 # HOLD CELLS
 # setup.tcl bars the narrow cells, the delay cells among them. Hold repair
@@ -462,6 +463,7 @@ report_stage cts_tree
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew
 
 # REPAIR
+repair_scan_enable
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/report.tcl
+source flow/scan_enable.tcl
 
 # HOLD CELLS
 # setup.tcl bars the narrow cells, the delay cells among them. Hold repair
@@ -20,6 +21,7 @@ if {$step eq "global"} {
 
     # REPAIR ON GLOBAL ROUTES
     global_route -start_incremental
+    repair_scan_enable
     repair_design
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 2 -max_buffer_percent 10

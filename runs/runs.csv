@@ -33,3 +33,11 @@ place-416-cg-1,clock_gating_416,bd90bac,place,416,85863,-50.9,-1254.4,4.9,,,,552
 final-416-cg-1,clock_gating_416,cace184,gds,416,93205,-122.6,-122.6,4.0,88,0,37188,57219
 final-416-cg-2,clock_gating_416,cace184,gds,416,93205,11.9,0.0,5.6,154,0,36761,57219
 final-416-cg-3,clock_gating_416,cace184,gds,416,93205,31.3,0.0,5.1,152,0,36780,57219
+final-416-freeze-1,cts_2,aae05e6,gds,416,93326,25.0,0.0,6.1,173,0,36589,59397
+final-416-freeze-2,cts_2,aae05e6,gds,416,93326,5.3,0.0,4.2,250,0,36648,59397
+final-416-freeze-3,cts_2,aae05e6,gds,416,93326,59.8,0.0,5.6,162,0,35876,59397
+final-416-freeze-4,cts_2,aae05e6,gds,416,93326,28.6,0.0,6.2,123,0,35995,59397
+final-416-freeze-5,cts_2,aae05e6,gds,416,93326,37.4,0.0,3.9,158,0,35995,59397
+final-416-freeze-6,cts_2,aae05e6,gds,416,93326,53.0,0.0,6.4,111,0,35995,59397
+final-416-freeze-7,cts_2,aae05e6,gds,416,93326,47.2,0.0,5.4,130,0,35969,59397
+final-416-freeze-8,cts_2,aae05e6,gds,416,93326,64.1,0.0,5.4,115,0,35951,59397

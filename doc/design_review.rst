@@ -87,6 +87,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
        The divided trees carry the gate delay within 450 ps and are balanced to the core tree at the crossing registers, with the trunk on M7.
      - Trial clock tree on the first floorplan: ``clk_core`` insertion from the pin at the slow corner with derates, and crossing-pair skew at both corners.
        The first trial, with the stock tree and no trunk, gave 401 to 510 ps, so the planned trunk is still needed.
+       On the routed layout at the frozen outline (run ``final-416-freeze-7``, the flow's SPEF, no derates): ``clk_core`` 297.5 to 343.3 ps at SS and 200.5 to 231.5 ps at FF, and 26,675 crossing pairs at most 34.5 ps (SS) and 20.7 ps (FF) apart (run record "Clock insertion of clk_core at the fixed outline").
    * - R10
      - A synchronous reset on every flop adds a gate to each of about 23,000 flops, giving about 96,000 cells and 65% utilization in the planned outline.
      - medium

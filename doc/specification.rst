@@ -686,8 +686,9 @@ The north strip, two macro rows with a 2 um halo each and port B's 84 um data ma
 The width follows from the area at 62% utilization.
 In width, the 25 um west strip and a 180.5 um row leave about 37 um of the plan's 243 um core for the east logic.
 
-The routed layout at 416 entries (run ``final-416-cg-3``) has a core of 261.95 x 218.43 um (1.20:1), 64.3% used after routing.
-At RTL freeze the outline becomes 36,780 / 0.62, about 59,300 um2 (about 267 x 222 um), to bring the routed area of `Cells and area`_ to 62%.
+The outline was set at RTL freeze from the routed area of run ``final-416-cg-3`` (36,780 um2 of cells and macros at 416 entries, 64.3% of its 261.95 x 218.43 um core).
+At 62% that area needs about 59,300 um2, so the core is 266.976 x 222.480 um (4,944 sites by 824 rows, 1.20:1, 59,397 um2), and with 1.08 um to the die edge on every side the die is 269.136 x 224.640 um, 60,459 um2.
+Run ``final-416-freeze-8`` uses 60.5% of that core after routing (35,951 um2 of cells and macros, by the project's utilization script), since the faster clock tree needed fewer buffers; this is within the two points that the script allows around 62%.
 
 Pins
 ~~~~
@@ -726,9 +727,11 @@ Power
 Status
 ------
 
-RTL freeze is not yet declared, so the outline is not fixed.
+RTL freeze is declared at commit ``aae05e6``, after the first full sign-off pass on the routed layout.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The outline is fixed (`Floorplan`_).
 The plan's figures are estimates, and the synthesis and layout figures are those of the runs named beside them.
-Sign-off has not yet been run on the routed layout.
+The design is not signed off: the project's README lists each target with its result, and the sign-off's pending list each open item.
 The macro sizes come from the kit's abstract SRAM views, and the macros have typical timing views only, so any timing through them is an estimate.
 
 .. include:: protocol_models.rst

@@ -12,49 +12,83 @@ level on ASAP7 at 1.05 GHz with 416 tracker entries.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. The tables below give the state of every
-target; `signoff/pending` lists each open item with its figure.
+The design is **not signed off**. The full sign-off run on the final
+layout (run `final-416-freeze-8`) fails: static IR drop on VSS is 4.56%
+against 3%, four pins miss the slew limit, the constraint audit of the
+routed layout timed out, and its slack check failed only on three pending
+rows that nothing failed under any more (taken off since). The tables below give the state of every target;
+`signoff/pending` lists each open item with its figure.
+
+RTL freeze is declared at commit `aae05e6`. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+The outline is fixed: core 266.976 x 222.480 um (1.20:1, 59,397 um2), die
+269.136 x 224.640 um (60,459 um2).
 
 ## Targets and results
 
-Layout figures come from run `final-416-cg-3` (RTL `cace184`, flow and
-constraints `8717787`), read by the flow's own extraction and the project's
-scripts, and by the sign-off's timing group where it says so; the bench and
-mutant figures from the sign-off at `0443ac7`. The
-records are in `runs/`.
+Layout figures come from run `final-416-freeze-8` (RTL `aae05e6`, flow
+`a233197`), read by the flow's own extraction and the project's scripts;
+sign-off figures from the full sign-off run on that layout
+(`runs/signoff_full_1.rst`). The records are in `runs/`.
 
 | target | specification | result | state |
 |---|---|---|---|
-| core clock | 952 ps at SS, 5% OCV, 3% uncertainty | setup +31.3 ps after routing (flow); sign-off: +50.4 ps between registers, but the ring registers are timed on clk_core through the synthesized ring clock mux (-9.99 ns) | open: ring clock mux |
-| clk_a, clk_b | 1904 ps, 3808 ps | +57.6 ps, +63.9 ps | met (flow's timer) |
-| hold | SS and FF, 10 ps uncertainty | sign-off: functional +28.5 ps SS, +7.0 ps FF; shift -5.6 ps at FF on one path | open: one shift path |
-| slew | Liberty's limits | sign-off: 76 scan enable pins at 374 ps against 320 ps at SS | open: scan_en tree |
+| core clock | 952 ps at SS, 5% OCV, 3% uncertainty | every setup path passes in both modes at SS, TT and FF (sign-off); flow: +64.1 ps at SS after routing | met |
+| clk_a, clk_b | 1904 ps, 3808 ps | within the sign-off's slack check | met |
+| hold | SS and FF, 10 ps uncertainty, both modes | every hold path passes in both modes at SS, TT and FF (sign-off); flow: +22.4 ps SS, +5.4 ps FF functional, +11.0 / +5.4 ps shift | met |
+| slew | Liberty's limits | sign-off: 4 pins at up to 357 ps against 320 ps at SS (the scan_in[0] and scan_in[7] port buffers, made delay cells by shift hold repair, and the delay cells they drive) | open |
 | read rates | 99% or more on both ports | 99.96% (A), 99.24% (B) over 500-cycle round trips | met |
 | response latency | port A R register within 12 core cycles | 12 cycles | met |
-| clock skew per domain | 60 ps or less | core 57.9, A 28.2, B 17.1 ps at SS | met |
-| clock insertion | core 380 ps, A and B 450 ps, from the corner pin | core 385.5 ps at SS (245.5 at FF), A 363.3, B 361.6 | open: core 5.5 ps over |
-| crossing skew | 60 ps per core-to-A and core-to-B pair, SS and FF | 26,675 pairs, worst 34.4 ps (SS), 21.1 ps (FF) | met |
-| outline | about 1.2:1, 62% utilization | 261.95 x 218.43 um (1.20:1), 64.3% after routing | open until RTL freeze |
+| clock skew per domain | 60 ps or less, SS and FF | core 46.3, A 16.5, B 23.0 ps at SS; 31.2, 13.7, 13.5 at FF | met |
+| clock insertion | core 380 ps, A and B 450 ps, from the corner pin | core 341.7 ps at SS (231.2 at FF), A 326.7, B 328.0 | met |
+| crossing skew | 60 ps per core-to-A and core-to-B pair, SS and FF | 26,675 pairs, worst 33.4 ps (SS), 20.9 ps (FF) | met |
+| outline | about 1.2:1, 62% utilization | 266.976 x 222.480 um core, 60.5% after routing (35,951 um2) | met (within 2 points) |
 | layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | met |
-| router rules | no violation | 0 | met |
-| SLVT share | 25% of cells or less | 8.1% | met |
-| scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation; shift setup +6.7 ns | met but for shift hold |
-| cells | about 78,000 (416 entries) | 93,205 synthesized | over the estimate (`runs/tracker_size.rst`) |
-| equivalence | final netlist equal to the RTL | proved (placed netlist of this flow) | met |
-| constraints | both modes, every exception reasoned | early sign-off check passes | met |
-| IR drop | 3% per rail, static | not run | open |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70.0% | met |
-| sign-off | SIGNOFF PASS in both modes at both corners | timing group only (`runs/signoff_timing_1.rst`) | open |
+| router rules | no violation | 0; global route overflow 115 tracks | met |
+| DRC | the sign-off's deck | sign-off drc passes on 125 of the die's 621 windows, the sign-off's sample (run alone on the same GDS); 103,648 markers in 14 rules that stock blocks break too are not judged | met on the sample |
+| LVS | layout against the netlist | sign-off lvs passes (metal and vias traced to every pin; the kit has no LVS deck) | met |
+| SLVT share | 25% of cells or less | 8.4% of 117,431 cells | met |
+| scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | met |
+| reset | four-state reset simulation | passes (ports up at core cycles 128 and 134) | met |
+| cells | about 78,000 (416 entries) | 93,326 synthesized | over the estimate (`runs/tracker_size.rst`) |
+| equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s) and by the sign-off's equiv and rtl checks | met |
+| coverage | 90% of lines and branches | sign-off coverage check passes (3 of 3 items), in CI | met |
+| constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained and sdc checks pass on the placed DEF (early check, in CI); on the routed layout their audit, and the clocks check's, timed out after 60 minutes | open |
+| IR drop | 3% per rail, static | sign-off: VDD 2.92%, VSS 4.56% (31.9 mV) at the attribute register file; one M9 VSS strap under each VSS bump pad against two VDD straps under each VDD pad | open |
+| power | the sign-off's power check | passes | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (sign-off in CI at `a233197`); 7 survivors listed below | met, with survivors |
+| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: every group run; FAIL on ir, slew, the constraint audit's time-out and stale pending rows (`runs/signoff_full_1.rst`) | open |
 
-RTL freeze is not declared.
+### Known weaknesses
+
+- Surviving mutants (the sign-off's mutants check in CI at `a233197`; the
+  check passes its bars, but no test yet kills these):
+  `rtl/etsch_niu.sv:663` `look_pick != '0` stuck at 0 (write_turn);
+  `rtl/niu_head_select.sv:63` `take_entry == {group, cand_index}` stuck at 1;
+  `rtl/niu_tracker.sv:299` `complete[184]` and `busy[48]` stuck at 0 in
+  `busy[e] && complete[e]`; `rtl/niu_tracker.sv:213` the commit condition
+  inverted; `rtl/niu_port_unit.sv:130` port B's `open_core` stuck at 1;
+  `rtl/niu_tracker_ram.sv:92` the upper attribute write condition inverted.
+  Each needs a directed test; none is written yet.
+- The sign-off's rtl check is not a full proof: 160 of 97,515 compare
+  points rest on 20,000 random cycles (`u_ingress.check_2[*]` and others).
+  The equivalence checker proves the final netlist equal to the RTL in
+  full (with scan_en held at 0).
+- The SRAM and register file macros have typical timing views only, so
+  paths through them are estimates at SS and FF, and their power is what
+  the configuration states.
+- The ring clock mux's test input reaches the ring registers 35 ps after
+  its target at the tree stage (run `final-416-freeze-8`); shift-mode hold
+  repair absorbs it.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench and mutant checks, the four-state reset check, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
+| `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
 | `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` |
-| `make signoff` | the whole sign-off on the GDS (outside CI), then `make own-checks` for what it doesn't measure |
+| `make signoff` | the whole sign-off on the GDS (outside CI; about an hour at `-j 4`) |
+| `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
 

@@ -120,4 +120,13 @@ finished after the sign-off's 60-minute time-out::
 It had shared the machine with the separate drc run above (60 KLayout
 processes on 15 cores). The same four checks passed on the placed layout
 (the early check in CI); on the routed layout they are open.
-AUDIT_RESULT
+A run of the four checks alone (``--only clocks,sdc,exceptions,constrained``)
+was started on the same layout and stopped: it first redoes the timing
+sessions, which took about 45 minutes in the whole run, and could not end
+within this session.
+
+State of the whole run when this record was written: its routing and drc
+checks were still running (drc on one window at a time, 76 of 125
+windows done), and gatesim and mutants had printed no result. The mutants
+check of the same RTL and bench passes in CI (96.7% of all, 70.0% of
+control).

@@ -57,7 +57,7 @@ sign-off figures from the full sign-off run on that layout
 | IR drop | 3% per rail, static | sign-off: VDD 2.92%, VSS 4.56% (31.9 mV) at the attribute register file; one M9 VSS strap under each VSS bump pad against two VDD straps under each VDD pad | open |
 | power | the sign-off's power check | passes | met |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (sign-off in CI at `a233197`); 7 survivors listed below | met, with survivors |
-| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: every group run; FAIL on ir, slew, the constraint audit's time-out and stale pending rows (`runs/signoff_full_1.rst`) | open |
+| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: FAIL on ir, slew, the constraint audit's time-out and stale pending rows; its routing, drc, gatesim and mutants checks had not ended when this was written (drc passes in a run of its own, mutants in CI) (`runs/signoff_full_1.rst`) | open |
 
 ### Known weaknesses
 

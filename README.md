@@ -56,15 +56,15 @@ sign-off figures from the full sign-off run on that layout
 | constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained and sdc checks pass on the placed DEF (early check, in CI); on the routed layout their audit, and the clocks check's, timed out after 60 minutes | open |
 | IR drop | 3% per rail, static | sign-off: VDD 2.92%, VSS 4.56% (31.9 mV) at the attribute register file; one M9 VSS strap under each VSS bump pad against two VDD straps under each VDD pad | open |
 | power | the sign-off's power check | passes | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (sign-off in CI at `a233197`); 7 survivors listed below | met, with survivors |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (sign-off in a CI run at `02a6c51`); 7 survivors listed below | met, with survivors |
 | sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: FAIL on ir, slew, the constraint audit's time-out and stale pending rows; its routing, drc, gatesim and mutants checks had not ended when this was written (drc passes in a run of its own, mutants in CI) (`runs/signoff_full_1.rst`) | open |
 
 ### Known weaknesses
 
-- Surviving mutants (the sign-off's mutants check in CI at `a233197`; the
+- Surviving mutants (the sign-off's mutants check in a CI run at `02a6c51`; the
   check passes its bars, but no test yet kills these):
   `rtl/etsch_niu.sv:663` `look_pick != '0` stuck at 0 (write_turn);
-  `rtl/niu_head_select.sv:63` `take_entry == {group, cand_index}` stuck at 1;
+  `rtl/niu_head_select.sv:63` `take_entry == {4'(group), cand_index[group]}` stuck at 1;
   `rtl/niu_tracker.sv:299` `complete[184]` and `busy[48]` stuck at 0 in
   `busy[e] && complete[e]`; `rtl/niu_tracker.sv:213` the commit condition
   inverted; `rtl/niu_port_unit.sv:130` port B's `open_core` stuck at 1;
@@ -87,7 +87,7 @@ sign-off figures from the full sign-off run on that layout
 |---|---|
 | `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
 | `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` |
-| `make signoff` | the whole sign-off on the GDS (outside CI; about an hour at `-j 4`) |
+| `make signoff` | the whole sign-off on the GDS (outside CI; over two hours at `-j 4` at this size, run `final-416-freeze-8`) |
 | `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |

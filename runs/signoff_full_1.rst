@@ -125,8 +125,12 @@ was started on the same layout and stopped: it first redoes the timing
 sessions, which took about 45 minutes in the whole run, and could not end
 within this session.
 
-State of the whole run when this record was written: its routing and drc
-checks were still running (drc on one window at a time, 76 of 125
-windows done), and gatesim and mutants had printed no result. The mutants
+Later in the whole run::
+
+    PASS  routing      6 of 6 items passed, 8323 s
+    PASS  drc          3 of 3 items passed, 9148 s
+
+so drc passed in the whole run as well as alone. When this record was
+written, its gatesim and mutants checks had printed no result. The mutants
 check of the same RTL and bench passes in CI (96.7% of all, 70.0% of
 control).

@@ -45,7 +45,7 @@ sign-off figures from the full sign-off run on that layout
 | outline | about 1.2:1, 62% utilization | 266.976 x 222.480 um core, 60.5% after routing (35,951 um2) | met (within 2 points) |
 | layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | met |
 | router rules | no violation | 0; global route overflow 115 tracks | met |
-| DRC | the sign-off's deck | sign-off drc passes on 125 of the die's 621 windows, the sign-off's sample (run alone on the same GDS); 103,648 markers in 14 rules that stock blocks break too are not judged | met on the sample |
+| DRC | the sign-off's deck | sign-off drc passes on 125 of the die's 621 windows, the sign-off's sample (in the whole run and alone); 103,648 markers in 14 rules that stock blocks break too are not judged | met on the sample |
 | LVS | layout against the netlist | sign-off lvs passes (metal and vias traced to every pin; the kit has no LVS deck) | met |
 | SLVT share | 25% of cells or less | 8.4% of 117,431 cells | met |
 | scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | met |
@@ -57,7 +57,7 @@ sign-off figures from the full sign-off run on that layout
 | IR drop | 3% per rail, static | sign-off: VDD 2.92%, VSS 4.56% (31.9 mV) at the attribute register file; one M9 VSS strap under each VSS bump pad against two VDD straps under each VDD pad | open |
 | power | the sign-off's power check | passes | met |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (sign-off in a CI run at `02a6c51`); 7 survivors listed below | met, with survivors |
-| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: FAIL on ir, slew, the constraint audit's time-out and stale pending rows; its routing, drc, gatesim and mutants checks had not ended when this was written (drc passes in a run of its own, mutants in CI) (`runs/signoff_full_1.rst`) | open |
+| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: FAIL on ir, slew, the constraint audit's time-out and stale pending rows; routing and drc pass; its gatesim and mutants checks had not ended when this was written (mutants passes in CI) (`runs/signoff_full_1.rst`) | open |
 
 ### Known weaknesses
 

@@ -129,8 +129,20 @@ Later in the whole run::
 
     PASS  routing      6 of 6 items passed, 8323 s
     PASS  drc          3 of 3 items passed, 9148 s
+    PASS  mutants      2 of 2 items passed, 9575 s
+    PASS  goals        2 of 2 items passed
+    FAIL  gatesim      22 of 24 items passed, 6566 s
+            fail final/test=reset_ports,seed=6: fails from seed1, seed3: BENCH FAIL cycle 9982:
+                 20 port B writes admitted with bready low after a port B reset, expected 16
+            fail final/test=exhaust,seed=10: fails from seed1, seed2, seed3: BENCH FAIL cycle 7376:
+                 20 port B writes admitted with bready low, expected 16
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for etsch_niu: run once with --record, and commit it
+    SIGNOFF FAIL etsch_niu (not signed off): 20 passed; failed: gatesim, ir, slack, clocks,
+          sdc, constrained, exceptions, record; open: electrical
 
-so drc passed in the whole run as well as alone. When this record was
-written, its gatesim and mutants checks had printed no result. The mutants
-check of the same RTL and bench passes in CI (96.7% of all, 70.0% of
-control).
+The gate-level runs of the synthesized netlist all pass, and the
+equivalence proof of the final netlist holds with its registers free, so
+the final netlist's fault lies in its start-up or reset behaviour from some
+random start states; its cause has not been found. The run's figures
+include die_area_um2 = 60459 and core_area_um2 = 59397.

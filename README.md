@@ -12,11 +12,14 @@ level on ASAP7 at 1.05 GHz with 416 tracker entries.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. The full sign-off run on the final
-layout (run `final-416-freeze-8`) fails: static IR drop on VSS is 4.56%
-against 3%, four pins miss the slew limit, the constraint audit of the
-routed layout timed out, and its slack check failed only on three pending
-rows that nothing failed under any more (taken off since). The tables below give the state of every target;
+The design is **not signed off**. The whole sign-off run on the final
+layout (run `final-416-freeze-8`) ends in SIGNOFF FAIL: 20 checks pass;
+the final netlist fails two gate-level bench runs from some random start
+states (20 port B writes admitted against a quota of 16); static IR drop on
+VSS is 4.56% against 3%; four pins miss the slew limit; the constraint
+audit of the routed layout timed out; no --record run exists yet; and the
+slack check failed only on three pending rows that nothing failed under
+any more (taken off since). The tables below give the state of every target;
 `signoff/pending` lists each open item with its figure.
 
 RTL freeze is declared at commit `aae05e6`. A later RTL change needs a
@@ -52,12 +55,13 @@ sign-off figures from the full sign-off run on that layout
 | reset | four-state reset simulation | passes (ports up at core cycles 128 and 134) | met |
 | cells | about 78,000 (416 entries) | 93,326 synthesized | over the estimate (`runs/tracker_size.rst`) |
 | equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s) and by the sign-off's equiv and rtl checks | met |
+| gate-level simulation | the bench on the netlists | synthesized netlist: all runs pass; final netlist: reset_ports and exhaust fail from some random start states (20 port B writes admitted with bready low, quota 16) | open |
 | coverage | 90% of lines and branches | sign-off coverage check passes (3 of 3 items), in CI | met |
 | constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained and sdc checks pass on the placed DEF (early check, in CI); on the routed layout their audit, and the clocks check's, timed out after 60 minutes | open |
 | IR drop | 3% per rail, static | sign-off: VDD 2.92%, VSS 4.56% (31.9 mV) at the attribute register file; one M9 VSS strap under each VSS bump pad against two VDD straps under each VDD pad | open |
 | power | the sign-off's power check | passes | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (sign-off in a CI run at `02a6c51`); 7 survivors listed below | met, with survivors |
-| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: FAIL on ir, slew, the constraint audit's time-out and stale pending rows; routing and drc pass; its gatesim and mutants checks had not ended when this was written (mutants passes in CI) (`runs/signoff_full_1.rst`) | open |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 70.0% of control (whole run on `final-416-freeze-8`, and CI at `02a6c51`); 7 survivors listed below | met, with survivors |
+| sign-off | SIGNOFF PASS in both modes at both corners | full run on `final-416-freeze-8`: SIGNOFF FAIL on gatesim (final netlist), ir, slew, the constraint audit's time-out, record and stale pending rows; 20 checks pass, drc and routing among them (`runs/signoff_full_1.rst`) | open |
 
 ### Known weaknesses
 

@@ -144,5 +144,9 @@ Later in the whole run::
 The gate-level runs of the synthesized netlist all pass, and the
 equivalence proof of the final netlist holds with its registers free, so
 the final netlist's fault lies in its start-up or reset behaviour from some
-random start states; its cause has not been found. The run's figures
+random start states; its cause has not been found. One lead, not yet
+checked: the tree stage's late clock gate step (from run final-416-freeze-5
+on) moved clockgate$_2079, which gates the admission unit's gr_beats and
+gr_lock registers, up the clock tree; the gate-level runs were not made on
+a layout from before that step. The run's figures
 include die_area_um2 = 60459 and core_area_um2 = 59397.

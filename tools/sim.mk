@@ -19,3 +19,23 @@ reset-check-selftest:
 	    --expect-fail --rtl tests/cases/reset_check_unreset_top.sv
 
 .PHONY: bench-sizes reset-check reset-check-selftest
+
+# TESTBENCH FROM RANDOM POWER-UP STATES
+# Every register without a reset starts at a random value, drawn again for
+# each start from its seed.
+BENCH_START_SIMULATOR = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --x-initial unique --x-assign unique --top-module {top} {incdirs} -f {files} --Mdir {build}
+BENCH_START_ARGS = +verilator+rand+reset+2 +verilator+seed+{seed}
+
+bench-starts:
+	BENCH_START_SIMULATOR='$(BENCH_START_SIMULATOR)' BENCH_START_ARGS='$(BENCH_START_ARGS)' \
+	    python3 scripts/bench_starts.py
+
+# The test must reject the port unit whose B take flag, without a reset,
+# counted at the first port edge after power-up.
+bench-starts-selftest:
+	BENCH_START_SIMULATOR='$(BENCH_START_SIMULATOR)' BENCH_START_ARGS='$(BENCH_START_ARGS)' \
+	    python3 scripts/bench_starts.py --build build/tb/starts_untaken --expect-fail \
+	    --replace rtl/niu_port_unit.sv tests/cases/bench_starts_untaken/niu_port_unit.sv
+
+.PHONY: bench-starts bench-starts-selftest

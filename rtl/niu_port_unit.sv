@@ -407,7 +407,13 @@ module niu_port_unit #(
   // A B slot returns only when its response is taken at the port or
   // discarded, so the master's bready bounds the writes in flight. At most
   // one slot returns a cycle, and a discard waits for a take in progress.
-  assign b_accept       = port_edge && b_taken;
+  // b_taken has no reset: until the first clk_port edge after power-up it
+  // holds whatever it powered up with, and the divider need not give an
+  // edge before the core leaves reset. A take needs a held response, so
+  // b_held bounds it; without that, the gate-level runs of the sign-off
+  // (exhaust seed 10, reset_ports seed 6) counted a power-up take at the
+  // first port edge, b_held wrapped to 3 and four slots too many returned.
+  assign b_accept       = port_edge && b_taken && (b_held != 2'd0);
   assign b_move         = port_edge && open_core && (b_count != '0) && b_skid_ready;
   assign b_discard      = !port_run && (b_count != '0) && !b_accept;
   assign b_push_discard = !port_run && (b_count == '0) && b_push && !b_accept;

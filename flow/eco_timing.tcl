@@ -2,6 +2,16 @@
 # Sourced by flow/eco.tcl in a session of one corner and one mode. Setup is
 # repaired at the slow corner in functional mode; hold only at the ends
 # that miss, with a small margin, since the wires are extracted now.
+#
+# Slew is repaired first at the slow corner in both modes. The hold rounds
+# at global route come after the last repair_design there, and in run
+# final-416-freeze-8 the shift round at SS made the input buffers of
+# scan_in[0] and scan_in[7] HB1xp67 delay cells, each driving a long wire:
+# 357 ps against 320 ps at SS. The margin covers the difference between
+# this extraction and the sign-off's.
+if {$corner eq "SS"} {
+    repair_design -slew_margin 10
+}
 if {$mode eq "func" && $corner eq "SS"} {
     repair_timing -setup -setup_margin 3
 }

@@ -5,7 +5,7 @@ The Etsch-NIU is delivered as one flat hard block on ASAP7.
 The chip places four instances, one per accelerator cluster, which differ only in the strap ``ring_node_id``.
 Signals use M2 to M7 inside the block (M1 carries the rails), and M8 and M9 carry its power only.
 The outline is wider east-west, at about 1.2:1.
-It is fixed from the routed area at RTL freeze, which is not yet declared, and the specification (Floorplan) gives the current core and the outline expected then.
+It was fixed from the routed area at RTL freeze: the die is 269.136 x 224.640 um (60,459 um2) around a 266.976 x 222.480 um core, as the specification (Floorplan) gives.
 
 Pins
 ----
@@ -140,6 +140,7 @@ Power
 - One supply pair, VDD and VSS, with no power domains.
 - The block is fed from the SoC bump array over it.
   VDD and VSS bumps alternate at a 50 um pitch, and each lands on the block's M9 straps.
+  The straps run north-south, 1.5 um wide, each net's at a 5 um pitch with VDD and VSS 2.5 um apart; with bump centres at 25 um plus multiples of 50 um from the die's south-west corner, each 16 um pad lies over three (VDD) or four (VSS) straps of its own net.
   Over the current core that is about 20 bumps, half of them VDD (estimate).
 - The block's static IR drop is at most 3% per rail, from the M9 landing to the cells, with the macro powers of the specification and the sustained workload.
   Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's own share of its budget.

@@ -15,4 +15,14 @@ if {$corner eq "SS"} {
 if {$mode eq "func" && $corner eq "SS"} {
     repair_timing -setup -setup_margin 3
 }
+# In run final-416-freeze-11, 12 paths from port B's inputs into the W
+# skid missed hold in shift mode at FF by up to 2.7 ps at sign-off, where
+# the flow read no shift path below +5.1 ps. The tester's inputs are timed
+# from the register at the mean clock arrival, which each tool finds in
+# its own timing. For the repair alone the inputs arrive 12 ps earlier than
+# the shift constraints say.
+if {$mode eq "shift"} {
+    set_input_delay {*}[at_mean_arrival clk_shift] -min -12 \
+        [get_ports -filter "direction == input" {noc_* pa_* pb_* ring_* div_rst_n rst_* scan_in*}]
+}
 repair_timing -hold -hold_missed_only -hold_margin 3 -max_buffer_percent 2

@@ -17,7 +17,7 @@ FINAL_GDS    := $(BUILD)/6_final.gds
 STAGE_TCL    := flow/settings.tcl flow/setup.tcl flow/report.tcl
 CTS_TCL      := $(STAGE_TCL) flow/scan_enable.tcl flow/ring_clock_mux.tcl flow/cts.tcl flow/hold.tcl
 ROUTE_TCL    := $(STAGE_TCL) flow/scan_enable.tcl flow/route.tcl flow/hold.tcl
-ECO_TCL      := $(STAGE_TCL) flow/eco.tcl flow/eco_timing.tcl
+ECO_TCL      := $(STAGE_TCL) flow/eco.tcl flow/eco_timing.tcl flow/eco_slew.tcl
 FINAL_TCL    := $(STAGE_TCL) flow/finish.tcl flow/hold.tcl
 LAYOUT_WORDS  = $(LAYOUT_VERSION) $(PLATFORM_DIR) $(LIBERTY_SS) $(LIBERTY_FF)
 
@@ -30,12 +30,13 @@ define hold_session
 	    || { tail -30 $(7); exit 1; }
 endef
 
-# $(call eco_round,INPUT,OUTPUT,CORNER,MODE,LOG): one ECO round on the routed
-# database at one corner in one mode.
+# $(call eco_round,INPUT,OUTPUT,CORNER,MODE,LOG[,STAGE,EDITS]): one ECO round
+# on the routed database at one corner in one mode; the edits are
+# flow/eco_timing.tcl unless named.
 define eco_round
 	@echo "eco, $(4) mode at $(3): $(5)"
-	@STAGE_NAME=eco STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) ECO_CORNER=$(3) ECO_MODE=$(4) \
-	    ECO_EDITS=flow/eco_timing.tcl BUILD_DIR=$(BUILD) $(call run_layout,flow/eco.tcl,$(5)) \
+	@STAGE_NAME=$(or $(6),eco) STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) ECO_CORNER=$(3) ECO_MODE=$(4) \
+	    ECO_EDITS=$(or $(7),flow/eco_timing.tcl) BUILD_DIR=$(BUILD) $(call run_layout,flow/eco.tcl,$(5)) \
 	    || { tail -30 $(5); exit 1; }
 endef
 
@@ -88,7 +89,9 @@ route: $(ROUTE_ODB)
 # ECO
 # The last timing misses of the routed layout are repaired on its extracted
 # wires, a round for each corner and mode: setup and hold at SS in
-# functional mode, then hold at FF, and hold in shift mode at both.
+# functional mode, then hold at FF, and hold in shift mode at both. A last
+# round repairs slew at SS, since hold repair after the slew repair of the
+# SS rounds can leave a weak driver on a long wire.
 $(STAMPS)/eco.sha: FORCE | $(ROUTE_ODB)
 	$(call stamp,$(ROUTE_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_TCL) tools/tools.mk,$(LAYOUT_WORDS))
 
@@ -97,8 +100,9 @@ $(ECO_ODB): $(STAMPS)/eco.sha
 	$(call eco_round,$(ROUTE_ODB),$(BUILD)/5_6_eco.odb,SS,func,$(BUILD)/logs/5_6_eco_func_ss.log)
 	$(call eco_round,$(BUILD)/5_6_eco.odb,$(BUILD)/5_7_eco.odb,FF,func,$(BUILD)/logs/5_7_eco_func_ff.log)
 	$(call eco_round,$(BUILD)/5_7_eco.odb,$(BUILD)/5_8_eco.odb,SS,shift,$(BUILD)/logs/5_8_eco_shift_ss.log)
-	$(call eco_round,$(BUILD)/5_8_eco.odb,$@,FF,shift,$(BUILD)/logs/5_9_eco_shift_ff.log)
-	@grep -h -E '^(STAGE|ECO)' $(BUILD)/logs/5_[6-9]_eco_*.log
+	$(call eco_round,$(BUILD)/5_8_eco.odb,$(BUILD)/5_9_eco.odb,FF,shift,$(BUILD)/logs/5_9_eco_shift_ff.log)
+	$(call eco_round,$(BUILD)/5_9_eco.odb,$@,SS,shift,$(BUILD)/logs/5_10_eco_slew_ss.log,eco_slew,flow/eco_slew.tcl)
+	@grep -h -E '^(STAGE|ECO)' $(BUILD)/logs/5_[6-9]_eco_*.log $(BUILD)/logs/5_10_eco_*.log
 
 eco: $(ECO_ODB)
 

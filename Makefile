@@ -54,7 +54,7 @@ signoff-early: $(BUILD)/3_place.def
 # The whole sign-off on the final layout, and the project's own checks of
 # what it doesn't measure. Not part of CI.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/$(DESIGN_TOP)
 
 # The own checks read the final layout: its netlist, database, parasitics
 # and DEF.

@@ -88,6 +88,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - Trial clock tree on the first floorplan: ``clk_core`` insertion from the pin at the slow corner with derates, and crossing-pair skew at both corners.
        The first trial, with the stock tree and no trunk, gave 401 to 510 ps, so the planned trunk is still needed.
        On the routed layout at the frozen outline (run ``final-416-freeze-7``, the flow's SPEF, no derates): ``clk_core`` 297.5 to 343.3 ps at SS and 200.5 to 231.5 ps at FF, and 26,675 crossing pairs at most 34.5 ps (SS) and 20.7 ps (FF) apart (run record "Clock insertion of clk_core at the fixed outline").
+       After the RTL change of ``e305a07`` (run ``final-416-freeze-12``, the same scripts): ``clk_core`` 302.9 to 359.1 ps at SS and 204.1 to 242.9 ps at FF, and the 26,675 crossing pairs at most 37.1 ps (SS) and 24.7 ps (FF) apart.
    * - R10
      - A synchronous reset on every flop adds a gate to each of about 23,000 flops, giving about 96,000 cells and 65% utilization in the planned outline.
      - medium

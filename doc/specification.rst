@@ -689,6 +689,7 @@ In width, the 25 um west strip and a 180.5 um row leave about 37 um of the plan'
 The outline was set at RTL freeze from the routed area of run ``final-416-cg-3`` (36,780 um2 of cells and macros at 416 entries, 64.3% of its 261.95 x 218.43 um core).
 At 62% that area needs about 59,300 um2, so the core is 266.976 x 222.480 um (4,944 sites by 824 rows, 1.20:1, 59,397 um2), and with 1.08 um to the die edge on every side the die is 269.136 x 224.640 um, 60,459 um2.
 Run ``final-416-freeze-8`` uses 60.5% of that core after routing (35,951 um2 of cells and macros, by the project's utilization script), since the faster clock tree needed fewer buffers; this is within the two points that the script allows around 62%.
+After the RTL change of ``e305a07``, run ``final-416-freeze-12`` uses 60.7% (36,044 um2).
 
 Pins
 ~~~~

@@ -5,12 +5,15 @@
 # fault that hangs on one of them shows only from some states. The fault
 # that this test was written for (a port's take flag read before its clock
 # first ticked) was first seen in the gate-level runs of the sign-off.
+# Only the runs that fill a port's write quota catch it, and only from
+# about one start in four, so --more gives those runs more starts.
 #
 # The simulator command lines come from tools/sim.mk: BENCH_START_SIMULATOR
 # builds the testbench ({top}, {files}, {incdirs}, {build}), and
 # BENCH_START_ARGS are the run-time arguments of one start ({seed}).
 
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -36,6 +39,9 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--build", default="build/tb/starts")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(SEEDS))
+    parser.add_argument("--more", nargs=2, action="append", default=[], metavar=("TEST", "STARTS"),
+                        help="run the bench run of TEST from STARTS starts in place of the seed list")
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("FILE", "BY"),
                         help="simulate BY in place of the design file FILE")
     parser.add_argument("--expect-fail", action="store_true",
@@ -82,25 +88,41 @@ def main():
         sys.exit(2)
 
     # RUNS
+    more = {}
+    for test, starts in args.more:
+        if not starts.isdigit() or int(starts) < 1:
+            sys.exit("bench starts: %s is no number of starts" % starts)
+        if not any(plusargs.split()[0] == "+test=" + test for plusargs in bench["plusargs"]):
+            sys.exit("bench starts: no bench run has +test=%s" % test)
+        more[test] = int(starts)
+    jobs = []
+    for plusargs in bench["plusargs"]:
+        test = plusargs.split()[0][len("+test="):]
+        seeds = list(range(1, more[test] + 1)) if test in more else args.seeds
+        jobs += [(seed, plusargs) for seed in seeds]
+
+    def run(job):
+        seed, plusargs = job
+        name = "%s.start%d" % (plusargs.replace("+", "").replace(" ", "_"), seed)
+        command = ([os.path.abspath(binary)] + plusargs.split() + ["+period_ns=%s" % period]
+                   + shlex.split(start_args.format(seed=seed)))
+        begin = time.time()
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        seconds = time.time() - begin
+        with open(os.path.join(args.build, name + ".log"), "w") as stream:
+            stream.write(result.stdout)
+        first = [line for line in result.stdout.splitlines() if line.startswith("BENCH FAIL")][:1]
+        return verdict(result.stdout), seconds, first
+
     failures = 0
     print("%-5s %-28s %8s  %s" % ("start", "run", "seconds", "result"))
-    for seed in args.seeds:
-        for plusargs in bench["plusargs"]:
-            name = "%s.start%d" % (plusargs.replace("+", "").replace(" ", "_"), seed)
-            command = ([os.path.abspath(binary)] + plusargs.split() + ["+period_ns=%s" % period]
-                       + shlex.split(start_args.format(seed=seed)))
-            begin = time.time()
-            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            seconds = time.time() - begin
-            with open(os.path.join(args.build, name + ".log"), "w") as stream:
-                stream.write(result.stdout)
-            outcome = verdict(result.stdout)
-            first = [line for line in result.stdout.splitlines() if line.startswith("BENCH FAIL")][:1]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for (seed, plusargs), (outcome, seconds, first) in zip(jobs, pool.map(run, jobs)):
             if outcome != "pass":
                 failures += 1
             print("%-5d %-28s %8.2f  %s%s" % (seed, plusargs, seconds, outcome,
                                               (": " + first[0]) if first else ""))
-    runs = len(args.seeds) * len(bench["plusargs"])
+    runs = len(jobs)
     print("bench starts: %d of %d runs failed" % (failures, runs))
     if args.expect_fail:
         if failures == 0:

@@ -26,16 +26,17 @@ reset-check-selftest:
 BENCH_START_SIMULATOR = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --x-initial unique --x-assign unique --top-module {top} {incdirs} -f {files} --Mdir {build}
 BENCH_START_ARGS = +verilator+rand+reset+2 +verilator+seed+{seed}
+BENCH_START_MORE = --more exhaust 64 --more reset_ports 64
 
 bench-starts:
 	BENCH_START_SIMULATOR='$(BENCH_START_SIMULATOR)' BENCH_START_ARGS='$(BENCH_START_ARGS)' \
-	    python3 scripts/bench_starts.py
+	    python3 scripts/bench_starts.py $(BENCH_START_MORE)
 
 # The test must reject the port unit whose B take flag, without a reset,
 # counted at the first port edge after power-up.
 bench-starts-selftest:
 	BENCH_START_SIMULATOR='$(BENCH_START_SIMULATOR)' BENCH_START_ARGS='$(BENCH_START_ARGS)' \
-	    python3 scripts/bench_starts.py --build build/tb/starts_untaken --expect-fail \
+	    python3 scripts/bench_starts.py $(BENCH_START_MORE) --build build/tb/starts_untaken --expect-fail \
 	    --replace rtl/niu_port_unit.sv tests/cases/bench_starts_untaken/niu_port_unit.sv
 
 .PHONY: bench-starts bench-starts-selftest

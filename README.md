@@ -52,7 +52,7 @@ records are in `runs/`.
 | SLVT share | 25% of cells or less | 8.0% of 118,189 cells | met |
 | scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | met |
 | reset | four-state reset simulation | passes (ports up at core cycles 128 and 134) | met |
-| power-up states | every bench run passes from any power-up state (the project's own test, from `e305a07`) | the bench from 8 random power-up states on the RTL: 96 of 96 runs pass (`make bench-starts`, in CI) | met |
+| power-up states | every bench run passes from any power-up state (the project's own test, from `e305a07`) | the bench from random power-up states on the RTL (every run from 8 starts, exhaust and reset_ports from 64): 208 of 208 runs pass (`make bench-starts` at `e14be94`, in CI) | met |
 | cells | about 78,000 (416 entries) | 93,085 synthesized | over the estimate (`runs/tracker_size.rst`) |
 | equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s; registers free, so not reset behaviour) and by the sign-off's equiv and rtl checks (`-12`) | met |
 | gate-level simulation | the bench on the netlists | sign-off gatesim passes 24 of 24 items on `-12`: every bench run on the synthesized and the final netlist from three random starts and all ones | met |
@@ -78,8 +78,9 @@ records are in `runs/`.
 - The power-up fault of `runs/gatesim_1.rst` was missed by the RTL bench,
   which starts from one state, and by the equivalence proof, which lets the
   reference power up in any state. `make bench-starts` now runs the bench
-  from eight random starts, but only 3 of its 96 runs catch the old fault,
-  so a like fault elsewhere could still pass it.
+  from random starts, and its self-test fails 16 of 208 runs on the old
+  port unit (exhaust 11 of 64, reset_ports 5 of 64). A like fault that
+  shows only in a run with eight starts could still pass it.
 - The sign-off's rtl check is not a full proof: 160 of 97,515 compare
   points rest on 20,000 random cycles (`u_ingress.check_2[*]` and others).
   The equivalence checker proves the final netlist equal to the RTL in
@@ -105,7 +106,7 @@ records are in `runs/`.
 | `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
-| `make bench-starts` | every bench run on the RTL from eight random power-up states (in CI, with its self-test) |
+| `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
 
 `build/` should be a link to a folder outside the checkout (`.ci/run` makes
 one). Stages rebuild when the content of their inputs changes.

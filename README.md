@@ -54,7 +54,7 @@ records are in `runs/`.
 | reset | four-state reset simulation | passes (ports up at core cycles 128 and 134) | met |
 | power-up states | every bench run passes from any power-up state (the project's own test, from `e305a07`) | the bench from random power-up states on the RTL (every run from 8 starts, exhaust and reset_ports from 64): 208 of 208 runs pass (`make bench-starts` at `e14be94`, in CI) | met |
 | cells | about 78,000 (416 entries) | 93,085 synthesized | over the estimate (`runs/tracker_size.rst`) |
-| equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s; registers free, so not reset behaviour) and by the sign-off's equiv and rtl checks (`-12`) | met |
+| equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s; reset inputs free, so reset behaviour too) and by the sign-off's equiv and rtl checks (`-12`) | met |
 | gate-level simulation | the bench on the netlists | sign-off gatesim passes 24 of 24 items on `-12`: every bench run on the synthesized and the final netlist from three random starts and all ones | met |
 | coverage | 90% of lines and branches | sign-off coverage check passes (3 of 3 items), in CI | met |
 | constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained, sdc and clocks checks pass on the routed layout in both modes (whole run on `-12`; the audit took about 100 minutes with `patience = 2`), and on the placed DEF in CI's early check | met |
@@ -75,9 +75,9 @@ records are in `runs/`.
   inverted; `rtl/niu_port_unit.sv:130` port B's `open_core` stuck at 1;
   `rtl/niu_tracker_ram.sv:92` the upper attribute write condition inverted.
   Each needs a directed test; none is written yet.
-- The power-up fault of `runs/gatesim_1.rst` was missed by the RTL bench,
-  which starts from one state, and by the equivalence proof, which lets the
-  reference power up in any state. `make bench-starts` now runs the bench
+- The power-up fault of `runs/gatesim_1.rst` lay in the RTL, so the
+  equivalence proof could not see it, and the RTL bench missed it because
+  it starts from one state. `make bench-starts` now runs the bench
   from random starts, and its self-test fails 16 of 208 runs on the old
   port unit (exhaust 11 of 64, reset_ports 5 of 64). A like fault that
   shows only in a run with eight starts could still pass it.

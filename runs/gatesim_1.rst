@@ -41,7 +41,7 @@ more slots, and admission held 20 B slots for 16.
 The fault is in the RTL (``rtl/niu_port_unit.sv``, the same for both
 ports), not in the layout: which netlist shows it depends only on the
 start state drawn for each register. The equivalence proof could not show
-it, since it lets the reference power up in whatever state serves.
+it, since the RTL that it compares against holds the same fault.
 
 Change
 ------

@@ -94,11 +94,11 @@
       "+test=one_id +seed=3",
       "+test=credit_write +seed=4",
       "+test=reset_core +seed=5",
-      "+test=reset_ports +seed=6",
+      "+test=reset_ports,reset_w_edge +seed=6",
       "+test=reset_ring_div +seed=7",
       "+test=ecc_ring +seed=8",
       "+test=bursts +seed=9",
-      "+test=exhaust +seed=10",
+      "+test=exhaust,list_heads +seed=10",
       "+test=mixed +seed=11",
       "+test=mixed +seed=12"
     ],

@@ -243,6 +243,7 @@ module etsch_niu_tb;
 
   // RUN CONTROL
   string  test_name;
+  string  test_names[$];
   int     seed;
   int     entries;
   int     quota_write;
@@ -255,6 +256,20 @@ module etsch_niu_tb;
       fail($sformatf("watchdog: run still going after %0d core cycles", max_cycles));
       $finish;
     end
+
+  typedef string string_queue[$];
+
+  function automatic string_queue split_names(string text);
+    string names[$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    return names;
+  endfunction
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk_core);
@@ -525,20 +540,26 @@ module etsch_niu_tb;
     note($sformatf("run %s seed %0d, %0d entries, quotas A reads %0d, B reads %0d, writes %0d",
                    test_name, seed, entries, quota_read_a, quota_read_b, quota_write));
 
-    case (test_name)
-      "workload": test_workload();
-      "rt500": test_rt500();
-      "one_id": test_one_id();
-      "credit_write": test_credit_write();
-      "reset_core": test_reset_core();
-      "reset_ports": test_reset_ports();
-      "reset_ring_div": test_reset_ring_div();
-      "ecc_ring": test_ecc_ring();
-      "bursts": test_bursts();
-      "exhaust": test_exhaust();
-      "mixed": test_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain tests, as in +test=exhaust,list_heads, since the
+    // sign-off takes at most twelve runs.
+    test_names = split_names(test_name);
+    foreach (test_names[i])
+      case (test_names[i])
+        "workload": test_workload();
+        "rt500": test_rt500();
+        "one_id": test_one_id();
+        "credit_write": test_credit_write();
+        "reset_core": test_reset_core();
+        "reset_ports": test_reset_ports();
+        "reset_w_edge": test_reset_w_edge();
+        "reset_ring_div": test_reset_ring_div();
+        "ecc_ring": test_ecc_ring();
+        "bursts": test_bursts();
+        "exhaust": test_exhaust();
+        "list_heads": test_list_heads();
+        "mixed": test_mixed();
+        default: fail($sformatf("unknown test %s", test_names[i]));
+      endcase
 
     // every run ends idle, with every entry free and the counters as modelled
     stream_a = 0;

@@ -65,6 +65,19 @@
     end
   endtask
 
+  // A read is sent with its header, a write with its last packet.
+  task automatic wait_sent(axi_txn t, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!t.sent || (t.write && t.packets_sent != t.packets_total)) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %s not sent after %0d cycles", what, t.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
   // Waits until no header has left for the given number of cycles.
   task automatic wait_headers_settle(int quiet);
     int last_count;
@@ -592,6 +605,60 @@
     status_expect(0, 0, 1, 1);
   endtask
 
+  // PORT B RESET ON A W TRANSFER
+  // The pin falls so that the core's run state for port B falls one core
+  // cycle before a clk_b edge, with a beat of a later write in the boundary
+  // buffer and the started write's last packet waiting for credits. That
+  // beat belongs to a write that is discarded, so it must never reach the
+  // W buffer, where it would be taken as the first beat of the next write.
+  task automatic test_reset_w_edge();
+    axi_txn started;
+    axi_txn discarded;
+    axi_txn after;
+    axi_txn reads[$];
+    longint start;
+
+    set_round_trip(20, 40, 0, 0);
+    noc.credit_delay = 4;
+    master_b.w_gap_percent = 0;
+    master_b.bready_percent = 100;
+    wait_admission_open();
+
+    // three reads leave 13 credits, enough for the first packet (9) of a 12-beat write but not its second (5)
+    noc.hold_credits = 1;
+    for (int i = 0; i < 3; i++) begin
+      reads.push_back(single_read(PORT_A, 20 + i));
+      push(reads[i]);
+    end
+    foreach (reads[i]) wait_sent(reads[i], 400, "credit use before the port B reset");
+    started = make_txn(PORT_B, 1, 3, 40'h00_0160_0000, 11, 4, BURST_INCR);
+    // the boundary buffer may still hold the last beat beside the next write's first
+    started.keep_beats = 11;
+    discarded = make_txn(PORT_B, 1, 4, 40'h00_0161_0000, 7, 4, BURST_INCR);
+    push(started);
+    push(discarded);
+    start = cycle;
+    while (!(started.packets_sent == 1 && discarded.w_accepted >= 1) && cycle - start < 1000) wait_cycles(1);
+    if (started.packets_sent != 1 || discarded.w_accepted < 1)
+      fail($sformatf("port B reset on a W transfer: %0d packets sent, %0d beats of the next write accepted",
+                     started.packets_sent, discarded.w_accepted));
+
+    // the run state falls at the third core edge after the pin
+    while (!divided_edge(cycle + 4, 4)) wait_cycles(1);
+    port_reset_pulse(PORT_B, 24, 0);
+    after = make_txn(PORT_B, 1, 5, 40'h00_0162_0000, 7, 4, BURST_INCR);
+    push(after);
+    first_transfer_expect(PORT_B, 0, 1, "port B reset on a W transfer");
+
+    // the started write finishes only once credits return, after the port has opened
+    wait_cycles(60);
+    noc.hold_credits = 0;
+    wait_write_done(after, 3000, "write after a port B reset on a W transfer");
+    wait_drain(3000, "port B reset on a W transfer");
+    if (started.packets_sent != 2) fail($sformatf("started write finished with %0d of 2 packets", started.packets_sent));
+    if (discarded.sent) fail("a write that was not granted before the port reset was sent after it");
+  endtask
+
   // RING AND DIVIDER RESETS
   task automatic test_reset_ring_div();
     axi_txn after_a;
@@ -1009,6 +1076,131 @@
     if (model.writes[PORT_A][2].size() != 0) fail("port A write stopped behind port A's stalled reads");
     master_a.hold_r = 0;
     wait_drain(8000, "stalled port A");
+  endtask
+
+  // LIST HEADS ON EVERY ENTRY
+  // A single-beat A write alone on its ID starts a list, so only the port A
+  // write selector can release it. The test sweeps such writes over the
+  // entries: held reads and writes fill the entries one row (index mod 32)
+  // at a time, and each row first gets its A writes. Admission finds free
+  // entries two at a time ahead of a grant, so two more A writes take the
+  // pair found while the row was busy before the row is filled.
+  int heads_started;
+  bit head_seen[512];
+  int holders[4];                // A reads, A writes, B reads, B writes
+
+  function automatic int row_size(int row);
+    int count;
+    count = 0;
+    for (int index = row; index < entries; index += 32) count++;
+    return count;
+  endfunction
+
+  // Statuses change from each write to the next, so every write must return its own.
+  task automatic start_heads(int count, int first_id, ref axi_txn heads[$]);
+    axi_txn t;
+    heads.delete();
+    for (int i = 0; i < count; i++) begin
+      t = make_txn(PORT_A, 1, first_id + i, {4'((heads_started + i) % 3), 20'h00170, 16'(heads_started + i) << 5}, 0, 5, BURST_INCR);
+      heads.push_back(t);
+      push(t);
+    end
+    foreach (heads[i]) begin
+      wait_sent(heads[i], 2000, "list head");
+      if (heads[i].sent) head_seen[heads[i].tag] = 1;
+    end
+    heads_started += count;
+  endtask
+
+  // Each write's response is followed by one that fits no entry and carries
+  // another status, and the next write waits until the first is released.
+  task automatic finish_heads(axi_txn heads[$]);
+    logic [1:0] other;
+    foreach (heads[i]) begin
+      if (!noc.release_response(heads[i].tag, 0, 1)) fail($sformatf("no held response for %s", heads[i].describe()));
+      other = (heads[i].worst == RESP_OKAY) ? RESP_DECERR : RESP_OKAY;
+      noc.inject(511, 0, 1, other, 0);
+      wait_cycles(10);
+    end
+    foreach (heads[i]) wait_write_done(heads[i], 2000, "list head");
+  endtask
+
+  // Two-beat reads, then single-beat writes, as their quotas and resources allow.
+  function automatic axi_txn next_holder(int a_write_room);
+    axi_txn t;
+    int serial;
+    serial = holders[0] + holders[1] + holders[2] + holders[3];
+    t = null;
+    if (holders[0] < quota_read_a && holders[0] < CHUNKS_A) begin
+      t = make_txn(PORT_A, 0, serial % 32, {4'(serial % 3), 20'h00180, 16'(serial) << 5}, 1, 5, BURST_INCR);
+      holders[0]++;
+    end else if (holders[2] < quota_read_b && holders[2] < CHUNKS_B) begin
+      t = make_txn(PORT_B, 0, serial % 16, {4'(serial % 3), 20'h00190, 16'(serial) << 5}, 1, 4, BURST_INCR);
+      holders[2]++;
+    end else if (holders[3] < quota_write && holders[3] < B_SLOTS_B) begin
+      t = make_txn(PORT_B, 1, holders[3], {4'(serial % 3), 20'h001A0, 16'(serial) << 4}, 0, 4, BURST_INCR);
+      holders[3]++;
+    end else if (holders[1] < a_write_room) begin
+      t = make_txn(PORT_A, 1, 20 + holders[1], {4'(serial % 3), 20'h001B0, 16'(serial) << 5}, 0, 5, BURST_INCR);
+      holders[1]++;
+    end
+    return t;
+  endfunction
+
+  task automatic test_list_heads();
+    axi_txn heads[$];
+    axi_txn ahead[$];
+    axi_txn filled[$];
+    axi_txn t;
+    int widest;
+    int missed;
+
+    set_round_trip(8, 16, 1, 0);
+    noc.credit_delay = 4;
+    master_a.rready_percent = 100;
+    master_b.rready_percent = 100;
+    master_a.bready_percent = 100;
+    master_b.bready_percent = 100;
+    master_a.w_gap_percent = 0;
+    master_b.w_gap_percent = 0;
+    wait_admission_open();
+    noc.hold_responses = 1;
+    heads_started = 0;
+    holders = '{0, 0, 0, 0};
+    foreach (head_seen[i]) head_seen[i] = 0;
+    widest = row_size(0);
+
+    // the pair found before the sweep
+    start_heads(2, widest, ahead);
+    finish_heads(ahead);
+
+    for (int row = 0; row < 32; row++) begin
+      start_heads(row_size(row), 0, heads);
+      finish_heads(heads);
+
+      // fill the row once the pair found in the next row is taken
+      start_heads(2, widest, ahead);
+      filled.delete();
+      for (int i = 0; i < row_size(row); i++) begin
+        t = next_holder(quota_write - widest);
+        if (t == null) break;
+        filled.push_back(t);
+        push(t);
+      end
+      foreach (filled[i]) wait_sent(filled[i], 2000, "held request");
+      finish_heads(ahead);
+    end
+
+    noc.hold_responses = 0;
+    wait_drain(8000, "list heads");
+    missed = 0;
+    for (int index = 0; index < entries; index++)
+      if (!head_seen[index]) begin
+        missed++;
+        if (trace) note($sformatf("entry %0d never started a list with an A write", index));
+      end
+    note($sformatf("A writes started lists on %0d of %0d entries, with %0d reads and %0d writes held",
+                   entries - missed, entries, holders[0] + holders[2], holders[1] + holders[3]));
   endtask
 
   // MIXED TRAFFIC

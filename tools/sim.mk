@@ -40,3 +40,18 @@ bench-starts-selftest:
 	    --replace rtl/niu_port_unit.sv tests/cases/bench_starts_untaken/niu_port_unit.sv
 
 .PHONY: bench-starts bench-starts-selftest
+
+# MUTANT KILLS
+# Verilator as the sign-off's mutants check runs it, since Poppy gives this
+# design different cycle-level results. The C++ is compiled without
+# optimisation, which builds in a tenth of the time.
+MUTANT_SIMULATOR = verilator --binary -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+    --top-module {top} {incdirs} -f {files} --Mdir {build}
+MUTANT_ARGS = +verilator+seed+1 +verilator+rand+reset+1
+
+mutant-kills:
+	MUTANT_SIMULATOR="$(MUTANT_SIMULATOR)" MUTANT_ARGS='$(MUTANT_ARGS)' python3 scripts/mutant_kills.py
+
+.PHONY: mutant-kills

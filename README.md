@@ -60,21 +60,25 @@ records are in `runs/`.
 | constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained, sdc and clocks checks pass on the routed layout in both modes (whole run on `-12`; the audit took about 100 minutes with `patience = 2`), and on the placed DEF in CI's early check | met |
 | IR drop | 3% per rail, static | sign-off: VDD 2.01%, VSS 2.75% on `-12` (2.01% and 2.75% on `-11`, `runs/ir_1.rst`) | met |
 | power | the sign-off's power check | passes (`-12`) | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all (29 of 30), 70.0% of control (14 of 20) in the whole run on `-12`, as in CI; 7 survivors listed below | met, with survivors |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all (29 of 30), 70.0% of control (14 of 20) in the whole run on `-12`, as in CI; of its 7 survivors, 5 are caught by tests added since, shown by `make mutant-kills` but not yet by the sign-off (`runs/mutants_1.rst`) | met, with survivors |
 | sign-off | SIGNOFF PASS in both modes at both corners | whole run on `-12`: SIGNOFF FAIL on electrical alone (27 checks pass); on `-13` slack and electrical pass, the rest not run (`runs/signoff_full_2.rst`) | open |
 
 ### Known weaknesses
 
-- Surviving mutants (the sign-off's mutants check in CI at `5ca2683`, the
-  same seven as before the RTL change; the check passes its bars, but no
-  test yet kills these):
-  `rtl/etsch_niu.sv:663` `look_pick != '0` stuck at 0 (write_turn);
-  `rtl/niu_head_select.sv:63` `take_entry == {4'(group), cand_index[group]}` stuck at 1;
-  `rtl/niu_tracker.sv:299` `complete[184]` and `busy[48]` stuck at 0 in
-  `busy[e] && complete[e]`; `rtl/niu_tracker.sv:213` the commit condition
-  inverted; `rtl/niu_port_unit.sv:130` port B's `open_core` stuck at 1;
-  `rtl/niu_tracker_ram.sv:92` the upper attribute write condition inverted.
-  Each needs a directed test; none is written yet.
+- Surviving mutants: the whole sign-off run on `-12` left seven. The tests
+  `list_heads` and `reset_w_edge` now catch five of them (`complete[184]`
+  and `busy[48]` in the port A write selector, the status of entry 127,
+  the length of entry 408 and port B's `open_core`), as `make
+  mutant-kills` shows on patched copies of the RTL and a run on the
+  sign-off's own mutated netlist confirms. The sign-off's check has not
+  been run again. Two stay: `write_turn` stuck and the group 8 mask of the
+  port A write selector change only the cycle at which responses leave,
+  which the specification leaves free (`runs/mutants_1.rst`).
+- The project's simulator and the sign-off's give the RTL bench different
+  cycle counts (reset_ports seed 6 ends at core cycle 12,735 in one and
+  12,419 in the other), and the old reset_ports run catches two of the
+  mutants above in the project's simulator only. On the unmutated RTL both
+  pass every run. The cause has not been looked for (`tools/README.rst`, Mutant kills).
 - The power-up fault of `runs/gatesim_1.rst` lay in the RTL, so the
   equivalence proof could not see it, and the RTL bench missed it because
   it starts from one state. `make bench-starts` now runs the bench
@@ -107,6 +111,7 @@ records are in `runs/`.
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
 | `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
+| `make mutant-kills` | every bench run on copies of the RTL with one mutant each from `tests/cases/` (outside CI, about 12 minutes): each `mutant_*.patch` must fail a run and each `survivor_*.patch` pass them all |
 
 `build/` should be a link to a folder outside the checkout (`.ci/run` makes
 one). Stages rebuild when the content of their inputs changes.
@@ -134,4 +139,4 @@ The design is flat, so there is no flat-timing script across a hierarchy.
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in the whole run on `-12` (generated; the sign-off's record check compares later runs with it) |
-| `tests/cases/` | directed cases and the bad inputs of the own checks |
+| `tests/cases/` | directed cases, the bad inputs of the own checks and the mutant patches of `make mutant-kills` |

@@ -163,8 +163,11 @@ The bench grows by about 4%. Its figures are unchanged, since
 ``list_heads`` and ``reset_w_edge`` print none and the other runs keep
 their cycle counts.
 
-Not run
--------
+Gate level and not run
+----------------------
 
-The sign-off's mutants check itself has not been run again, nor its
-gate-level and coverage checks with the new tests.
+The two changed runs also pass on the sign-off's synthesized netlist of
+run ``final-416-freeze-12``, built again with the new testbench, from one
+random start (``+verilator+rand+reset+2``) and from all ones. The final
+netlist was not simulated with them, and the sign-off's mutants, gatesim
+and coverage checks have not been run again.

@@ -25,6 +25,13 @@ import time
 SEEDS = (1, 2, 3, 4, 5, 6, 7, 8)
 
 
+def tests(plusargs):
+    for word in plusargs.split():
+        if word.startswith("+test="):
+            return word[len("+test="):].split(",")
+    return []
+
+
 def verdict(text):
     lines = [line for line in text.splitlines() if line.startswith("BENCH")]
     if any(line.startswith("BENCH FAIL") for line in lines) or "%Error" in text:
@@ -92,13 +99,13 @@ def main():
     for test, starts in args.more:
         if not starts.isdigit() or int(starts) < 1:
             sys.exit("bench starts: %s is no number of starts" % starts)
-        if not any(plusargs.split()[0] == "+test=" + test for plusargs in bench["plusargs"]):
-            sys.exit("bench starts: no bench run has +test=%s" % test)
+        if not any(test in tests(plusargs) for plusargs in bench["plusargs"]):
+            sys.exit("bench starts: no bench run has the test %s" % test)
         more[test] = int(starts)
     jobs = []
     for plusargs in bench["plusargs"]:
-        test = plusargs.split()[0][len("+test="):]
-        seeds = list(range(1, more[test] + 1)) if test in more else args.seeds
+        starts = max([more[test] for test in tests(plusargs) if test in more], default=0)
+        seeds = list(range(1, starts + 1)) if starts else args.seeds
         jobs += [(seed, plusargs) for seed in seeds]
 
     def run(job):

@@ -42,10 +42,9 @@ bench-starts-selftest:
 .PHONY: bench-starts bench-starts-selftest
 
 # MUTANT KILLS
-# Verilator as the sign-off's mutants check runs it, since Poppy gives this
-# design different cycle-level results. The C++ is compiled without
-# optimisation, which builds in a tenth of the time.
-MUTANT_SIMULATOR = verilator --binary -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# The C++ is compiled without optimisation, which builds in a tenth of the
+# time.
+MUTANT_SIMULATOR = poppy verilate --binary -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
     --top-module {top} {incdirs} -f {files} --Mdir {build}

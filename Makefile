@@ -71,7 +71,7 @@ own-checks: final
 CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
                 layout-targets-selftest bench-starts-selftest
 
-ci: signoff-function reset-check bench-starts $(CI_SELFTESTS) place floorplan-rules signoff-early \
+ci: signoff-function reset-check bench-starts mutant-kills $(CI_SELFTESTS) place floorplan-rules signoff-early \
     final layout-result final-equivalence
 
 # CI proves the last netlist of the flow, so the proof waits for it.

@@ -104,7 +104,11 @@ Kills
 the RTL and runs the 12 runs on each with the sign-off's simulator and run
 arguments. The patches mimic the sign-off's mutants in the same places.
 It took 11 min 38 s and ended with ``mutant kills: 7 of 7 mutants as
-expected``. The unmutated RTL passes every run. The runs that fail:
+expected``. The unmutated RTL passes every run. Built with the
+simulator's verilate mode instead, from commit ``38ef63a`` on, the same
+patches end as expected in 50 s, with failure cycles a little apart from
+these (``tools/README.rst``, Mutant kills). The runs that fail in the
+plain build:
 
 .. list-table::
    :header-rows: 1

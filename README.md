@@ -111,7 +111,7 @@ records are in `runs/`.
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
 | `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
-| `make mutant-kills` | every bench run on copies of the RTL with one mutant each from `tests/cases/` (outside CI, about 12 minutes): each `mutant_*.patch` must fail a run and each `survivor_*.patch` pass them all |
+| `make mutant-kills` | every bench run on copies of the RTL with one mutant each from `tests/cases/` (in CI, about a minute): each `mutant_*.patch` must fail a run and each `survivor_*.patch` pass them all |
 
 `build/` should be a link to a folder outside the checkout (`.ci/run` makes
 one). Stages rebuild when the content of their inputs changes.

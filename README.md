@@ -78,7 +78,7 @@ records are in `runs/`.
   engine, not only when a port B read meets a write. When the engines ask
   in a steady pattern, the same side can then win every such meeting, so
   the alternation of writes with port B reads that the Specification
-  (Release) states holds only on average. No rate target is missed by it
+  (Reads) states holds only on average. No rate target is missed by it
   in the bench, and the RTL is left as frozen (`runs/mutants_1.rst`).
 - The project's simulator and the sign-off's give the RTL bench different
   cycle counts (reset_ports seed 6 ends at core cycle 12,735 in one and

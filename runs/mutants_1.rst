@@ -167,11 +167,35 @@ The bench grows by about 4%. Its figures are unchanged, since
 ``list_heads`` and ``reset_w_edge`` print none and the other runs keep
 their cycle counts.
 
+Sign-off check with the new tests
+---------------------------------
+
+``signoff run signoff/etsch_niu.toml --only lock,design,bench,coverage,mutants -j 4``
+at commit ``0fa3390``::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed, 790 s
+      all:     96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+      control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+      survivor 5 (all): rtl/etsch_niu.sv:663: 'look_pick != '0' stuck at 0, in the logic of write_turn
+      survivor 94 (control): rtl/niu_head_select.sv:63: ... stuck at 1, in the logic of u_tracker.g_class[1].u_select.live
+
+=========================  =============  =============
+Draw                       Before         After
+=========================  =============  =============
+all                        29 of 30       29 of 30
+control                    14 of 20       19 of 20
+=========================  =============  =============
+
+The bench figures of that run equal those of the whole run on
+``final-416-freeze-12`` (``bench_cycles`` 15,319 and the rest).
+
 Gate level and not run
 ----------------------
 
 The two changed runs also pass on the sign-off's synthesized netlist of
 run ``final-416-freeze-12``, built again with the new testbench, from one
 random start (``+verilator+rand+reset+2``) and from all ones. The final
-netlist was not simulated with them, and the sign-off's mutants, gatesim
-and coverage checks have not been run again.
+netlist was not simulated with them here. The sign-off's gatesim check on
+them comes with the next whole run.

@@ -60,7 +60,7 @@ records are in `runs/`.
 | constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained, sdc and clocks checks pass on the routed layout in both modes (whole run on `-12`; the audit took about 100 minutes with `patience = 2`), and on the placed DEF in CI's early check | met |
 | IR drop | 3% per rail, static | sign-off: VDD 2.01%, VSS 2.75% on `-12` (2.01% and 2.75% on `-11`, `runs/ir_1.rst`) | met |
 | power | the sign-off's power check | passes (`-12`) | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all (29 of 30), 70.0% of control (14 of 20) in the whole run on `-12`, as in CI; of its 7 survivors, 5 are caught by tests added since, shown by `make mutant-kills` but not yet by the sign-off (`runs/mutants_1.rst`) | met, with survivors |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all (29 of 30), 95.0% of control (19 of 20) in the sign-off's mutants check at `0fa3390`, with the tests `list_heads` and `reset_w_edge` (70.0% of control before them, whole run on `-12`); 2 survivors listed below (`runs/mutants_1.rst`) | met, with survivors |
 | sign-off | SIGNOFF PASS in both modes at both corners | whole run on `-12`: SIGNOFF FAIL on electrical alone (27 checks pass); on `-13` slack and electrical pass, the rest not run (`runs/signoff_full_2.rst`) | open |
 
 ### Known weaknesses
@@ -68,12 +68,11 @@ records are in `runs/`.
 - Surviving mutants: the whole sign-off run on `-12` left seven. The tests
   `list_heads` and `reset_w_edge` now catch five of them (`complete[184]`
   and `busy[48]` in the port A write selector, the status of entry 127,
-  the length of entry 408 and port B's `open_core`), as `make
-  mutant-kills` shows on patched copies of the RTL and a run on the
-  sign-off's own mutated netlist confirms. The sign-off's check has not
-  been run again. Two stay: `write_turn` stuck and the group 8 mask of the
-  port A write selector change only the cycle at which responses leave,
-  which the specification leaves free (`runs/mutants_1.rst`).
+  the length of entry 408 and port B's `open_core`), in the sign-off's
+  mutants check at `0fa3390` and in `make mutant-kills`. Two stay:
+  `write_turn` stuck and the group 8 mask of the port A write selector
+  change only the cycle at which responses leave, which the specification
+  leaves free (`runs/mutants_1.rst`).
 - The lookup arbiter flips `write_turn` at every pick of any release
   engine, not only when a port B read meets a write. When the engines ask
   in a steady pattern, the same side can then win every such meeting, so

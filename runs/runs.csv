@@ -45,4 +45,4 @@ final-416-freeze-9,ir_1,aae05e6,gds,416,93326,64.1,0.0,5.2,115,0,35951,59397
 final-416-freeze-10,gatesim_1,e305a07,gds,416,93085,4.2,0.0,3.4,222,0,35809,59397
 final-416-freeze-11,ir_1,e305a07,gds,416,93085,45.0,0.0,5.1,299,0,36018,59397
 final-416-freeze-12,signoff_full_2,e305a07,gds,416,93085,14.3,0.0,5.7,299,0,36044,59397
-final-416-freeze-13,signoff_full_2,e305a07,gds,416,93085,14.3,0.0,5.7,299,0,36044,59397
+final-416-freeze-13,signoff_full_3,e305a07,gds,416,93085,14.3,0.0,5.7,299,0,36044,59397

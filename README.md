@@ -12,7 +12,7 @@ level on ASAP7 at 1.05 GHz with 416 tracker entries.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off** yet. The whole sign-off run on run `final-416-freeze-12` (RTL `e305a07`) ends in SIGNOFF FAIL on one check: 27 checks pass, and electrical fails on one scan input's repeater, which the last hold round had made a delay cell (405 ps of slew at SS against 320 ps). The committed flow adds a last ECO round that repairs slew; its layout, run `final-416-freeze-13`, differs from `-12` in that one cell, and the sign-off's slack and electrical checks pass on it (`--only slack,electrical`). No whole run has been made on `-13`, so that is the open step: a whole run on it, which took 2 h 40 min at `-j 6` on `-12`. `signoff/pending` is empty, since nothing is known to fail on the layout that the committed flow builds. The tables below give the state of every target.
+The design is **signed off**: the whole sign-off run on run `final-416-freeze-13`, the layout that the committed flow builds (RTL `e305a07`, flow `123f2d1`), ends in SIGNOFF PASS, with 28 checks passing and 6 not applicable (`runs/signoff_full_3.rst`). The testbench gained two tests after that run was started, and the sign-off's bench, coverage, gatesim, power and mutants checks pass with them on the same layout (commit `43684d1`). `signoff/pending` is empty. The tables below give the state of every target.
 
 RTL freeze is declared at commit `aae05e6`. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. One
@@ -24,21 +24,19 @@ The outline is fixed: core 266.976 x 222.480 um (1.20:1, 59,397 um2), die
 
 ## Targets and results
 
-Layout figures come from run `final-416-freeze-12` (RTL `e305a07`, flow
-`5324fb2`), read by the flow's own extraction and the project's scripts
-(`make own-checks`); sign-off figures from the whole sign-off run on that
-layout, and from the sign-off's slack and electrical checks on run
-`final-416-freeze-13` (flow `123f2d1`), which the committed flow builds: it
-differs from `-12` in one resized cell (`runs/signoff_full_2.rst`). Below,
-`-11`, `-12` and `-13` stand for runs `final-416-freeze-11` to `-13`. The
-records are in `runs/`.
+Layout figures come from runs `final-416-freeze-12` and `-13`, which the
+flow's own extraction and the project's scripts (`make own-checks`) read
+alike, since they differ in one resized cell. Sign-off figures come from
+the whole sign-off run on `-13` (`runs/signoff_full_3.rst`). Below, `-11`,
+`-12` and `-13` stand for runs `final-416-freeze-11` to `-13`. The records
+are in `runs/`.
 
 | target | specification | result | state |
 |---|---|---|---|
-| core clock | 952 ps at SS, 5% OCV, 3% uncertainty | every setup path passes in both modes at SS, TT and FF (sign-off, runs `final-416-freeze-12` and `-13`: +31.1 ps on `-13`); flow: +14.3 ps at SS after routing | met |
-| clk_a, clk_b | 1904 ps, 3808 ps | within the sign-off's slack check (both runs) | met |
-| hold | SS and FF, 10 ps uncertainty, both modes | every hold path passes in both modes at SS, TT and FF (sign-off on `-12` and `-13`: +4.7 ps on `-13`); flow: +21.5 ps SS, +5.7 ps FF functional, +11.9 / +5.7 ps shift | met |
-| slew | Liberty's limits | sign-off electrical passes on `-13` (13 of 13 items); on `-12` one scan input repeater made a delay cell read 405 ps at SS, mended by the last ECO round | met on `-13` |
+| core clock | 952 ps at SS, 5% OCV, 3% uncertainty | every setup path passes in both modes at SS, TT and FF (sign-off on `-13`: +31.1 ps); flow: +14.3 ps at SS after routing | met |
+| clk_a, clk_b | 1904 ps, 3808 ps | within the sign-off's slack check (`-13`) | met |
+| hold | SS and FF, 10 ps uncertainty, both modes | every hold path passes in both modes at SS, TT and FF (sign-off on `-13`: +4.7 ps, functional at FF); flow: +21.5 ps SS, +5.7 ps FF functional, +11.9 / +5.7 ps shift | met |
+| slew | Liberty's limits | sign-off electrical passes on `-13` (13 of 13 items, worst 271.5 ps at SS); on `-12` one scan input repeater made a delay cell read 405 ps at SS, mended by the last ECO round | met |
 | read rates | 99% or more on both ports | 99.96% (A), 99.24% (B) over 500-cycle round trips | met |
 | response latency | port A R register within 12 core cycles | 12 cycles | met |
 | clock skew per domain | 60 ps or less, SS and FF | core 56.3, A 20.5, B 18.0 ps at SS; 38.8, 12.2, 14.8 at FF | met |
@@ -47,21 +45,21 @@ records are in `runs/`.
 | outline | about 1.2:1, 62% utilization | 266.976 x 222.480 um core, 60.7% after routing (36,044 um2) | met (within 2 points) |
 | layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | met |
 | router rules | no violation | 0; global route overflow 299 tracks | met |
-| DRC | the sign-off's deck | sign-off drc passes on 125 of the die's 621 windows, the sign-off's sample (whole run on `-12`); 133,676 markers in 14 rules that stock blocks break too are not judged | met on the sample |
-| LVS | layout against the netlist | sign-off lvs passes (metal and vias traced to every pin; the kit has no LVS deck) | met |
+| DRC | the sign-off's deck | sign-off drc passes on 125 of the die's 621 windows, the sign-off's sample (`-13`); 133,676 markers in 14 rules that stock blocks break too are not judged | met on the sample |
+| LVS | layout against the netlist | sign-off lvs passes on `-13` (metal and vias traced to every pin; the kit has no LVS deck) | met |
 | SLVT share | 25% of cells or less | 8.0% of 118,189 cells | met |
 | scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | met |
 | reset | four-state reset simulation | passes (ports up at core cycles 128 and 134) | met |
 | power-up states | every bench run passes from any power-up state (the project's own test, from `e305a07`) | the bench from random power-up states on the RTL (every run from 8 starts, exhaust and reset_ports from 64): 208 of 208 runs pass (`make bench-starts` at `e14be94`, in CI) | met |
 | cells | about 78,000 (416 entries) | 93,085 synthesized | over the estimate (`runs/tracker_size.rst`) |
-| equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s; reset inputs free, so reset behaviour too) and by the sign-off's equiv and rtl checks (`-12`) | met |
-| gate-level simulation | the bench on the netlists | sign-off gatesim passes 24 of 24 items on `-12`: every bench run on the synthesized and the final netlist from three random starts and all ones | met |
-| coverage | 90% of lines and branches | sign-off coverage check passes (3 of 3 items), in CI | met |
-| constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained, sdc and clocks checks pass on the routed layout in both modes (whole run on `-12`; the audit took about 100 minutes with `patience = 2`), and on the placed DEF in CI's early check | met |
-| IR drop | 3% per rail, static | sign-off: VDD 2.01%, VSS 2.75% on `-12` (2.01% and 2.75% on `-11`, `runs/ir_1.rst`) | met |
-| power | the sign-off's power check | passes (`-12`) | met |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all (29 of 30), 95.0% of control (19 of 20) in the sign-off's mutants check at `0fa3390`, with the tests `list_heads` and `reset_w_edge` (70.0% of control before them, whole run on `-12`); 2 survivors listed below (`runs/mutants_1.rst`) | met, with survivors |
-| sign-off | SIGNOFF PASS in both modes at both corners | whole run on `-12`: SIGNOFF FAIL on electrical alone (27 checks pass); on `-13` slack and electrical pass, the rest not run (`runs/signoff_full_2.rst`) | open |
+| equivalence | final netlist equal to the RTL | proved by the equivalence checker (67 s; reset inputs free, so reset behaviour too) and by the sign-off's equiv and rtl checks (`-13`) | met |
+| gate-level simulation | the bench on the netlists | sign-off gatesim passes 24 of 24 items on `-13`, also with the two new tests: every bench run on the synthesized and the final netlist from three random starts and all ones | met |
+| coverage | 90% of lines and branches | lines 99.0%, branches 98.5% (sign-off coverage check on `-13`), in CI | met |
+| constraints | both modes, every exception reasoned | the sign-off's exceptions, constrained, sdc and clocks checks pass on the routed layout in both modes (`-13`, within the doubled time-outs of `patience = 2`), and on the placed DEF in CI's early check | met |
+| IR drop | 3% per rail, static | sign-off: VDD 2.01%, VSS 2.75% on `-13` (the same on `-11` and `-12`, `runs/ir_1.rst`) | met |
+| power | the sign-off's power check | 160.3 mW for the workload run at TT (`-13`) | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all (29 of 30), 95.0% of control (19 of 20) in the sign-off's mutants check at `0fa3390` and on `-13` at `43684d1`, with the tests `list_heads` and `reset_w_edge` (70.0% of control before them, whole run on `-12`); 2 survivors listed below (`runs/mutants_1.rst`) | met, with survivors |
+| sign-off | SIGNOFF PASS in both modes at both corners | whole run on `-13`: SIGNOFF PASS, 28 checks pass and 6 are not applicable (`runs/signoff_full_3.rst`); on `-12` electrical failed (`runs/signoff_full_2.rst`) | met |
 
 ### Known weaknesses
 
@@ -111,7 +109,7 @@ records are in `runs/`.
 |---|---|
 | `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the bench from random power-up states, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
 | `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` |
-| `make signoff` | the whole sign-off on the GDS (outside CI; 2 h 40 min (9,586 s) at `-j 6` on run `final-416-freeze-12`) |
+| `make signoff` | the whole sign-off on the GDS (outside CI; 2 h 25 min (8,711 s) at `-j 6` on run `final-416-freeze-13`) |
 | `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
@@ -143,5 +141,5 @@ The design is flat, so there is no flat-timing script across a hierarchy.
 | `scripts/` | the project's own checks and the GDS merge |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models and integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in the whole run on `-12` (generated; the sign-off's record check compares later runs with it) |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in the whole runs on `-12` and `-13`, alike (generated; the sign-off's record check compares later runs with it) |
 | `tests/cases/` | directed cases, the bad inputs of the own checks and the mutant patches of `make mutant-kills` |

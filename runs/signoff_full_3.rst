@@ -25,7 +25,10 @@ empty. The run took 8,711 s and ended in SIGNOFF PASS::
     SIGNOFF PASS etsch_niu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The figures that it wrote equal those of the run on ``-12``, so
-``runs/signoff.csv`` did not change.
+``runs/signoff.csv`` did not change. The test command (``.ci/run``) on a
+clean checkout of commit ``43684d1`` built a ``6_final.def`` with the
+same MD5 sum as run ``final-416-freeze-13`` (``7fb50d02...``), and passed
+in 1,081 s.
 
 ================  ==============================  ===================================
 Item              Worst                           Where

@@ -77,11 +77,30 @@ are in `runs/`.
   the alternation of writes with port B reads that the Specification
   (Reads) states holds only on average. No rate target is missed by it
   in the bench, and the RTL is left as frozen (`runs/mutants_1.rst`).
-- The project's simulator and the sign-off's give the RTL bench different
-  cycle counts (reset_ports seed 6 ends at core cycle 12,735 in one and
-  12,419 in the other), and the old reset_ports run catches two of the
-  mutants above in the project's simulator only. On the unmutated RTL both
-  pass every run. The cause has not been looked for (`tools/README.rst`, Mutant kills).
+- The testbench's agents (the AXI masters, the NoC responder and the read
+  streams) draw from one random generator in blocks that run on the same
+  falling clock edge, and the order of such blocks is not defined. Two
+  simulators can therefore give one seed different stimulus:
+  `reset_ports,reset_w_edge` seed 6 ends at core cycle 12,777 in the
+  sign-off's simulator and at 13,092 in the project's verilate build.
+  Every run stays legal and checked, but failure cycles can't be compared
+  across simulators. A generator for each agent, seeded from the run seed,
+  would remove it; the bench is not changed yet, since that changes every
+  bench figure (`tools/README.rst`, Mutant kills).
+- In four-state simulation the run `reset_ports,reset_w_edge` fails on the
+  unchanged RTL (cycle 4406, port B reads never released). The release
+  controller captures `follow_ready_entry` from the tail entry's `next`
+  field every cycle, also while the tail has no successor and that field
+  was never written. The compare with it is X, which reaches `look_sure`
+  and the lookup arbiter's select, and the X grant loses the list heads.
+  In two states the stale compare is 0 or 1. Either value leaves the
+  arbiter a request from a valid engine, and a follower's lookup reads
+  completeness again (`found = !pend_follow || info_complete`), so only
+  the order of lookups changes. This is reasoning, not a proof; every
+  two-state run passes, on the RTL from random starts and on both
+  netlists in the sign-off. Capturing only while `tail_has_next` is set
+  would keep the X off the arbiter. The RTL stays frozen for now, and the
+  change is open.
 - The power-up fault of `runs/gatesim_1.rst` lay in the RTL, so the
   equivalence proof could not see it, and the RTL bench missed it because
   it starts from one state. `make bench-starts` now runs the bench

@@ -71,6 +71,23 @@ branches 98.5%, 160.3 mW, ``bench_cycles`` 15,319). The gate-level runs of
 both changed bench runs pass on the synthesized and the final netlist
 from three random starts and all ones.
 
+Whole run with the new tests
+----------------------------
+
+The whole sign-off ran once more on the same layout, with the testbench
+of commit ``43684d1`` and without ``--record``, so that the record check
+compared its figures with ``runs/signoff.csv``. No file that the sign-off
+reads changed after that commit. It took 9,430 s::
+
+    PASS  mutants      2 of 2 items passed
+            all:     29 of 30 caught
+            control: 19 of 20 caught
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS etsch_niu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other figure equals the first run's (setup +31.1 ps, hold +4.7 ps,
+IR drop 2.01% and 2.75%).
+
 Not checked
 -----------
 

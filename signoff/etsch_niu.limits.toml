@@ -101,3 +101,11 @@ min = 99.0
 [[goal]]
 figure = "bench_read_rate_b_pct"
 min = 99.0
+
+# Outline at RTL freeze: 62% utilization of the routed area of the frozen
+# RTL (36,044 um2 of cells, taps and macros) gives a core of about
+# 58,140 um2, 264 x 220 um at 1.2:1, and with the 1.08 um core margin a
+# die of about 59,170 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 59300.0

@@ -447,13 +447,15 @@ Header flit (``noc_req_strb`` = 0):
 A data flit carries one beat.
 Port A's beat is in [255:0] with strobes in ``noc_req_strb[31:0]``, and port B's in [127:0] with strobes in [15:0] and zeros above.
 After a port reset, a granted write is finished with its missing beats as data flits with zero strobes.
+After a core reset, a packet whose header has been sent is finished in the same way, one flit a cycle from the reset on, and its later packets are not sent.
 
 Credits
 ~~~~~~~
 
 - After a core reset the block holds ``NOC_CREDITS`` (16) credits.
 - Every flit takes one credit, and every cycle with ``noc_req_credit`` high returns one.
-  The count saturates at 16, so credits returned for flits sent before a core reset are absorbed.
+  The count saturates at 16, so credits returned for flits sent before a core reset, or for the flits that finish a packet after it, are absorbed.
+  They return within the credit loop, long before the quiet window ends and the first flit after the reset is granted.
 - A read takes its credit at its grant, and a write packet takes all its credits (beats plus one) at its grant.
   A flit is therefore never sent without a credit in hand.
 - ``noc_req_valid`` is high for exactly one core cycle per flit.
@@ -717,7 +719,7 @@ A synchronizer that resolves late makes its row one edge later.
      - Resets the core side of both ports, the tracker, the allocators, the credit counter (to 16) and every register.
        Both ports stop, with their ready and valid outputs low, until it ends.
        Transactions outstanding at that moment get no response.
-       A write packet being sent is cut off after the flits already sent.
+       A write packet whose header is on the link is finished, its missing flits sent as data flits with zero strobes on the credits taken at its grant, so that the link always sees a tail after a header.
      - Transfers are accepted from the edge in the table above, but nothing is granted until the quiet window has ended (at least 1,024 core cycles), after which they proceed normally.
        Register accesses work during the window.
    * - ``rst_ring_n``

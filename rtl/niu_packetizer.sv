@@ -41,6 +41,7 @@ module niu_packetizer (
 
   logic [3:0]   data_left;
   logic         data_port;
+  logic         packet_cut;    // a core reset came while the packet was open
   logic [255:0] header;
 
   // HEADER FLIT
@@ -63,17 +64,31 @@ module niu_packetizer (
 
   assign data_busy    = (data_left != 4'd0);
   assign header_taken = gr_valid && !data_busy;
-  assign a_wd_pop     = data_busy && !data_port;
-  assign b_wd_pop     = data_busy && data_port;
+  assign a_wd_pop     = data_busy && !data_port && !packet_cut;
+  assign b_wd_pop     = data_busy && data_port && !packet_cut;
 
   // DATA BEATS
+  // A core reset never cuts a packet whose header is on the link, since the
+  // NoC runs on and would take the next header as part of it. The missing
+  // flits follow with zero strobes on the credits taken at the grant. The
+  // busy test comes first, so that an unknown count at power-up still
+  // takes the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_left <= 4'd0;
-    end else if (data_busy) begin
+    if (data_busy) begin
       data_left <= data_left - 4'd1;
+    end else if (!rst_n) begin
+      data_left <= 4'd0;
     end else if (header_taken && gr_write) begin
       data_left <= gr_beats;
+    end
+  end
+
+  // The W buffers are cleared by the reset, so a cut packet pops nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_cut <= 1'b1;
+    end else if (!data_busy) begin
+      packet_cut <= 1'b0;
     end
   end
 
@@ -85,14 +100,18 @@ module niu_packetizer (
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (data_busy) begin
+      noc_req_valid <= 1'b1;
+      noc_req_head  <= 1'b0;
+      noc_req_tail  <= (data_left == 4'd1);
+    end else if (!rst_n) begin
       noc_req_valid <= 1'b0;
       noc_req_head  <= 1'b0;
       noc_req_tail  <= 1'b0;
     end else begin
-      noc_req_valid <= data_busy || header_taken;
-      noc_req_head  <= !data_busy && header_taken;
-      noc_req_tail  <= data_busy ? (data_left == 4'd1) : (header_taken && !gr_write);
+      noc_req_valid <= header_taken;
+      noc_req_head  <= header_taken;
+      noc_req_tail  <= header_taken && !gr_write;
     end
   end
 
@@ -102,7 +121,7 @@ module niu_packetizer (
   always_ff @(posedge clk) begin
     if (data_busy) begin
       noc_req_flit <= data_port ? {128'd0, b_wd_data} : a_wd_data;
-      noc_req_strb <= data_port ? {16'd0, b_wd_strb} : a_wd_strb;
+      noc_req_strb <= (packet_cut || !rst_n) ? '0 : (data_port ? {16'd0, b_wd_strb} : a_wd_strb);
     end else begin
       noc_req_flit <= header;
       noc_req_strb <= '0;

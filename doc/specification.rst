@@ -75,12 +75,15 @@ When the last beat is in, the entry is complete.
 When a complete entry is at the head of its list, the release engine reads its beats out in order, decodes them and pushes them into the port's R queue.
 It then follows the list.
 A next entry that is already complete is released straight away, without passing the selector again, so one ID can keep its port at full rate.
+After a follower, the engine takes the selector's head if another list has one ready, so a list that is being followed holds another ID back by one entry at most.
 Chunks are freed as their beats are read out, and the entry when its last beat has been read.
 
 Each port has a read and a write release engine, four in all, so a B response never waits behind a read whose R data the initiator holds back.
 The four engines share one tracker lookup and one attribute read a cycle.
 An engine's request and the arbitration are registered, and the lookup and the attribute read are made in the next cycle.
-Port A's read engine goes first, for its latency, and the writes of both ports alternate with port B's reads.
+Port A's read engine goes first, for its latency.
+Where a write engine and port B's read engine ask in the same cycle without port A's read engine, the two take turns from one such cycle to the next, and so do the two write engines where they meet.
+A turn changes only in a cycle in which its requests meet.
 An engine asks at most every second cycle.
 A read engine asks for the next entry of its list while the current one is still being read out.
 An entry that ends while its engine asks for its successor leaves the successor to that lookup.

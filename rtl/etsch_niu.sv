@@ -624,7 +624,10 @@ module etsch_niu #(
   logic [3:0]          look_pick;
   logic [8:0]          look_pick_entry;
   logic [3:0]          look_grant;
-  logic                write_turn;
+  logic                write_turn;       // a write goes before a port B read
+  logic                write_b_turn;     // port B's write goes before port A's
+  logic                read_meets_write;
+  logic                writes_meet;
   logic [4:0]          attr_id;
   logic [7:0]          attr_len;
   logic [8:0]          attr_first;
@@ -636,18 +639,22 @@ module etsch_niu #(
   // LOOKUP ARBITRATION
   // The four release engines share the entry lookup and the attribute read.
   // A follower of unknown state is looked up only when no other engine asks.
-  // Then port A reads go first for their latency, and writes take turns
-  // with port B reads, so neither can hold the other off. The winner and its
-  // entry are registered, and the lookup is made in the next cycle.
+  // Then port A reads go first for their latency. Where a write meets a
+  // port B read, the two take turns, so neither can hold the other off, and
+  // the two ports' writes take turns in the same way. Both turns change only
+  // where their requests meet. The winner and its entry are registered, and
+  // the lookup is made in the next cycle.
   assign look_request = ((look_valid & look_sure) != '0) ? (look_valid & look_sure) : look_valid;
+  assign read_meets_write = !look_request[0] && look_request[2] && (look_request[1] || look_request[3]);
+  assign writes_meet = !look_request[0] && look_request[1] && look_request[3];
 
   always_comb begin
     look_pick = '0;
     if (look_request[0]) begin
       look_pick[0] = 1'b1;
-    end else if (look_request[2] && !(write_turn && (look_request[1] || look_request[3]))) begin
+    end else if (look_request[2] && !(write_turn && read_meets_write)) begin
       look_pick[2] = 1'b1;
-    end else if (look_request[1] && !(write_turn && look_request[3])) begin
+    end else if (look_request[1] && !(write_b_turn && look_request[3])) begin
       look_pick[1] = 1'b1;
     end else if (look_request[3]) begin
       look_pick[3] = 1'b1;
@@ -656,12 +663,16 @@ module etsch_niu #(
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      write_turn <= 1'b0;
-      look_grant <= '0;
+      write_turn   <= 1'b0;
+      write_b_turn <= 1'b0;
+      look_grant   <= '0;
     end else begin
       look_grant <= look_pick;
-      if (look_pick != '0) begin
+      if (read_meets_write) begin
         write_turn <= !write_turn;
+      end
+      if (writes_meet && !look_pick[2]) begin
+        write_b_turn <= !write_b_turn;
       end
     end
   end

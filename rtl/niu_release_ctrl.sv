@@ -273,11 +273,13 @@ module niu_release_ctrl #(
       if (look_ok) begin
         last_follow <= pend_follow && info_complete;
       end
-      follow_ready <= follow_complete;
+      follow_ready <= tail_valid && tail_has_next && follow_complete;
       credits      <= credits + CW'(r_credit) - CW'(beat_valid);
     end
   end
 
+  // The next field of a tail without a successor was never written, so its
+  // completion is not taken.
   always_ff @(posedge clk) begin
     follow_ready_entry <= tail_next;
   end

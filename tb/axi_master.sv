@@ -63,6 +63,8 @@ module axi_master
   bit hold_b = 0;
   bit hold_r = 0;
 
+  tb_random random;                // set by the bench once the seed is known
+
   // QUEUES
   axi_txn ar_queue[$];
   axi_txn aw_queue[$];
@@ -295,7 +297,7 @@ module axi_master
     axi_txn t;
 
     // read address
-    if (ar_current == null && ar_queue.size() > 0 && !model.random.chance(ar_gap_percent))
+    if (ar_current == null && ar_queue.size() > 0 && !random.chance(ar_gap_percent))
       ar_current = ar_queue.pop_front();
     arvalid = (ar_current != null);
     if (ar_current != null) begin
@@ -312,7 +314,7 @@ module axi_master
     end
 
     // write address
-    if (aw_current == null && aw_queue.size() > 0 && !model.random.chance(aw_gap_percent))
+    if (aw_current == null && aw_queue.size() > 0 && !random.chance(aw_gap_percent))
       aw_current = aw_queue.pop_front();
     awvalid = (aw_current != null);
     if (aw_current != null) begin
@@ -335,7 +337,7 @@ module axi_master
     end
     if (!wvalid || w_taken) begin
       wvalid = 0;
-      if (!w_gated(w_current, w_beat) && !model.random.chance(w_gap_percent)) begin
+      if (!w_gated(w_current, w_beat) && !random.chance(w_gap_percent)) begin
         wvalid = 1;
         wdata = DATA_W'(w_current.wdata[w_beat]);
         wstrb = (DATA_W/8)'(w_current.wstrb[w_beat]);
@@ -343,8 +345,8 @@ module axi_master
       end
     end
 
-    rready = !hold_r && model.random.chance(rready_percent);
-    bready = !hold_b && model.random.chance(bready_percent);
+    rready = !hold_r && random.chance(rready_percent);
+    bready = !hold_b && random.chance(bready_percent);
   endtask
 
 endmodule

@@ -271,22 +271,43 @@ module etsch_niu_tb;
     return names;
   endfunction
 
+  // STEP POINTS
+  // The agents act at the falling core edge. The streams, the random
+  // traffic and the test each act at a point of their own after it, given
+  // in core periods, so that no two blocks that share a queue or a setting
+  // wake together and the order of the blocks can't change the stimulus.
+  localparam real STREAM_POINT = 0.125;
+  localparam real TRAFFIC_POINT = 0.25;
+  localparam real TEST_POINT = 0.375;
+
   task automatic wait_cycles(int count);
+    if (count <= 0) return;
     repeat (count) @(negedge clk_core);
+    #(period_ns * TEST_POINT);
+  endtask
+
+  task automatic wait_traffic_cycles(int count);
+    if (count <= 0) return;
+    repeat (count) @(negedge clk_core);
+    #(period_ns * TRAFFIC_POINT);
   endtask
 
   task automatic wait_ring_cycles(int count);
-    repeat (count) @(negedge clk_ring);
+    repeat (count) @(posedge clk_ring);
   endtask
 
   // REGISTER ACCESS
+  // An access ends on a ring clock edge, and the caller goes on at its core
+  // step point.
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     ring.access(0, address, 32'd0, data);
+    wait_cycles(1);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     ring.access(1, address, data, unused);
+    wait_cycles(1);
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
@@ -311,6 +332,11 @@ module etsch_niu_tb;
     reg_expect(REG_ECC_INJECT, 32'd0, 32'hFFFF_FFFF, "ECC_INJECT");
   endtask
 
+  // RANDOM SOURCES
+  tb_random test_random;
+  tb_random traffic_random;
+  tb_random stream_random[2];
+
   // TRANSACTIONS
   function automatic logic [31:0] lane_mask(int port, logic [39:0] address, int beat, int size, int len, int burst);
     logic [39:0] beat_addr;
@@ -327,9 +353,11 @@ module etsch_niu_tb;
     return mask;
   endfunction
 
-  function automatic axi_txn make_txn(int port, bit write, int id, logic [39:0] address, int len, int size, int burst);
+  function automatic axi_txn make_txn(int port, bit write, int id, logic [39:0] address, int len, int size, int burst,
+                                      tb_random source = null);
     axi_txn t;
     logic [31:0] mask;
+    if (source == null) source = test_random;
     t = new();
     t.port = port;
     t.write = write;
@@ -345,9 +373,9 @@ module etsch_niu_tb;
       t.beat_cycle = new[len + 1];
       for (int beat = 0; beat <= len; beat++) begin
         mask = lane_mask(port, address, beat, size, len, burst);
-        t.wdata[beat] = model.random.wide();
+        t.wdata[beat] = source.wide();
         if (port == PORT_B) t.wdata[beat][255:128] = '0;
-        t.wstrb[beat] = model.random.chance(75) ? mask : (mask & 32'(model.random.next()));
+        t.wstrb[beat] = source.chance(75) ? mask : (mask & 32'(source.next()));
       end
     end
     return t;
@@ -358,7 +386,7 @@ module etsch_niu_tb;
   endfunction
 
   // A legal burst of any type, kept inside one 4 KB page
-  function automatic axi_txn random_txn(int port, bit write, int max_len, int region);
+  function automatic axi_txn random_txn(int port, bit write, int max_len, int region, tb_random source = null);
     int burst;
     int size;
     int len;
@@ -366,37 +394,39 @@ module etsch_niu_tb;
     int span;
     logic [39:0] address;
     axi_txn t;
-    burst = model.random.chance(15) ? BURST_FIXED : model.random.chance(25) ? BURST_WRAP : BURST_INCR;
-    size = model.random.chance(60) ? full_size(port) : model.random.range(0, full_size(port));
+    if (source == null) source = test_random;
+    burst = source.chance(15) ? BURST_FIXED : source.chance(25) ? BURST_WRAP : BURST_INCR;
+    size = source.chance(60) ? full_size(port) : source.range(0, full_size(port));
     bytes = 1 << size;
     case (burst)
-      BURST_FIXED: len = model.random.range(0, 15);
-      BURST_WRAP: len = (2 << model.random.below(4)) - 1;
-      default: len = model.random.chance(20) ? model.random.range(0, max_len - 1) : model.random.range(0, (max_len < 16 ? max_len : 16) - 1);
+      BURST_FIXED: len = source.range(0, 15);
+      BURST_WRAP: len = (2 << source.below(4)) - 1;
+      default: len = source.chance(20) ? source.range(0, max_len - 1) : source.range(0, (max_len < 16 ? max_len : 16) - 1);
     endcase
     span = bytes * (len + 1);
-    address = {4'(region), 24'(model.random.below(64)), 12'd0};
+    address = {4'(region), 24'(source.below(64)), 12'd0};
     if (burst == BURST_INCR) begin
-      address[11:0] = 12'(model.random.below(4096 - span + 1));
-      if (model.random.chance(70)) address[11:0] = (address[11:0] >> size) << size;
+      address[11:0] = 12'(source.below(4096 - span + 1));
+      if (source.chance(70)) address[11:0] = (address[11:0] >> size) << size;
     end else if (burst == BURST_WRAP) begin
-      address[11:0] = 12'((model.random.below(4096 / bytes)) * bytes);
+      address[11:0] = 12'((source.below(4096 / bytes)) * bytes);
     end else begin
-      address[11:0] = 12'(model.random.below(4096 - bytes + 1));
+      address[11:0] = 12'(source.below(4096 - bytes + 1));
     end
-    t = make_txn(port, write, model.random.below(port == PORT_A ? 32 : 16), address, len, size, burst);
-    t.lock = model.random.chance(10);
-    t.cache = 4'(model.random.next());
-    t.prot = 3'(model.random.next());
-    t.qos = 4'(model.random.next());
+    t = make_txn(port, write, source.below(port == PORT_A ? 32 : 16), address, len, size, burst, source);
+    t.lock = source.chance(10);
+    t.cache = 4'(source.next());
+    t.prot = 3'(source.next());
+    t.qos = 4'(source.next());
     return t;
   endfunction
 
-  function automatic axi_txn single_read(int port, int id);
+  function automatic axi_txn single_read(int port, int id, tb_random source = null);
     logic [39:0] address;
-    address = {4'h0, 20'(model.random.next()), 16'd0};
-    address[15:0] = 16'(model.random.next()) & (port == PORT_A ? 16'hFFE0 : 16'hFFF0);
-    return make_txn(port, 0, id, address, 0, full_size(port), BURST_INCR);
+    if (source == null) source = test_random;
+    address = {4'h0, 20'(source.next()), 16'd0};
+    address[15:0] = 16'(source.next()) & (port == PORT_A ? 16'hFFE0 : 16'hFFF0);
+    return make_txn(port, 0, id, address, 0, full_size(port), BURST_INCR, source);
   endfunction
 
   function automatic void push(axi_txn t);
@@ -437,10 +467,11 @@ module etsch_niu_tb;
   int stream_ids;
 
   always @(negedge clk_core) begin
+    #(period_ns * STREAM_POINT);
     if (stream_a && master_a.ar_queue.size() < 3)
-      master_a.push_read(single_read(PORT_A, model.random.below(stream_ids < 32 ? stream_ids : 32)));
+      master_a.push_read(single_read(PORT_A, stream_random[PORT_A].below(stream_ids < 32 ? stream_ids : 32), stream_random[PORT_A]));
     if (stream_b && master_b.ar_queue.size() < 3)
-      master_b.push_read(single_read(PORT_B, model.random.below(stream_ids < 16 ? stream_ids : 16)));
+      master_b.push_read(single_read(PORT_B, stream_random[PORT_B].below(stream_ids < 16 ? stream_ids : 16), stream_random[PORT_B]));
   end
 
   // RATE WINDOW
@@ -470,7 +501,16 @@ module etsch_niu_tb;
     trace = $test$plusargs("trace");
     void'($value$plusargs("errors=%d", error_limit));
     error_count = 0;
-    model = new(longint'(seed));
+    model = new();
+    run_seed = longint'(seed);
+    test_random = agent_random(AGENT_TEST);
+    traffic_random = agent_random(AGENT_TRAFFIC);
+    stream_random[PORT_A] = agent_random(AGENT_STREAM_A);
+    stream_random[PORT_B] = agent_random(AGENT_STREAM_B);
+    master_a.random = agent_random(AGENT_MASTER_A);
+    master_b.random = agent_random(AGENT_MASTER_B);
+    noc.request_random = agent_random(AGENT_NOC_REQUEST);
+    noc.response_random = agent_random(AGENT_NOC_RESPONSE);
     max_cycles = 80000;
     stream_a = 0;
     stream_b = 0;

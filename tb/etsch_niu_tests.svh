@@ -108,7 +108,7 @@
     limit = (port == PORT_A) ? 12 : 14;
     seen = -1;
     while (seen < 0) begin
-      @(negedge clk_core);
+      wait_cycles(1);
       if ((port == PORT_A ? pa_rvalid : pb_rvalid) === 1'b1) seen = cycle;
       if (cycle - response_cycle > 100) begin
         fail("latency probe: no R beat");
@@ -128,14 +128,14 @@
     int port;
     int region;
     while (cycle < until_cycle) begin
-      port = model.random.below(2);
+      port = traffic_random.below(2);
       if ((port == PORT_A && master_a.ar_queue.size() + master_a.aw_queue.size() < outstanding) ||
           (port == PORT_B && master_b.ar_queue.size() + master_b.aw_queue.size() < outstanding)) begin
-        region = model.random.chance(error_percent) ? model.random.range(1, 6) : 0;
-        t = random_txn(port, model.random.chance(write_percent), max_len, region);
+        region = traffic_random.chance(error_percent) ? traffic_random.range(1, 6) : 0;
+        t = random_txn(port, traffic_random.chance(write_percent), max_len, region, traffic_random);
         push(t);
       end
-      wait_cycles(model.random.range(1, 12));
+      wait_traffic_cycles(traffic_random.range(1, 12));
     end
   endtask
 
@@ -431,7 +431,7 @@
     join_none
     wait_cycles(4);
     core_reset_pulse(400, 0);
-    while (!ring_done) wait_cycles(8);
+    while (!ring_done) wait_ring_cycles(1);
     if (ring_data !== 32'd0) fail($sformatf("ring read across a core reset returned %h, expected the reset value 0", ring_data));
     wait_admission_open();
   endtask
@@ -827,9 +827,9 @@
     ecc_case(PORT_B, 2, 40'h00_00C8_1000);
 
     // responses that fit no entry, on an idle block
-    noc.inject(511, 0, 0, RESP_OKAY, model.random.wide());
+    noc.inject(511, 0, 0, RESP_OKAY, test_random.wide());
     noc.inject(entries - 1, 0, 1, RESP_OKAY, 0);
-    noc.inject(0, 2, 0, RESP_SLVERR, model.random.wide());
+    noc.inject(0, 2, 0, RESP_SLVERR, test_random.wide());
     wait_cycles(20);
     reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED, idle");
 
@@ -853,7 +853,7 @@
     wait_cycles(4);
     void'(noc.release_response(w.tag, 0, 1));
     wait_cycles(4);
-    noc.inject(w.tag, 1, 0, RESP_DECERR, model.random.wide());
+    noc.inject(w.tag, 1, 0, RESP_DECERR, test_random.wide());
     wait_cycles(4);
     reg_expect(REG_RSP_UNEXPECTED, 32'(model.exp_unexpected), 32'hFFFF_FFFF, "RSP_UNEXPECTED after a read response to a write");
     noc.hold_responses = 0;
@@ -1236,7 +1236,7 @@
     for (int i = 0; i < 300; i++) begin
       while (master_b.aw_queue.size() >= 4) wait_cycles(2);
       push(make_txn(PORT_B, 1, i % 2, 40'h00_0150_0000 + 40'(i) * 16, 0, 4, BURST_INCR));
-      wait_cycles(model.random.range(1, 6));
+      wait_cycles(test_random.range(1, 6));
     end
     stream_a = 0;
     master_a.rready_percent = 90;

@@ -73,8 +73,11 @@ package niu_reference_model;
     return 40'(result);
   endfunction
 
-  // PSEUDO-RANDOM SOURCE
-  // The bench keeps its own generator because a gate-level run reseeds $urandom.
+  // PSEUDO-RANDOM SOURCES
+  // The bench keeps its own generators because a gate-level run reseeds
+  // $urandom. Each agent draws from a generator of its own, so the order in
+  // which a simulator runs the blocks of one clock edge can't change the
+  // stimulus.
   class tb_random;
     longint unsigned state;
 
@@ -111,6 +114,23 @@ package niu_reference_model;
       return value;
     endfunction
   endclass
+
+  localparam int AGENT_TEST = 1;
+  localparam int AGENT_TRAFFIC = 2;
+  localparam int AGENT_STREAM_A = 3;
+  localparam int AGENT_STREAM_B = 4;
+  localparam int AGENT_MASTER_A = 5;
+  localparam int AGENT_MASTER_B = 6;
+  localparam int AGENT_NOC_REQUEST = 7;
+  localparam int AGENT_NOC_RESPONSE = 8;
+
+  longint run_seed;
+
+  function automatic tb_random agent_random(int agent);
+    tb_random generator;
+    generator = new(run_seed ^ 64'h0BADC0DE ^ (longint'(agent) << 40));
+    return generator;
+  endfunction
 
   // TRANSACTION
   class axi_txn;
@@ -225,7 +245,6 @@ package niu_reference_model;
   // REFERENCE MODEL AND SCOREBOARD
   class etsch_model;
     noc_memory memory;
-    tb_random random;
 
     // per port and ID, in AXI order
     axi_txn reads[2][32][$];
@@ -252,9 +271,8 @@ package niu_reference_model;
     int headers_sent[2][2];
     int flits_sent;
 
-    function new(longint unsigned seed);
+    function new();
       memory = new();
-      random = new(seed ^ 64'h0BADC0DE);
       // the run state falls three core edges after the reset pin, and a grant reaches the request register two edges later
       admission_slack = 5;
       exp_err_log = 0;

@@ -32,6 +32,8 @@ module noc_responder
   bit     quiet_tracking = 0;      // every old response keeps admission closed for the quiet window
 
   // STATE
+  tb_random request_random;        // set by the bench once the seed is known
+  tb_random response_random;
   int     credits;
   longint credit_due[$];
   noc_response buckets[longint][$];
@@ -82,7 +84,7 @@ module noc_responder
   endfunction
 
   function automatic int latency();
-    return model.random.range(latency_min, latency_max);
+    return request_random.range(latency_min, latency_max);
   endfunction
 
   // Responses that are in the NoC at a core reset stay there and come back later.
@@ -252,7 +254,7 @@ module noc_responder
       t.rstatus[beat] = model.target_status(t.address, beat);
       t.worst = worse(t.worst, t.rstatus[beat]);
       response = new();
-      response.due = cycle + base - 1 + (in_order ? 0 : model.random.range(0, beat_spread));
+      response.due = cycle + base - 1 + (in_order ? 0 : request_random.range(0, beat_spread));
       response.tag = tag;
       response.beat = beat;
       response.write = 0;
@@ -367,7 +369,7 @@ module noc_responder
       response.beat = packet_index;
       response.write = 1;
       response.status = model.target_status(t.address, packet_index);
-      response.data = model.random.wide();
+      response.data = request_random.wide();
       response.txn = t;
       t.worst = worse(t.worst, response.status);
       t.packets_sent++;
@@ -494,7 +496,7 @@ module noc_responder
       deliver(response);
     end else if (!hold_responses && !core_in_reset && cycle >= pause_until) begin
       if (ready.size() > 0) begin
-        pick = in_order ? 0 : model.random.below(ready.size() < 4 ? ready.size() : 4);
+        pick = in_order ? 0 : response_random.below(ready.size() < 4 ? ready.size() : 4);
         response = ready[pick];
         ready.delete(pick);
         deliver(response);

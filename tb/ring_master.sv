@@ -139,7 +139,8 @@ module ring_master
 
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data, output logic [31:0] read_data);
     longint start;
-    while (awaiting_response || send_queue.size() != 0) @(negedge clk_ring);
+    // The caller waits on the rising edge, so its steps never meet those of the block above.
+    while (awaiting_response || send_queue.size() != 0) @(posedge clk_ring);
     response_write = write;
     response_address = address[11:2];
     response_words = 0;
@@ -148,7 +149,7 @@ module ring_master
     send_queue.push_back('{write ? write_data : 32'd0, 1'b0, 1'b0});
     start = ring_cycle;
     while (awaiting_response) begin
-      @(negedge clk_ring);
+      @(posedge clk_ring);
       if (ring_cycle - start > response_timeout) begin
         fail($sformatf("no ring response to the %s of register %h", write ? "write" : "read", address));
         awaiting_response = 0;

@@ -607,6 +607,7 @@ module etsch_niu_tb;
     wait_drain(20000, "final drain");
     status_expect(0, 0, 1, 1);
     counters_expect();
+    noc.end_of_run_check();
     if (master_a.pauses + master_b.pauses > 0)
       note($sformatf("reads paused between beats %0d times on port A and %0d on port B", master_a.pauses, master_b.pauses));
     $display("FIGURE cycles %0d", cycle);

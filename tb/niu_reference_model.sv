@@ -381,14 +381,12 @@ package niu_reference_model;
       end
     endfunction
 
+    // Requests granted in the first cycles of a core reset still leave, so
+    // the NoC model forgets the waiting requests and the tags only once the
+    // reset has acted (core_reset_acted).
     function void core_reset();
       port_reset(PORT_A);
       port_reset(PORT_B);
-      for (int p = 0; p < 2; p++)
-        for (int k = 0; k < 2; k++)
-          for (int id = 0; id < 32; id++) awaiting[p][k][id].delete();
-      foreach (arrival[p, k]) arrival[p][k].delete();
-      for (int i = 0; i < 512; i++) by_tag[i] = null;
       exp_unexpected = 0;
       exp_dropped = 0;
       exp_corr = '{0, 0};
@@ -396,6 +394,14 @@ package niu_reference_model;
       exp_err_log = 0;
       inject_single = '{0, 0};
       inject_double = '{0, 0};
+    endfunction
+
+    function void core_reset_acted();
+      for (int p = 0; p < 2; p++)
+        for (int k = 0; k < 2; k++)
+          for (int id = 0; id < 32; id++) awaiting[p][k][id].delete();
+      foreach (arrival[p, k]) arrival[p][k].delete();
+      for (int i = 0; i < 512; i++) by_tag[i] = null;
     endfunction
 
     // STATUS RULES OF THE NOC TARGET

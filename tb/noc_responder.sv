@@ -34,7 +34,7 @@ module noc_responder
   // STATE
   tb_random request_random;        // set by the bench once the seed is known
   tb_random response_random;
-  int     credits;
+  int     credits;                 // given minus flits taken, kept across core resets like the NoC's own
   longint credit_due[$];
   noc_response buckets[longint][$];
   noc_response ready[$];
@@ -44,6 +44,19 @@ module noc_responder
   longint last_response_cycle;
   longint round_trip_max = 0;      // request register to response register, reads
   bit     core_in_reset;
+  int     reset_cycles = 0;
+
+  // The pin's synchronizer and the run state take up to this many core
+  // cycles to stop the block.
+  localparam int RESET_ACTS = 4;
+
+  // open write packet
+  axi_txn packet_txn;
+  bit     packet_old;              // the packet was open at a core reset
+  bit     packet_cut;              // and still open once the reset had acted
+  int     packet_beat;
+  int     packet_beats;
+  int     packet_index;
 
   initial begin
     credits = NOC_CREDITS;
@@ -87,9 +100,17 @@ module noc_responder
     return request_random.range(latency_min, latency_max);
   endfunction
 
-  // Responses that are in the NoC at a core reset stay there and come back later.
+  // LINK FAULTS
+  function automatic void link_fault(string message);
+    fail(message);
+    $error("NoC request link: %s", message);
+  endfunction
+
+  // Responses that are in the NoC at a core reset stay there and come back later,
+  // and so does the response to a packet that is finished after the reset.
   function automatic void core_reset_begin();
     core_in_reset = 1;
+    if (packet_txn != null) packet_old = 1;
     foreach (ready[i]) ready[i].old = 1;
     foreach (buckets[due]) begin
       noc_response list[$];
@@ -99,8 +120,19 @@ module noc_responder
   endfunction
 
   function automatic void core_reset_end();
+    if (reset_cycles <= RESET_ACTS) reset_acted();
     core_in_reset = 0;
-    credits = NOC_CREDITS;
+  endfunction
+
+  function automatic void reset_acted();
+    model.core_reset_acted();
+    if (packet_txn != null) packet_cut = 1;
+  endfunction
+
+  // A packet whose header is on the link must end with its tail.
+  function automatic void end_of_run_check();
+    if (packet_txn != null)
+      link_fault($sformatf("packet %0d of %s left without its tail at the end of the run", packet_index, packet_txn.describe()));
   endfunction
 
   function automatic int pending_old();
@@ -261,16 +293,13 @@ module noc_responder
       response.status = t.rstatus[beat];
       response.data = t.rdata[beat];
       response.txn = t;
+      response.old = core_in_reset;
       schedule(response);
       model.responses_pending[tag]++;
     end
   endfunction
 
   // WRITE PACKET
-  axi_txn packet_txn;
-  int     packet_beat;
-  int     packet_beats;
-  int     packet_index;
 
   function automatic void take_write_header(logic [255:0] flit);
     int port;
@@ -319,6 +348,8 @@ module noc_responder
     if (beats != ((t.beats() - 8*index) < 8 ? (t.beats() - 8*index) : 8))
       fail($sformatf("packet %0d of %s carries %0d beats", index, t.describe(), beats));
     packet_txn = t;
+    packet_old = core_in_reset;
+    packet_cut = 0;
     t.packet_cycle[index] = cycle;
     packet_beat = 0;
     packet_beats = beats;
@@ -340,7 +371,9 @@ module noc_responder
     expected_strobe = (t.port == PORT_A) ? t.wstrb[beat] : {16'd0, t.wstrb[beat][15:0]};
     if (t.port == PORT_B && (flit[255:128] !== '0 || strobe[31:16] !== '0))
       fail($sformatf("port B data flit with upper half set, beat %0d of %s", beat, t.describe()));
-    if (!t.abandoned || beat < t.keep_beats) begin
+    if (packet_cut) begin
+      if (strobe !== '0) fail($sformatf("beat %0d of %s sent after a core reset with strobe %h", beat, t.describe(), strobe));
+    end else if (!t.abandoned || beat < t.keep_beats) begin
       if (strobe !== expected_strobe)
         fail($sformatf("beat %0d of %s: strobe %h, expected %h", beat, t.describe(), strobe, expected_strobe));
     end else if (beat < t.w_accepted) begin
@@ -371,6 +404,8 @@ module noc_responder
       response.status = model.target_status(t.address, packet_index);
       response.data = request_random.wide();
       response.txn = t;
+      response.old = packet_old;
+      packet_cut = 0;
       t.worst = worse(t.worst, response.status);
       t.packets_sent++;
       t.responses_left++;
@@ -394,28 +429,31 @@ module noc_responder
   endfunction
 
   // REQUEST LINK
-  int reset_cycles = 0;
+  // In a core reset the link carries only the rest of an open packet.
 
   always @(negedge clk_core) begin
-    if (credit_returning && credits < NOC_CREDITS) credits++;
+    if (credit_returning) credits++;
     credit_returning = 0;
     if (core_in_reset) begin
       reset_cycles++;
-      packet_txn = null;
-      if (reset_cycles > 4 && noc_req_valid !== 1'b0) fail("noc_req_valid not low in core reset");
-    end else if (noc_req_valid === 1'b1) begin
+      if (reset_cycles == RESET_ACTS + 1) reset_acted();
+    end else begin
+      reset_cycles = 0;
+    end
+    if (noc_req_valid === 1'b1) begin
       if (!link_was_busy) train_start = cycle;
       model.flits_sent++;
-      if (credits <= 0) fail("flit sent without a credit");
-      else credits--;
+      credits--;
+      if (credits < 0) link_fault($sformatf("flit sent without a credit (%0d credits)", credits));
       credit_due.push_back(cycle + credit_delay - 1);
       if (trace && noc_req_head)
         note($sformatf("header tag %0d %s port %0d id %0d packet %0d beats %0d credits %0d", noc_req_flit[8:0],
                        noc_req_flit[9] ? "write" : "read", noc_req_flit[10], noc_req_flit[21:17], noc_req_flit[91:87],
                        int'(noc_req_flit[94:92]) + 1, credits));
       if (noc_req_head) begin
-        if (packet_txn != null) fail($sformatf("header inside the packet of %s", packet_txn.describe()));
+        if (packet_txn != null) link_fault($sformatf("header inside packet %0d of %s", packet_index, packet_txn.describe()));
         packet_txn = null;
+        if (core_in_reset && reset_cycles > RESET_ACTS) fail("header flit in core reset");
         if (noc_req_strb !== '0) fail("header flit with strobes");
         if (noc_req_flit[9]) begin
           if (noc_req_tail) fail("write header with tail");
@@ -428,10 +466,9 @@ module noc_responder
         if (packet_txn == null) fail("data flit outside a packet");
         else take_write_data(noc_req_flit, noc_req_strb, noc_req_tail);
       end
-    end else if (noc_req_valid !== 1'b0) begin
+    end else if (noc_req_valid !== 1'b0 && !(core_in_reset && reset_cycles <= RESET_ACTS)) begin
       fail("noc_req_valid unknown");
     end
-    if (!core_in_reset) reset_cycles = 0;
     link_was_busy = (noc_req_valid === 1'b1);
     return_credit();
   end

@@ -54,3 +54,11 @@ mutant-kills:
 	MUTANT_SIMULATOR="$(MUTANT_SIMULATOR)" MUTANT_ARGS='$(MUTANT_ARGS)' python3 scripts/mutant_kills.py
 
 .PHONY: mutant-kills
+
+# NOC MODEL SELF-TEST
+NOC_MODEL_SIMULATOR = poppy sim --threads 1 -f {files} --top {top} +case={case}
+
+noc-model-selftest:
+	NOC_MODEL_SIMULATOR='$(NOC_MODEL_SIMULATOR)' python3 scripts/noc_model_selftest.py
+
+.PHONY: noc-model-selftest

@@ -591,6 +591,7 @@ module etsch_niu_tb;
         "credit_write": test_credit_write();
         "reset_core": test_reset_core();
         "reset_ports": test_reset_ports();
+        "reset_packet": test_reset_packet();
         "reset_w_edge": test_reset_w_edge();
         "reset_ring_div": test_reset_ring_div();
         "ecc_ring": test_ecc_ring();

@@ -436,6 +436,84 @@
     wait_admission_open();
   endtask
 
+  // CORE RESET IN A WRITE PACKET
+  // rst_core_n falls while each flit of a write packet is on the link, and
+  // two and one cycles before its header. Every packet whose header left must
+  // end with its tail, the flits sent once the reset has acted carry no
+  // strobes (both checked by the NoC model), and after the quiet window the
+  // block must use exactly its 16 credits and carry traffic again.
+  task automatic aligned_write(int port, int len, int id, output axi_txn t, output longint pushed);
+    while (!divided_edge(cycle + 1, 4)) wait_cycles(1);
+    t = make_txn(port, 1, id, {4'h0, 20'h00190, 4'(port), 12'(len) << 5}, len, full_size(port), BURST_INCR);
+    push(t);
+    pushed = cycle;
+  endtask
+
+  task automatic credit_fill_expect(string what);
+    int flits0;
+    axi_txn reads[$];
+    noc.hold_credits = 1;
+    flits0 = model.flits_sent;
+    for (int i = 0; i < 12; i++) reads.push_back(single_read(PORT_A, i));
+    for (int i = 0; i < 8; i++) reads.push_back(single_read(PORT_B, i));
+    foreach (reads[i]) push(reads[i]);
+    wait_cycles(200);
+    if (model.flits_sent - flits0 != NOC_CREDITS)
+      fail($sformatf("%s: %0d flits sent while no credit returned, expected %0d", what, model.flits_sent - flits0, NOC_CREDITS));
+    noc.hold_credits = 0;
+    foreach (reads[i]) wait_read_done(reads[i], 2000, what);
+  endtask
+
+  task automatic test_reset_packet();
+    axi_txn t;
+    axi_txn after[$];
+    longint pushed;
+    longint header_delay;
+    string what;
+
+    set_round_trip(20, 40, 0, 0);
+    noc.credit_delay = 4;
+    master_a.w_gap_percent = 0;
+    master_b.w_gap_percent = 0;
+    master_a.bready_percent = 100;
+    master_b.bready_percent = 100;
+    wait_admission_open();
+
+    for (int port = 0; port < 2; port++)
+      for (int len = 7; len >= 0; len -= 7) begin
+        // the cycle of the header after a push at a clk_b edge, on an idle block
+        aligned_write(port, len, 7, t, pushed);
+        wait_write_done(t, 2000, "reset in a packet, calibration");
+        header_delay = t.packet_cycle[0] - pushed;
+
+        for (int offset = -2; offset <= len + 1; offset++) begin
+          what = $sformatf("core reset %0d cycles after the header of a %0d-beat port %s write", offset, len + 1, port ? "B" : "A");
+          if (trace) note(what);
+          aligned_write(port, len, 7, t, pushed);
+          wait_cycles(int'(pushed + header_delay + offset - cycle));
+          if (offset >= 0 && !(t.sent && t.packet_cycle[0] == pushed + header_delay))
+            fail($sformatf("%s: the header left at cycle %0d, not at %0d as calibrated", what,
+                           t.sent ? t.packet_cycle[0] : -1, pushed + header_delay));
+          core_reset_pulse(8, 0);
+          wait_admission_open();
+          credit_fill_expect(what);
+
+          // a little traffic on both ports
+          after.delete();
+          after.push_back(make_txn(PORT_A, 1, 8, 40'h00_0191_0000, 7, 5, BURST_INCR));
+          after.push_back(make_txn(PORT_B, 1, 8, 40'h00_0192_0000, 7, 4, BURST_INCR));
+          after.push_back(single_read(PORT_A, 9));
+          after.push_back(single_read(PORT_B, 9));
+          foreach (after[i]) push(after[i]);
+          foreach (after[i]) begin
+            if (after[i].write) wait_write_done(after[i], 2000, what);
+            else wait_read_done(after[i], 2000, what);
+          end
+          wait_drain(2000, what);
+        end
+      end
+  endtask
+
   // PORT RESETS
   task automatic port_reset_pulse(int port, int length, bit check_status);
     if (port == PORT_A) begin

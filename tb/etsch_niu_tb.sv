@@ -588,6 +588,7 @@ module etsch_niu_tb;
         "workload": test_workload();
         "rt500": test_rt500();
         "one_id": test_one_id();
+        "follow_wait": test_follow_wait();
         "credit_write": test_credit_write();
         "reset_core": test_reset_core();
         "reset_ports": test_reset_ports();

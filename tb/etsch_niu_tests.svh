@@ -238,6 +238,96 @@
       fail($sformatf("one ID: %0d R beats in %0d port B cycles", master_b.r_beats - beats0, master_b.edges - edges0));
   endtask
 
+  // FOLLOWED LIST AND A WAITING HEAD
+  // ID 0 streams single-beat reads at a fixed 300-cycle round trip, and a
+  // pause of pa_rready piles up complete entries on its list. A read on ID 1
+  // issued after the pause must not wait behind the whole pile. Its beat may
+  // have ahead of it the 8 beats of port A's R queue and the one follower
+  // that the release engine may release before turning to another list's
+  // ready head, one clk_a cycle (2 core cycles) each, on top of the 12 core
+  // cycles from the NoC response register to the R output register without
+  // contention.
+  localparam int R_QUEUE_A = 8;
+  localparam int FOLLOW_WAIT_LIMIT = 12 + 2 * (R_QUEUE_A + 1);
+
+  // Port A's R channel at full rate: a beat at every clk_a edge at which
+  // pa_rready is high and some read has been owed for the 12 cycles of the
+  // uncontended latency (its list head returned, at the start of its list).
+  bit     full_rate_watch = 0;
+  int     full_rate_misses = 0;
+  longint full_rate_edges = 0;
+  bit     owed_next;
+  bit     rready_next;
+  longint beats_seen;
+
+  function automatic bit port_a_owes(int ids);
+    axi_txn head;
+    for (int id = 0; id < ids; id++)
+      if (model.reads[PORT_A][id].size() > 0) begin
+        head = model.reads[PORT_A][id][0];
+        if (head.sent && head.responses_left == 0 && cycle - head.returned_cycle > 14) return 1;
+      end
+    return 0;
+  endfunction
+
+  always @(negedge clk_core) begin
+    #(period_ns * TEST_POINT);
+    if (a_edge) begin
+      if (full_rate_watch && rready_next && owed_next) begin
+        full_rate_edges++;
+        if (master_a.r_beats == beats_seen) begin
+          full_rate_misses++;
+          if (full_rate_misses <= 4) fail("port A R channel idle at a clk_a edge with pa_rready high and a beat owed");
+        end
+      end
+      beats_seen = master_a.r_beats;
+      rready_next = (pa_rready === 1'b1);
+      owed_next = port_a_owes(2);
+    end
+  end
+
+  task automatic test_follow_wait();
+    axi_txn waiting;
+    longint seen;
+    int wait_seen;
+
+    set_round_trip(300, 300, 1, 0);
+    noc.credit_delay = 4;
+    master_a.rready_percent = 100;
+    wait_admission_open();
+    stream_ids = 1;
+    stream_a = 1;
+    wait_cycles(700);
+    full_rate_watch = 1;
+    wait_cycles(200);
+
+    // 100 port cycles without pa_rready
+    master_a.hold_r = 1;
+    wait_cycles(200);
+    master_a.hold_r = 0;
+    waiting = single_read(PORT_A, 1);
+    push(waiting);
+    while (!waiting.sent || waiting.responses_left != 0) wait_cycles(1);
+    seen = -1;
+    while (seen < 0) begin
+      wait_cycles(1);
+      if (pa_rvalid === 1'b1 && pa_rid === 5'd1) seen = cycle;
+      if (cycle - waiting.returned_cycle > 2000) break;
+    end
+    wait_seen = (seen < 0) ? -1 : int'(seen - waiting.returned_cycle - 1);
+    note($sformatf("ID 1 behind a followed list: response register to R output register in %0d core cycles, limit %0d",
+                   wait_seen, FOLLOW_WAIT_LIMIT));
+    $display("FIGURE follow_wait_cycles %0d", wait_seen);
+    if (seen < 0 || wait_seen > FOLLOW_WAIT_LIMIT)
+      fail($sformatf("ID 1's beat reached port A's R output register %0d core cycles after the response register, limit %0d",
+                     wait_seen, FOLLOW_WAIT_LIMIT));
+    wait_cycles(400);
+    stream_a = 0;
+    wait_drain(4000, "followed list");
+    full_rate_watch = 0;
+    note($sformatf("port A R channel: %0d owed edges with pa_rready high, %0d without a beat", full_rate_edges, full_rate_misses));
+  endtask
+
   // CREDITS AND WRITE PACKETS
   // Longest wait of a packet from its last W beat to its header. The credit hold lets a
   // buffered packet wait about one credit loop, plus the crossing into the core.

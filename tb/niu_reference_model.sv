@@ -169,6 +169,7 @@ package niu_reference_model;
     longint beat_cycle[];        // W handshake of each beat
     int packets_total;
     int responses_left;
+    longint returned_cycle;      // the last response on the link
     logic [255:0] rdata[];
     logic [1:0] rstatus[];
     bit ecc_single[];

@@ -502,6 +502,7 @@ module noc_responder
     if (response.old) fail($sformatf("response to tag %0d from before the core reset sent after the quiet window", response.tag));
     if (!response.write && cycle + 1 - t.sent_cycle > round_trip_max) round_trip_max = cycle + 1 - t.sent_cycle;
     t.responses_left--;
+    t.returned_cycle = cycle;
     if (!response.write) begin
       t.beat_returned[response.beat] = 1;
       if (!t.abandoned && model.inject_double[t.port]) begin

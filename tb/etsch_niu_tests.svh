@@ -328,6 +328,35 @@
     note($sformatf("port A R channel: %0d owed edges with pa_rready high, %0d without a beat", full_rate_edges, full_rate_misses));
   endtask
 
+  // LOOKUP TURNS
+  // Port B reads on every ID and single-beat writes on both ports, with no
+  // port A read, so that the port B read engine and the write engines ask
+  // for the shared lookup in the same cycles over and over. The turns
+  // themselves are checked at the lookup arbiter by a check bound into the
+  // design, which the simulator-only regression adds (tb/lookup_turn_check.sv).
+  task automatic test_lookup_turns();
+    axi_txn t;
+    int port;
+    set_round_trip(16, 40, 0, 0);
+    noc.credit_delay = 4;
+    master_a.bready_percent = 100;
+    master_b.bready_percent = 100;
+    master_a.w_gap_percent = 0;
+    master_b.w_gap_percent = 0;
+    wait_admission_open();
+    stream_ids = 16;
+    stream_b = 1;
+    for (int i = 0; i < 1200; i++) begin
+      port = i % 3 == 2 ? PORT_B : PORT_A;
+      while ((port == PORT_A ? master_a.aw_queue.size() : master_b.aw_queue.size()) >= 2) wait_cycles(1);
+      t = make_txn(port, 1, (i / 3) % (port == PORT_A ? 32 : 16), 40'h00_01A0_0000 + 40'(i) * 32, 0, full_size(port), BURST_INCR);
+      push(t);
+      wait_cycles(1);
+    end
+    stream_b = 0;
+    wait_drain(4000, "lookup turns");
+  endtask
+
   // CREDITS AND WRITE PACKETS
   // Longest wait of a packet from its last W beat to its header. The credit hold lets a
   // buffered packet wait about one credit loop, plus the crossing into the core.

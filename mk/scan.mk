@@ -83,15 +83,19 @@ LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 slvt-share: $(LAYOUT_DEF)
 	python3 scripts/slvt_share.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS)
 
+# Half a point either way of the outline's 62% allows for a small netlist
+# change and no more.
+UTILIZATION_CHECK = python3 scripts/utilization.py --target 0.62 --tolerance 0.005 --lef $(LAYOUT_LEFS)
+
 utilization: $(LAYOUT_DEF)
-	python3 scripts/utilization.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS)
+	$(UTILIZATION_CHECK) --def $(LAYOUT_DEF)
 
 layout-targets-selftest:
 	@mkdir -p $(SCAN_BUILD)
 	$(call expect_failure,python3 scripts/slvt_share.py --def tests/cases/slvt_share_high/high.def \
 	    --lef $(LAYOUT_LEFS) > $(SCAN_BUILD)/slvt_high.txt 2>&1,$(SCAN_BUILD)/slvt_high.txt,SLVT share 75.0%.*FAIL)
-	$(call expect_failure,python3 scripts/utilization.py --def tests/cases/utilization_low/low.def \
-	    --lef $(LAYOUT_LEFS) > $(SCAN_BUILD)/utilization_low.txt 2>&1,$(SCAN_BUILD)/utilization_low.txt,utilization 23.3%.*FAIL)
+	$(call expect_failure,$(UTILIZATION_CHECK) --def tests/cases/utilization_low/low.def \
+	    > $(SCAN_BUILD)/utilization_low.txt 2>&1,$(SCAN_BUILD)/utilization_low.txt,utilization 61.3%.*FAIL)
 
 scan-selftests: scan-shift-selftest scan-stitch-selftest clock-reports-selftest layout-targets-selftest
 

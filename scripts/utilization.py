@@ -12,7 +12,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, default=0.62)
-    parser.add_argument("--tolerance", type=float, default=0.02,
+    parser.add_argument("--tolerance", type=float, default=0.005,
                         help="largest distance from the target, as a fraction of the core")
     args = parser.parse_args()
 
@@ -41,7 +41,7 @@ def main():
     passed = abs(utilization - args.target) <= args.tolerance
     print("core %.2f x %.2f um = %.0f um2" % (core[2] - core[0], core[3] - core[1], core_area))
     print("standard cells %.0f um2, macros %.0f um2" % (cell_area, macro_area))
-    print("utilization %.1f%%, target %.0f%% within %.0f points: %s"
+    print("utilization %.1f%%, target %.0f%% within %.1f points: %s"
           % (100 * utilization, 100 * args.target, 100 * args.tolerance, "pass" if passed else "FAIL"))
     return 0 if passed else 1
 

@@ -689,10 +689,12 @@ The north strip, two macro rows with a 2 um halo each and port B's 84 um data ma
 The width follows from the area at 62% utilization.
 In width, the 25 um west strip and a 180.5 um row leave about 37 um of the plan's 243 um core for the east logic.
 
-The outline was set at RTL freeze from the routed area of run ``final-416-cg-3`` (36,780 um2 of cells and macros at 416 entries, 64.3% of its 261.95 x 218.43 um core).
-At 62% that area needs about 59,300 um2, so the core is 266.976 x 222.480 um (4,944 sites by 824 rows, 1.20:1, 59,397 um2), and with 1.08 um to the die edge on every side the die is 269.136 x 224.640 um, 60,459 um2.
-Run ``final-416-freeze-8`` uses 60.5% of that core after routing (35,951 um2 of cells and macros, by the project's utilization script), since the faster clock tree needed fewer buffers; this is within the two points that the script allows around 62%.
-After the RTL change of ``e305a07``, run ``final-416-freeze-12`` uses 60.7% (36,044 um2).
+The outline is derived from the routed area of run ``final-416-freeze-12``, whose cells, taps and macros take 36,044 um2 by the project's utilization script.
+At 62% that area needs a core of 58,135 um2, which at 1.2:1 is about 264.1 x 220.1 um.
+On the site grid (0.054 x 0.270 um) this is 4,891 sites by 815 rows, a core of 264.114 x 220.050 um (58,118 um2, 1.20:1, 62.0%).
+With 1.08 um from core to die on every side, the die is 266.274 x 222.210 um, 59,169 um2, under the 59,300 um2 limit.
+The utilization script allows half a point around 62%, so the earlier outline (core 266.976 x 222.480 um, 60.7% on run ``final-416-freeze-12``) no longer passes.
+The macro arrangement needs 235.5 x 202.0 um of core (the stack above, and the strips and rows in width), so the new core leaves 28.6 um in width and 18.1 um in height.
 
 Pins
 ~~~~

@@ -5,12 +5,13 @@
 set thread_count 8
 
 # OUTLINE
-# Set at RTL freeze from the routed area of run final-416-cg-3: standard
-# cells, taps and macros took 36,800 um2 (64.3% of a 57,230 um2 core, by
-# scripts/utilization.py), which at 62% gives a 59,350 um2 core, here
-# 1.2:1 wider east-west and on the site grid.
-set core_width 266.976              ;# 4,944 sites of 0.054
-set core_height 222.480             ;# 824 rows of 0.270
+# Set from the routed area of run final-416-freeze-12: standard cells, taps
+# and macros took 36,044 um2 (scripts/utilization.py), so 62% needs a core
+# of 58,135 um2, 264.1 x 220.1 um at 1.2:1 wider east-west. On the site grid
+# that is 4,891 sites by 815 rows (58,118 um2, 62.0%), and with the margin
+# the die is 266.274 x 222.210 um (59,169 um2).
+set core_width 264.114              ;# 4,891 sites of 0.054
+set core_height 220.050             ;# 815 rows of 0.270
 set core_aspect 1.2                 ;# width over height
 set core_margin 1.08                ;# core to die on every side, four rows
 set utilization_max 0.70            ;# placed cells, taps and macros over the core

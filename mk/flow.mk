@@ -88,7 +88,7 @@ unit-counts: $(STAMPS)/synth.sha
 FLOORPLAN_ODB := $(BUILD)/2_floorplan.odb
 PLACE_ODB     := $(BUILD)/3_place.odb
 FLOORPLAN_TCL := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
-                 flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+                 flow/macros.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL     := flow/settings.tcl flow/setup.tcl flow/place.tcl \
                  flow/scan_stitch.tcl flow/report.tcl
 
@@ -101,7 +101,7 @@ $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
 	@NETLIST=$(NETLIST) STAGE_INPUT=netlist BUILD_DIR=$(BUILD) \
 	    $(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log) \
 	    || { tail -30 $(BUILD)/logs/2_floorplan.log; exit 1; }
-	@grep -E '^(FLOORPLAN|SCAN)' $(BUILD)/logs/2_floorplan.log
+	@grep -E '^(FLOORPLAN|PINS|SCAN)' $(BUILD)/logs/2_floorplan.log
 
 floorplan: $(FLOORPLAN_ODB)
 

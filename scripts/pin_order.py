@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+"""Writes flow/pin_order.csv, the pin order of the top, from its port list."""
+
+import argparse
+import re
+import sys
+
+# Pin tracks of the platform: M5 runs north-south, M4 east-west.
+TRACKS = {"M5": (0.012, 0.048), "M4": (0.012, 0.048)}
+EDGE_LAYERS = {"north": "M5", "south": "M5", "east": "M4", "west": "M4"}
+
+# GROUPS
+# Each group takes the ports that match its pattern, in the order in which
+# the top declares them, each bus from bit 0 up. Position runs along the
+# edge from its west or south end: x on north and south, y on east and west.
+# Groups are listed by rising position on their edge: (group, edge, pattern,
+# first position, pitch).
+GROUPS = [
+    ("A AR", "north", r"pa_ar", 2.0, 0.192),
+    ("A AW", "north", r"pa_aw", 17.0, 0.192),
+    ("A B", "north", r"pa_b", 32.0, 0.192),
+    ("A R", "north", r"pa_r", 36.0, 0.384),
+    ("A W", "north", r"pa_w", 144.0, 0.384),
+
+    ("NoC response", "east", r"noc_rsp_", 18.0, 0.288),
+    # The request's control registers sit with the admission loop in the
+    # west half, and the credit enters that loop in the same cycle, so these
+    # four pins stand low on the edge, level with the loop.
+    ("NoC request", "east", r"noc_req_(valid|head|tail|credit)$", 100.0, 0.288),
+    ("NoC request", "east", r"noc_req_", 102.0, 0.288),
+
+    ("B R", "west", r"pb_r", 10.0, 0.384),
+    ("B B", "west", r"pb_b", 66.0, 0.192),
+    ("ring", "west", r"(clk_ring|rst_ring_n|ring_)", 84.0, 0.192),
+    ("B AR", "west", r"pb_ar", 110.0, 0.192),
+    ("B AW", "west", r"pb_aw", 126.0, 0.192),
+    ("B W", "west", r"pb_w", 160.0, 0.384),
+
+    ("clock", "south", r"clk_core$", 0.060, 0.048),
+    ("reset and test", "south", r"(div_rst_n|rst_core_n|rst_a_n|rst_b_n|test_mode|scan_)", 2.0, 0.576),
+]
+
+CORNER_AVOIDANCE = 1.0
+
+
+def read_die(path):
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"set\s+(core_width|core_height|core_margin)\s+([\d.]+)", line)
+            if match:
+                settings[match.group(1)] = float(match.group(2))
+    margin = settings["core_margin"]
+    return settings["core_width"] + 2 * margin, settings["core_height"] + 2 * margin
+
+
+def read_ports(path):
+    ports = []
+    pattern = re.compile(r"^\s*(input|output)\s+logic\s*(\[(\d+):0\])?\s*(\w+)\s*[,)]?")
+    with open(path) as stream:
+        for line in stream:
+            match = pattern.match(line.split("//")[0])
+            if match:
+                direction, _, high, name = match.groups()
+                width = int(high) + 1 if high is not None else 0
+                ports.append((name, direction, width))
+    return ports
+
+
+def snap(position, layer):
+    offset, pitch = TRACKS[layer]
+    return offset + round((position - offset) / pitch) * pitch
+
+
+def build(ports, die_width, die_height):
+    rows = []
+    taken = set()
+    faults = []
+    for group, edge, pattern, start, pitch in GROUPS:
+        layer = EDGE_LAYERS[edge]
+        length = die_width if edge in ("north", "south") else die_height
+        members = [port for port in ports if re.match(pattern, port[0]) and port[0] not in taken]
+        if not members:
+            faults.append("group %s matches no port" % group)
+        position = snap(start, layer)
+        for name, direction, width in members:
+            taken.add(name)
+            bits = range(width) if width else [None]
+            for bit in bits:
+                if position > length - CORNER_AVOIDANCE:
+                    faults.append("group %s runs past the %s edge at %s" % (group, edge, name))
+                port = name if bit is None else "%s[%d]" % (name, bit)
+                rows.append((port, name, "" if bit is None else bit, direction, edge, layer,
+                             "%.3f" % position, group))
+                position = snap(position + pitch, layer)
+    for name, _, _ in ports:
+        if name not in taken:
+            faults.append("port %s has no group" % name)
+    return rows, faults
+
+
+def overlaps(rows):
+    seen = {}
+    faults = []
+    for row in rows:
+        key = (row[4], row[6])
+        if key in seen:
+            faults.append("%s and %s share %s %s" % (seen[key], row[0], row[4], row[6]))
+        seen[key] = row[0]
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="rtl/etsch_niu.sv")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--output", default="flow/pin_order.csv")
+    arguments = parser.parse_args()
+
+    ports = read_ports(arguments.top)
+    if not ports:
+        print("pin order: no ports in %s" % arguments.top)
+        return 1
+    rows, faults = build(ports, *read_die(arguments.settings))
+    faults += overlaps(rows)
+    if faults:
+        for fault in faults:
+            print("pin order: " + fault)
+        return 1
+
+    with open(arguments.output, "w") as stream:
+        stream.write("# generated by scripts/pin_order.py from the port list of %s\n" % arguments.top)
+        stream.write("port,bus,bit,direction,edge,layer,position_um,group\n")
+        for row in rows:
+            stream.write(",".join(str(field) for field in row) + "\n")
+    print("pin order: %d pins in %s" % (len(rows), arguments.output))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -14,7 +14,7 @@ include mk/model.mk
 # FLOORPLAN RULES
 floorplan-rules: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def $<
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def $< --pin-order flow/pin_order.csv
 
 # The rules check must reject a layout that breaks them: exit 1, as opposed
 # to 2 for inputs that it can't read.

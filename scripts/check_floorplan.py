@@ -2,6 +2,7 @@
 """Holds a placed layout (DEF) and the flow's settings to the floorplan rules."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -125,11 +126,17 @@ def read_def(path, sites):
             "signal_wire_layers": signal_wire_layers}
 
 
+def read_pin_order(path):
+    with open(path) as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    return {row["port"]: (row["edge"], float(row["position_um"])) for row in rows}
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check(settings, macros, layout):
+def check(settings, macros, layout, pin_order=None):
     faults = []
     notes = []
 
@@ -227,6 +234,15 @@ def check(settings, macros, layout):
         for layer in layers:
             if layer not in SIGNAL_LAYERS:
                 faults.append("pin %s is on %s" % (name, layer))
+        if pin_order is not None:
+            if name not in pin_order:
+                faults.append("pin %s is not in the pin order" % name)
+            else:
+                edge, position = pin_order.pop(name)
+                along = x - die[0] if edge in ("north", "south") else y - die[1]
+                if edge not in edges or abs(along - position) > 0.001:
+                    faults.append("pin %s at (%.3f, %.3f) is not at %.3f on the %s edge"
+                                  % (name, x, y, position, edge))
         if CORNER_PORTS.match(name):
             if x - die[0] > span or y - die[1] > span or not edges & {"south", "west"}:
                 faults.append("pin %s at (%.2f, %.2f) is not at the south-west corner" % (name, x, y))
@@ -240,6 +256,9 @@ def check(settings, macros, layout):
                 break
         else:
             faults.append("pin %s has no edge in the rules" % name)
+
+    if pin_order:
+        faults.append("%d ports of the pin order have no pin, %s first" % (len(pin_order), sorted(pin_order)[0]))
 
     # ROUTING LAYERS
     for layer in sorted(layout["signal_wire_layers"]):
@@ -255,12 +274,14 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--pin-order", help="the pin table, whose edges and positions the pins must keep")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
         macros, sites = read_lef(arguments.lef)
         layout = read_def(arguments.def_file, sites)
-        faults, notes = check(settings, macros, layout)
+        pin_order = read_pin_order(arguments.pin_order) if arguments.pin_order else None
+        faults, notes = check(settings, macros, layout, pin_order)
     except (OSError, KeyError, AttributeError, ValueError, IndexError) as error:
         print("floorplan rules: can't check: %s" % error)
         return 2

@@ -7,6 +7,7 @@ include mk/flow.mk
 include tools/equiv.mk
 include mk/scan.mk
 include mk/layout.mk
+include mk/handoff.mk
 
 # MODEL CHECKS
 include mk/model.mk

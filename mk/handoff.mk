@@ -1,0 +1,90 @@
+# HAND-OFF VIEWS
+# Every view of the final layout in $(BUILD), in one folder. The layout
+# stages are not remade here, so build them first (make gds).
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(HANDOFF)_work
+HANDOFF_THREADS ?= 4
+PIN_ORDER       ?= flow/pin_order.csv
+HANDOFF_CORNERS := SS FF
+
+HANDOFF_INPUTS := $(FINAL_ODB) $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_GDS) \
+                  $(HANDOFF_CORNERS:%=$(BUILD)/spef/%.spef)
+
+# $(call handoff_model,CORNER): the Liberty model at one corner, in a
+# session of its own, then its area, leakage and arc check.
+define handoff_model
+	@echo "model at $(1): $(HANDOFF_WORK)/logs/model_$(1).log"
+	@HANDOFF_CORNER=$(1) HANDOFF_DB=$(FINAL_ODB) HANDOFF_LIBERTY='$(LIBERTY_$(1))' \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/func_views.sdc HANDOFF_SPEF=$(BUILD)/spef/$(1).spef \
+	    HANDOFF_WORK=$(HANDOFF_WORK) $(call run_layout,flow/handoff_model.tcl,$(HANDOFF_WORK)/logs/model_$(1).log) \
+	    || { tail -20 $(HANDOFF_WORK)/logs/model_$(1).log; exit 1; }
+	@python3 scripts/handoff_liberty.py --model $(HANDOFF_WORK)/$(DESIGN_TOP)_$(1).raw.lib \
+	    --power $(HANDOFF_WORK)/power_$(1).rpt --expected $(HANDOFF_WORK)/arcs_$(1).txt \
+	    --lef $(HANDOFF)/$(DESIGN_TOP).lef --output $(HANDOFF)/$(DESIGN_TOP)_$(1).lib
+endef
+
+handoff-views: LAYOUT_THREADS = $(HANDOFF_THREADS)
+
+handoff:
+	@$(MAKE) --no-print-directory handoff-views
+	@{ echo "layout $(abspath $(BUILD)), repository $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	   cd $(HANDOFF) && sha256sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
+	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+
+handoff-views:
+	@for file in $(HANDOFF_INPUTS); do \
+	    test -e $$file || { echo "hand-off: $$file is missing; build the layout first (make gds BUILD=$(BUILD))"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
+
+# LAYOUT, NETLIST AND PARASITICS
+	cp $(FINAL_GDS) $(HANDOFF)/$(DESIGN_TOP).gds
+	cp $(BUILD)/6_final.def $(HANDOFF)/$(DESIGN_TOP).def
+	cp $(FINAL_ODB) $(HANDOFF)/$(DESIGN_TOP).odb
+	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN_TOP).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp -L $(BUILD)/spef/$(corner).spef $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef;)
+
+# CONSTRAINTS
+# The models are written from the functional constraints without
+# set_driving_cell, since the driver at the clock port would go into
+# every arc.
+	cp $(SDC_FUNC) $(HANDOFF)/$(DESIGN_TOP)_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF)/$(DESIGN_TOP)_shift.sdc
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_WORK)/func_views.sdc
+	@if grep -q set_driving_cell $(HANDOFF_WORK)/func_views.sdc; then \
+	    echo "hand-off: set_driving_cell is left in $(HANDOFF_WORK)/func_views.sdc"; exit 1; fi
+
+# PIN ORDER
+	@if [ -f $(PIN_ORDER) ]; then cp $(PIN_ORDER) $(HANDOFF)/pin_order.csv; \
+	else echo "hand-off: $(PIN_ORDER) does not exist, so the hand-off has no pin order table" \
+	    "and the view check holds the pins to the outline only"; fi
+
+# ABSTRACT AND NETLIST WITH SUPPLIES
+	@echo "abstract: $(HANDOFF_WORK)/logs/abstract.log"
+	@HANDOFF_DB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    $(call run_layout,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log) \
+	    || { tail -20 $(HANDOFF_WORK)/logs/abstract.log; exit 1; }
+	@python3 scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/$(DESIGN_TOP).abstract.lef \
+	    --output $(HANDOFF)/$(DESIGN_TOP).lef
+
+# TIMING MODELS
+	$(call handoff_model,SS)
+	$(call handoff_model,FF)
+
+# CROSSING SKEW
+	@$(MAKE) --no-print-directory -o $(FINAL_ODB) $(HANDOFF_CORNERS:%=crossing-skew-%) \
+	    CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(BUILD)/spef SCAN_BUILD=$(HANDOFF_WORK) LAYOUT_THREADS=$(LAYOUT_THREADS)
+	@$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_WORK)/reports/crossing_skew_$(corner).txt $(HANDOFF)/;)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "$$corner"; sed "/^$$/q" $(HANDOFF_WORK)/reports/crossing_skew_$$corner.txt; \
+	done > $(HANDOFF)/crossing_skew_summary.txt
+
+# VIEW CHECK
+	@python3 scripts/check_views.py --top $(DESIGN_TOP) --netlist $(HANDOFF)/$(DESIGN_TOP).v \
+	    --pg-netlist $(HANDOFF)/$(DESIGN_TOP).pg.v --lef $(HANDOFF)/$(DESIGN_TOP).lef \
+	    --liberty $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN_TOP)_%.lib) \
+	    $(if $(wildcard $(PIN_ORDER)),--pin-order $(HANDOFF)/pin_order.csv) \
+	    > $(HANDOFF)/view_check.txt; status=$$?; cat $(HANDOFF)/view_check.txt; exit $$status
+
+.PHONY: handoff handoff-views

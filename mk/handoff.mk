@@ -7,6 +7,10 @@ HANDOFF_THREADS ?= 4
 PIN_ORDER       ?= flow/pin_order.csv
 HANDOFF_CORNERS := SS FF
 
+# A model that differs from the flat layout by more than 5 ps at a port
+# fails, half the hold uncertainty.
+HANDOFF_LIMIT_PS ?= 5
+
 HANDOFF_INPUTS := $(FINAL_ODB) $(BUILD)/6_final.def $(BUILD)/6_final.v $(FINAL_GDS) \
                   $(HANDOFF_CORNERS:%=$(BUILD)/spef/%.spef)
 
@@ -23,10 +27,21 @@ define handoff_model
 	    --lef $(HANDOFF)/$(DESIGN_TOP).lef --output $(HANDOFF)/$(DESIGN_TOP)_$(1).lib
 endef
 
-handoff-views: LAYOUT_THREADS = $(HANDOFF_THREADS)
+# $(call compare_session,VIEW,CORNER): port slacks of the model or of the
+# flat layout at one corner.
+define compare_session
+	@COMPARE_VIEW=$(1) COMPARE_MODEL=$(HANDOFF)/$(DESIGN_TOP)_$(2).lib COMPARE_WRAPPER=$(HANDOFF_WORK)/wrapper.v \
+	    COMPARE_TOP=$(DESIGN_TOP)_wrapper COMPARE_DB=$(FINAL_ODB) COMPARE_LIBERTY='$(LIBERTY_$(2))' \
+	    COMPARE_SPEF=$(BUILD)/spef/$(2).spef COMPARE_OUTPUT=$(HANDOFF_WORK)/slack_$(1)_$(2).csv \
+	    $(call run_layout,flow/handoff_ports.tcl,$(HANDOFF_WORK)/logs/slack_$(1)_$(2).log) \
+	    || { tail -20 $(HANDOFF_WORK)/logs/slack_$(1)_$(2).log; exit 1; }
+endef
+
+handoff-views handoff-compare: LAYOUT_THREADS = $(HANDOFF_THREADS)
 
 handoff:
 	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-compare
 	@{ echo "layout $(abspath $(BUILD)), repository $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
 	   cd $(HANDOFF) && sha256sum $$(ls | grep -v '^manifest.txt$$'); } > $(HANDOFF)/manifest.txt
 	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
@@ -87,4 +102,21 @@ handoff-views:
 	    $(if $(wildcard $(PIN_ORDER)),--pin-order $(HANDOFF)/pin_order.csv) \
 	    > $(HANDOFF)/view_check.txt; status=$$?; cat $(HANDOFF)/view_check.txt; exit $$status
 
-.PHONY: handoff handoff-views
+# LIBERTY AGAINST THE FLAT LAYOUT
+# The ports of every interface timed with the model in a wrapper and with
+# the flat layout and its parasitics, at each corner.
+handoff-compare:
+	@for corner in $(HANDOFF_CORNERS); do \
+	    test -e $(HANDOFF)/$(DESIGN_TOP)_$$corner.lib || { echo "hand-off: no model at $$corner in $(HANDOFF); run make handoff-views"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@python3 scripts/compare_models.py wrapper --liberty $(HANDOFF)/$(DESIGN_TOP)_SS.lib \
+	    --top $(DESIGN_TOP)_wrapper --output $(HANDOFF_WORK)/wrapper.v
+	$(call compare_session,model,SS)
+	$(call compare_session,flat,SS)
+	$(call compare_session,model,FF)
+	$(call compare_session,flat,FF)
+	@python3 scripts/compare_models.py compare --limit $(HANDOFF_LIMIT_PS) --output $(HANDOFF)/model_comparison.txt \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner),$(HANDOFF_WORK)/slack_model_$(corner).csv,$(HANDOFF_WORK)/slack_flat_$(corner).csv)
+
+.PHONY: handoff handoff-views handoff-compare

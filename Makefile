@@ -70,7 +70,7 @@ own-checks: final
 # The self-test of the equivalence proof takes about seven minutes and stays
 # out of CI; runs/ records its result.
 CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
-                layout-targets-selftest bench-starts-selftest noc-model-selftest
+                layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest
 
 ci: signoff-function reset-check bench-starts mutant-kills $(CI_SELFTESTS) place floorplan-rules signoff-early \
     final layout-result final-equivalence

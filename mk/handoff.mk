@@ -6,6 +6,7 @@ HANDOFF_WORK    ?= $(HANDOFF)_work
 HANDOFF_THREADS ?= 4
 PIN_ORDER       ?= flow/pin_order.csv
 HANDOFF_CORNERS := SS FF
+COMMA           := ,
 
 # A model that differs from the flat layout by more than 5 ps at a port
 # fails, half the hold uncertainty.
@@ -119,4 +120,38 @@ handoff-compare:
 	@python3 scripts/compare_models.py compare --limit $(HANDOFF_LIMIT_PS) --output $(HANDOFF)/model_comparison.txt \
 	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner),$(HANDOFF_WORK)/slack_model_$(corner).csv,$(HANDOFF_WORK)/slack_flat_$(corner).csv)
 
-.PHONY: handoff handoff-views handoff-compare
+# SELF-TEST
+# A small block's views in tests/cases/handoff_bad, each check run on good
+# and on altered inputs: a mismatch must end with 1, an unreadable input
+# with 2.
+HANDOFF_CASES   := tests/cases/handoff_bad
+HANDOFF_SELFTEST = $(BUILD)/handoff_selftest
+CHECK_CASE       = python3 scripts/check_views.py --top $(DESIGN_TOP) --netlist $(HANDOFF_CASES)/block.v \
+                   --pg-netlist $(HANDOFF_CASES)/block.pg.v
+MODEL_CASE       = python3 scripts/handoff_liberty.py --power $(HANDOFF_CASES)/power.rpt \
+                   --expected $(HANDOFF_CASES)/arcs.txt --lef $(HANDOFF_CASES)/block.lef \
+                   --output $(HANDOFF_SELFTEST)/model.lib
+
+# $(call expect_exit,STATUS,COMMAND,LOG,PATTERN)
+define expect_exit
+	@$(2) > $(3) 2>&1; status=$$?; \
+	if [ $$status -ne $(1) ] || ! grep -E -q '$(4)' $(3); then \
+	    cat $(3); echo "FAIL: $(3): exit $$status, where $(1) with '$(4)' was due"; exit 1; fi; \
+	echo "exit $(1) as due: $(3)"
+endef
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_SELFTEST)
+	$(call expect_exit,0,$(CHECK_CASE) --lef $(HANDOFF_CASES)/block.lef --liberty $(HANDOFF_CASES)/block.lib \
+	    --pin-order $(HANDOFF_CASES)/pin_order.csv,$(HANDOFF_SELFTEST)/views_good.txt,^view check passes)
+	$(call expect_exit,1,$(CHECK_CASE) --lef $(HANDOFF_CASES)/moved_pin.lef --liberty $(HANDOFF_CASES)/block.lib \
+	    --pin-order $(HANDOFF_CASES)/pin_order.csv,$(HANDOFF_SELFTEST)/views_moved_pin.txt,pa_rdata\[1\] is listed on the north edge$(COMMA) in the LEF on east)
+	$(call expect_exit,1,$(CHECK_CASE) --lef $(HANDOFF_CASES)/block.lef --liberty $(HANDOFF_CASES)/narrow_bus.lib,$(HANDOFF_SELFTEST)/views_narrow_bus.txt,bus noc_rsp_tag is \[2:0\])
+	$(call expect_exit,2,$(CHECK_CASE) --lef $(HANDOFF_CASES)/block.lef --liberty $(HANDOFF_CASES)/cut_off.lib,$(HANDOFF_SELFTEST)/views_cut_off.txt,ends inside a group)
+	$(call expect_exit,0,$(MODEL_CASE) --model $(HANDOFF_CASES)/block.lib,$(HANDOFF_SELFTEST)/model_good.txt,every port$(COMMA) clock pin and arc)
+	$(call expect_exit,1,$(MODEL_CASE) --model $(HANDOFF_CASES)/no_hold.lib,$(HANDOFF_SELFTEST)/model_no_hold.txt,noc_rsp_tag\[2\] has no hold arc)
+	$(call expect_exit,1,python3 scripts/compare_models.py compare --limit $(HANDOFF_LIMIT_PS) \
+	    --corner SS$(COMMA)$(HANDOFF_CASES)/slack_model.csv$(COMMA)$(HANDOFF_CASES)/slack_flat.csv \
+	    --output $(HANDOFF_SELFTEST)/comparison.txt,$(HANDOFF_SELFTEST)/comparison_log.txt,SS NoC input setup: \+12.0 ps at noc_rsp_tag)
+
+.PHONY: handoff handoff-views handoff-compare handoff-selftest

@@ -431,16 +431,21 @@ module noc_responder
   // REQUEST LINK
   // In a core reset the link carries only the rest of an open packet.
 
+  // Until the first core reset ends, the link carries the power-up state.
+  bit link_started = 0;
+
   always @(negedge clk_core) begin
     if (credit_returning) credits++;
     credit_returning = 0;
+    if (!core_in_reset && reset_cycles > 0) link_started = 1;
     if (core_in_reset) begin
       reset_cycles++;
       if (reset_cycles == RESET_ACTS + 1) reset_acted();
     end else begin
       reset_cycles = 0;
     end
-    if (noc_req_valid === 1'b1) begin
+    if (!link_started) begin
+    end else if (noc_req_valid === 1'b1) begin
       if (!link_was_busy) train_start = cycle;
       model.flits_sent++;
       credits--;

@@ -589,6 +589,7 @@ module etsch_niu_tb;
         "rt500": test_rt500();
         "one_id": test_one_id();
         "follow_wait": test_follow_wait();
+        "head_wait": test_head_wait();
         "lookup_turns": test_lookup_turns();
         "credit_write": test_credit_write();
         "reset_core": test_reset_core();

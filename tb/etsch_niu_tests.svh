@@ -328,6 +328,93 @@
     note($sformatf("port A R channel: %0d owed edges with pa_rready high, %0d without a beat", full_rate_edges, full_rate_misses));
   endtask
 
+  // HEAD OF A LIST WITHOUT CONTENTION
+  // Port A reads, one at a time and each alone on its ID. The NoC model
+  // holds the responses, and the one that completes the read is sent at
+  // each of the four phases of clk_b in turn. The latency is taken at the
+  // ports, from the core edge that samples noc_rsp_valid to the core edge
+  // (a clk_a edge) from which pa_rvalid is high.
+  // Edge 0 loads the NoC response register and pa_rvalid is the R output register, so no port stage is added to the 12.
+  localparam int HEAD_WAIT_LIMIT = 12;
+  localparam int HEAD_WAIT_READS = 52;
+
+  task automatic test_head_wait();
+    axi_txn t;
+    longint response_cycle;
+    longint seen;
+    int len;
+    int phase;
+    int worst;
+    int latency;
+    bit groups_seen[16];
+    int groups;
+
+    set_round_trip(20, 20, 1, 0);
+    noc.credit_delay = 4;
+    master_a.rready_percent = 100;
+    master_a.hold_r = 0;
+    wait_admission_open();
+    noc.hold_responses = 1;
+    worst = -1;
+    foreach (groups_seen[i]) groups_seen[i] = 0;
+
+    for (int i = 0; i < HEAD_WAIT_READS; i++) begin
+      len = (i % 8 == 5) ? 1 : (i % 8 == 7) ? 3 : 0;
+      t = make_txn(PORT_A, 0, i % 32, 40'h00_01C0_0000 + 40'(i) * 40'h100, len, 5, BURST_INCR);
+      push(t);
+      wait_sent(t, 2000, "head wait");
+      if (!t.sent) break;
+      groups_seen[t.tag / 32] = 1;
+
+      // the other beats go first, and their buffer writes end long before
+      for (int beat = 0; beat < len; beat++)
+        if (!noc.release_response(t.tag, beat, 0)) fail($sformatf("head wait: no held response for beat %0d of %s", beat, t.describe()));
+      wait_cycles(16);
+      if (pa_rvalid !== 1'b0) fail($sformatf("head wait: pa_rvalid %b before the last response of %s", pa_rvalid, t.describe()));
+
+      phase = i % 4;
+      while ((cycle - divider_start) % 4 != phase) wait_cycles(1);
+      if (!noc.release_response(t.tag, len, 0)) fail($sformatf("head wait: no held response for beat %0d of %s", len, t.describe()));
+
+      // the response at the NoC port
+      response_cycle = -1;
+      for (int wait_count = 0; wait_count < 8 && response_cycle < 0; wait_count++) begin
+        wait_cycles(1);
+        if (noc_rsp_valid === 1'b1 && noc_rsp_write === 1'b0 && noc_rsp_tag === 9'(t.tag)) response_cycle = cycle;
+      end
+      if (response_cycle < 0) begin
+        fail($sformatf("head wait: the last response of %s never reached the NoC port", t.describe()));
+        break;
+      end
+
+      // the sampling edge is the next core edge, edge 0
+      seen = -1;
+      while (seen < 0 && cycle - response_cycle <= 64) begin
+        if (pa_rready !== 1'b1) fail($sformatf("head wait: pa_rready %b while %s is owed", pa_rready, t.describe()));
+        if (pa_rvalid === 1'b1 && pa_rid === 5'(t.id)) seen = cycle;
+        else wait_cycles(1);
+      end
+      latency = (seen < 0) ? -1 : int'(seen - response_cycle - 1);
+      if (trace) note($sformatf("head wait: %s, tag %0d, phase %0d, %0d core cycles", t.describe(), t.tag, phase, latency));
+      if (seen < 0)
+        fail($sformatf("head wait: no R beat of %s within 64 core cycles of its last response", t.describe()));
+      else if (latency > HEAD_WAIT_LIMIT)
+        fail($sformatf("head wait: %s on pa_rvalid %0d core edges after the edge that sampled its last response (tag %0d, phase %0d), limit %0d",
+                       t.describe(), latency, t.tag, phase, HEAD_WAIT_LIMIT));
+      if (latency > worst) worst = latency;
+      wait_read_done(t, 200, "head wait");
+      wait_cycles(4);
+    end
+
+    noc.hold_responses = 0;
+    groups = 0;
+    foreach (groups_seen[i]) groups += groups_seen[i];
+    note($sformatf("head wait: %0d reads on entries of %0d selection groups, worst %0d core cycles, limit %0d",
+                   HEAD_WAIT_READS, groups, worst, HEAD_WAIT_LIMIT));
+    $display("FIGURE head_wait_cycles %0d", worst);
+    wait_drain(2000, "head wait");
+  endtask
+
   // LOOKUP TURNS
   // Port B reads on every ID and single-beat writes on both ports, with no
   // port A read, so that the port B read engine and the write engines ask

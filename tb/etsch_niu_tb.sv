@@ -581,7 +581,9 @@ module etsch_niu_tb;
                    test_name, seed, entries, quota_read_a, quota_read_b, quota_write));
 
     // A run may chain tests, as in +test=exhaust,list_heads, since the
-    // sign-off takes at most twelve runs.
+    // sign-off takes at most twelve runs. lookup_turns is left out of
+    // design.json, because it needs the check that tb/lookup_turn_check.sv
+    // binds into the RTL, which a netlist doesn't have.
     test_names = split_names(test_name);
     foreach (test_names[i])
       case (test_names[i])

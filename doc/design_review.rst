@@ -5,6 +5,8 @@ The architecture plan was reviewed against the requirements before design work, 
 They worked concrete cases through the plan and reported only faults they could show.
 Findings R1 to R10 come from the first review, and each was fixed in the plan.
 A second review, made by reading the plan and the requirements with nothing run, found S1 to S3, which are fixed by the design decisions in the specification (entry quotas, credit hold and quiet window).
+S4 to S6 are cases of resets and list release worked through the plan in the same way.
+S4 needed a change of the RTL, S5 needed none, and S6 is met by the follower rule of the release engine.
 No fix relaxed a requirement.
 
 M1 to M5 are the counterexamples of the protocol models that needed a decision of their own (the credit hold and the closed admission in the quiet window are S2 and S3).
@@ -118,6 +120,38 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - The quiet window restarts at every dropped response and ends after 1,024 cycles without any.
      - ``reset_core``: two of the old responses are held back 700 and 900 cycles after the rest, and no request may leave until 1,024 cycles after the last one.
        ``RSP_DROPPED`` must equal the responses sent in the window.
+   * - S4
+     - A core reset while a write packet is on the NoC request link.
+       The packetizer cut the packet after the flits already sent.
+       The NoC runs on through the reset, so it was left with a header and no tail and took the next header as part of that packet.
+     - high
+     - The packetizer finishes the packet with its missing flits, which carry zero strobes, on the credits taken at its grant.
+       It takes no beat from the cleared W buffers and sends none of the write's later packets (Interface specification, NoC request link).
+     - ``reset_packet``: ``rst_core_n`` falls while each flit of an 8-beat and a 1-beat write packet is on the link, and two and one cycles before the header, on each port (30 resets).
+       Every packet whose header left must end with its tail, and the flits sent once the reset has acted must carry no strobes.
+       After the quiet window the block must send exactly 16 flits with no credit returned, and a read and a write on each port must complete.
+       It passes with seed 5 after ``reset_core`` (58,733 cycles) and alone with seed 13 (49,258 cycles), in the compiled and the four-state simulation.
+   * - S5
+     - ``div_rst_n`` and one port's reset low together and released in the same cycle, at power-up and in mid-traffic.
+       The port's clock and the port's reset then restart at once, and a port that opens before its side has been reset would pass an unknown request or a response from before the reset.
+     - high
+     - None needed.
+       The core treats a port as in reset while its reset, the core reset or ``div_rst_n`` is low, and the port's run flag rises only at an edge of the port's clock, so the port opens at an edge of its restarted clock as when the two pins are released apart.
+     - Four-state reset check, with the simulator's seed 1.
+       At power-up the port's reset stays low after ``rst_core_n`` and rises in the same cycle as ``div_rst_n``, 80 cycles later.
+       In mid-traffic both fall at cycle 1,400 and rise together 16 cycles later, while every port offers reads and writes.
+       A case fails on an unknown ``noc_req_valid`` or port control output, a request before a port is up, a request from before the reset more than 8 cycles after it, and an R beat or B response from before the reset once the ports have reopened.
+       All four cases pass for ports A and B.
+       The ports are up at cycles 128 (A) and 134 (B) after power-up, and at 1,424 and 1,426 (port A case) and 1,422 and 1,430 (port B case) after the mid-traffic reset, which is followed by 1,048 and 1,049 requests.
+   * - S6
+     - One ID's list is followed while another ID's head is ready.
+       Port A follows ID 0's list of complete entries, and if the engine kept following, ID 1 would wait for the whole list.
+     - medium
+     - After a follower the release engine takes the selector's head if another list has one ready, so a followed list holds another ID back by one entry at most (Specification, Reads).
+     - ``follow_wait``: ID 0 streams single-beat port A reads at a fixed 300-cycle round trip, and ``pa_rready`` is low for 100 port cycles, so that complete entries pile up on its list.
+       A read on ID 1 must then reach the R output register within 30 core cycles of the response register, which are the 12 without contention and one ``clk_a`` cycle for each of the 8 beats of the R queue and the one follower ahead of it.
+       A monitor fails every ``clk_a`` edge with ``pa_rready`` high and a beat owed but none sent.
+       It passes with seed 3 after ``one_id``, with 24 core cycles (``follow_wait_cycles``) and none of 631 owed edges missed.
    * - M1
      - Message model: a port A read completes, the port is reset and leaves reset, and the read's beat then goes to the new master.
      - high

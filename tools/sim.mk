@@ -62,3 +62,13 @@ noc-model-selftest:
 	NOC_MODEL_SIMULATOR='$(NOC_MODEL_SIMULATOR)' python3 scripts/noc_model_selftest.py
 
 .PHONY: noc-model-selftest
+
+# TESTBENCH IN FOUR STATES
+# Every bench run of design.json and the project's own lookup_turns run,
+# four at a time, one thread each, builds included.
+FOURSTATE_SIMULATOR = poppy sim --threads 1 --build-threads 1 -f {files} {incdirs} --top {top} --seed 1 --timescale {timescale}
+
+bench-fourstate:
+	FOURSTATE_SIMULATOR='$(FOURSTATE_SIMULATOR)' python3 scripts/bench_fourstate.py
+
+.PHONY: bench-fourstate

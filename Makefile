@@ -72,7 +72,7 @@ own-checks: final
 CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
                 layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest
 
-ci: signoff-function reset-check bench-starts mutant-kills $(CI_SELFTESTS) place floorplan-rules signoff-early \
+ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills $(CI_SELFTESTS) place floorplan-rules signoff-early \
     final layout-result final-equivalence
 
 # CI proves the last netlist of the flow, so the proof waits for it.

@@ -126,13 +126,14 @@ are in `runs/`.
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the bench from random power-up states, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
+| `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the bench from random power-up states, every bench run in four-state simulation, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
 | `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` |
 | `make signoff` | the whole sign-off on the GDS (outside CI; 2 h 25 min (8,711 s) at `-j 6` on run `final-416-freeze-13`) |
 | `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
 | `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
+| `make bench-fourstate` | every bench run of `design.json` and `lookup_turns` with its check bound into the RTL, in the simulator's four-state mode (in CI, about 15 s) |
 | `make mutant-kills` | every bench run on copies of the RTL with one mutant each from `tests/cases/` (in CI, about a minute): each `mutant_*.patch` must fail a run and each `survivor_*.patch` pass them all |
 
 `build/` should be a link to a folder outside the checkout (`.ci/run` makes

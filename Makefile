@@ -52,10 +52,18 @@ signoff-function:
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
 
-# The whole sign-off on the final layout, and the project's own checks of
-# what it doesn't measure. Not part of CI.
+# The release run: the layout to GDS, the whole sign-off on it with its
+# figures written to runs/signoff.csv, the project's own checks of what the
+# sign-off doesn't measure, and the hand-off views. Each step runs even when
+# an earlier one fails, so that one run reports every miss, and the target
+# fails if any of them did. Not part of CI.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/$(DESIGN_TOP)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 6 --record --out build/signoff/$(DESIGN_TOP) \
+	    || { echo "sign-off: exit $$?"; status=1; }; \
+	$(MAKE) --no-print-directory -k own-checks || { echo "own checks: failed"; status=1; }; \
+	$(MAKE) --no-print-directory handoff || { echo "hand-off views: failed"; status=1; }; \
+	exit $$status
 
 # The own checks read the final layout: its netlist, database, parasitics
 # and DEF.

@@ -150,13 +150,22 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 
 gds: $(FINAL_GDS)
 
-# PICTURE
-# The routed layout for the README, in 64 colours to keep the file small.
-layout-image: $(BUILD)/6_final.def
+# PICTURES
+# The overview for the README: cell density, macros, straps, the clock trunk
+# and the pins, without signal wires. The routed layout and the placement
+# density go to runs/ beside it. Each picture is drawn in 128 colours or fewer
+# to keep the file small.
+LAYOUT_RUN ?= $(notdir $(BUILD))
+OVERVIEW    = python3 scripts/layout_overview.py --lef $(CELL_LEFS) $(SRAM_LEFS)
+
+layout-image: $(BUILD)/6_final.def $(BUILD)/3_place.def
 	@mkdir -p $(BUILD)/logs
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_WIDTH=600 IMAGE_FILE=$(BUILD)/6_final.png \
+	$(OVERVIEW) --def $(BUILD)/6_final.def --title "Etsch-NIU, routed layout of run $(LAYOUT_RUN)" --output runs/layout.png
+	$(OVERVIEW) --def $(BUILD)/3_place.def --no-straps --title "Etsch-NIU, placement density of run $(LAYOUT_RUN)" \
+	    --output runs/placement_density.png
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_WIDTH=900 IMAGE_FILE=$(BUILD)/6_final.png \
 	    openroad -no_init -no_splash -exit flow/layout_image.tcl > $(BUILD)/logs/6_image.log 2>&1 \
 	    || { tail -10 $(BUILD)/logs/6_image.log; exit 1; }
-	convert $(BUILD)/6_final.png -colors 64 PNG8:runs/layout.png
+	convert $(BUILD)/6_final.png -colors 64 PNG8:runs/layout_routed.png
 
 .PHONY: layout-image

@@ -1,100 +1,465 @@
 Etsch-NIU integration notes
 ===========================
 
-The Etsch-NIU is delivered as one flat hard block on ASAP7.
-The chip places four instances, one per accelerator cluster, which differ only in the strap ``ring_node_id``.
-Signals use M2 to M7 inside the block (M1 carries the rails), and M8 and M9 carry its power only.
-The outline is wider east-west, at about 1.2:1.
-It was fixed from the routed area at RTL freeze: the die is 269.136 x 224.640 um (60,459 um2) around a 266.976 x 222.480 um core, as the specification (Floorplan) gives.
+The Etsch-NIU bridges the AXI4 ports of one accelerator cluster (port A) and of the safety-island DMA (port B) to the SoC's credited NoC.
+It is one flat hard block on ASAP7 with 25 SRAM and register file macros, clocked at 1.05 GHz from the SoC clock spine.
+The chip places four instances, one per cluster, and they differ only in the strap ``ring_node_id``.
+What the ports and registers do is given in the interface specification, and the design itself in the specification.
 
-Pins
-----
+Block and outline
+-----------------
+
+The outline is fixed by ``flow/settings.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 266.274 x 222.210 um (59,169 um2)
+   * - core
+     - 264.114 x 220.050 um (4,891 sites by 815 rows, 1.20:1)
+   * - core to die
+     - 1.08 um on every side
+
+The block is wider east-west.
+Port A's 20 buffer macros stand in two rows across the middle and north, port B's two macros below them at the west end, and the three tracker macros in the south middle.
+Signals are routed on M2 to M7, and M8 and M9 carry power only.
+Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
+
+Layout run ``closure-3`` is the current layout of the committed flow.
+The flow's own checks on it give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout run ``closure-3``
+   * - utilization (cells, taps and macros over the core)
+     - 62.0%
+   * - worst setup slack, functional mode, SS (flow's own timing)
+     - +6.2 ps
+   * - worst hold slack, functional mode, FF (flow's own timing)
+     - +5.8 ps
+   * - worst setup and hold slack, both modes, SS and FF (sign-off timing)
+     - FIGURE_FROM_RELEASE_RUN
+
+Hand-off views
+--------------
+
+The views are built from a flow's final database by ``make handoff``, after ``make gds`` has built the layout.
+All of them go into one folder, ``build/flow/handoff``.
+The release run (``make signoff``) builds them as its last step, after the sign-off and the own checks.
+``manifest.txt`` in the folder names the layout folder and the repository version and lists a SHA-256 sum for every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content and how it is made
+   * - ``etsch_niu.gds``
+     - The final GDS of the flow, with the standard cell layouts merged in.
+       The kit has no layout for the SRAM and register file macros, so they stay empty cells.
+   * - ``etsch_niu.def``, ``etsch_niu.odb``
+     - The final DEF and database of the router.
+   * - ``etsch_niu.lef``
+     - Abstract written from the final database.
+       Signal pins stand at the edges as in the pin order table.
+       The ``VDD`` and ``VSS`` pins are the M9 strap pieces under the bump pads (see `Power`_).
+       Obstructions cover the whole outline on M1 to M8 and the rest of the M9 straps, so the chip routes nothing across the block.
+   * - ``etsch_niu_SS.lib``, ``etsch_niu_FF.lib``
+     - Timing models in functional mode, one per corner (see below).
+   * - ``etsch_niu.v``
+     - The final netlist, scan chains included.
+   * - ``etsch_niu.pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` ports and supply connections, without fillers.
+   * - ``etsch_niu_SS.spef``, ``etsch_niu_FF.spef``
+     - Parasitics of the final layout.
+       The kit has one set of extraction rules, so both files hold the same extraction.
+   * - ``etsch_niu_func.sdc``, ``etsch_niu_shift.sdc``
+     - The block's constraints of both modes, as committed.
+   * - ``pin_order.csv``
+     - The committed pin order table (see `Pin order`_).
+   * - ``crossing_skew_SS.txt``, ``crossing_skew_FF.txt``
+     - Clock skew at every core-to-A and core-to-B crossing register pair, per pair.
+   * - ``crossing_skew_summary.txt``
+     - The totals of both reports, per direction and corner.
+   * - ``view_check.txt``
+     - The check of the views against each other.
+   * - ``model_comparison.txt``
+     - The timing models against the flat layout.
+
+Each Liberty model is written in a session of its own, because with both corners loaded a generated clock's latency mixes them and the fast model can take slow clock-to-output times.
+The session reads the final database, the cell and macro libraries of its corner and the flow's SPEF.
+The functional constraints are read with the clocks propagated and without ``set_driving_cell``, since the driver at the clock port would otherwise go into every arc.
+The model's area is the outline's, and its leakage is the total of the same session's power report.
+A check then holds the model to the flat design and fails if any port, clock pin or arc that the flat design times is missing.
+
+The models have clock pins for ``clk_core`` and ``clk_ring`` only.
+Because ``clk_a`` and ``clk_b`` are made inside the block, the checks and arcs of port A and port B stand against ``clk_core``, and they include the divider gate and tree delay from that pin.
+The chip's constraints must time those ports at the ``clk_a`` and ``clk_b`` edges of the neighbours' copies (see `Divider reset`_).
+
+The view check compares the netlist, the netlist with supplies, the LEF and both models.
+It fails unless ports, directions and bus widths agree in every view, every LEF signal pin touches one edge only, the supply pins are on M9 alone, and every pin is on the edge and layer that the pin order table gives.
+On layout run ``closure-3`` its result is FIGURE_FROM_RELEASE_RUN.
+
+The model comparison times every port twice at each corner, once with the model in a wrapper and once with the flat layout and its SPEF.
+Both sessions use the same clocks, derates, 20 ps input transition and 10 fF load, and every port but the ring's is timed on ``clk_core`` so that both take the same edges.
+The worst difference of port slack is reported per interface for input setup, input hold, late output and early output.
+A difference above 5 ps, half the hold uncertainty, fails.
+On layout run ``closure-3`` the worst difference is FIGURE_FROM_RELEASE_RUN at SS and FIGURE_FROM_RELEASE_RUN at FF.
+
+Figures on typical macro models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM and register file macros have one timing view, at the typical corner, which is reused at SS and FF with a derate of 10% either way in the constraints.
+The following figures therefore rest on it and are estimates:
+
+- setup and hold slack of every path into or out of a macro, in the flow's timing and in the sign-off's
+- the 50 ps by which the SRAM clock pins lead the registers that feed them, set from the macros' typical hold time
+- the leakage in both Liberty models, which includes the macros' typical leakage
+
+The port arcs of the models start or end at the boundary registers and pass through no macro.
+The clock tree and crossing-skew figures are arrivals of the built tree, and the IR drop uses the macro powers of the specification, so these do not rest on the macro timing views.
+
+Pin order
+---------
+
+The pin order is the committed table ``flow/pin_order.csv``, generated by ``scripts/pin_order.py`` from the port list of the top level.
+The flow places every pin from it, and the floorplan rules fail a layout whose pins leave their edge or position.
+It has one row per pin bit (1,826 rows) and these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``port``
+     - pin name, with the bit index for a bus
+   * - ``bus``, ``bit``
+     - bus name and bit, the bit empty for a single pin
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``
+   * - ``layer``
+     - M5 on the north and south edges, M4 on the east and west edges
+   * - ``position_um``
+     - position along the edge from the die's west end (north and south) or south end (east and west), on the layer's tracks (0.012 um offset, 0.048 um pitch)
+   * - ``group``
+     - the channel or group of the pin
+
+Within a group the pins follow the order of the top level's port list, each bus from bit 0 up.
+The groups stand as follows, listed by rising position on each edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Group
      - Pins
-     - Count
+     - Position (um)
+     - Pitch (um)
    * - north
-     - port A (``pa_*``)
-     - 710
-   * - west
-     - port B (``pb_*``)
-     - 434
-   * - west
-     - register ring (``ring_*``), ``clk_ring``, ``rst_ring_n``
-     - 74
+     - port A AR
+     - 72
+     - 1.980 to 15.612
+     - 0.192
+   * - north
+     - port A AW
+     - 72
+     - 17.004 to 30.636
+     - 0.192
+   * - north
+     - port A B
+     - 9
+     - 31.980 to 33.516
+     - 0.192
+   * - north
+     - port A R
+     - 266
+     - 36.012 to 137.772
+     - 0.384
+   * - north
+     - port A W
+     - 291
+     - 144.012 to 255.372
+     - 0.384
    * - east
-     - NoC request and response (``noc_*``)
-     - 569
-   * - south-west corner
-     - ``clk_core``, ``div_rst_n``, ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 39
+     - NoC response (``noc_rsp_*``)
+     - 277
+     - 18.012 to 97.500
+     - 0.288
+   * - east
+     - NoC request (``noc_req_*``)
+     - 292
+     - 99.996 to 184.668
+     - 0.288
+   * - west
+     - port B R
+     - 137
+     - 9.996 to 62.220
+     - 0.384
+   * - west
+     - port B B
+     - 8
+     - 66.012 to 67.356
+     - 0.192
+   * - west
+     - register ring (``ring_*``, ``clk_ring``, ``rst_ring_n``)
+     - 74
+     - 84.012 to 98.028
+     - 0.192
+   * - west
+     - port B AR
+     - 71
+     - 109.980 to 123.420
+     - 0.192
+   * - west
+     - port B AW
+     - 71
+     - 126.012 to 139.452
+     - 0.192
+   * - west
+     - port B W
+     - 147
+     - 159.996 to 216.060
+     - 0.384
+   * - south
+     - ``clk_core``
+     - 1
+     - 0.060
+     -
+   * - south
+     - ``div_rst_n``, ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 38
+     - 1.980 to 23.292
+     - 0.576
 
-The pin order is delivered with the block.
-Every port has a register at the boundary on its own clock, so the outside paths see a flop and a buffer.
+The edges carry 710 pins on the north, 569 on the east, 508 on the west (434 of port B and 74 of the ring) and 39 on the south.
+The register ring group contains ``ring_node_id``.
+In the NoC request group, ``noc_req_valid``, ``noc_req_head``, ``noc_req_tail`` and ``noc_req_credit`` come first, at the south end of the group.
+Their registers sit with the admission loop in the west half of the block, and the credit enters that loop in the same cycle.
 
-Clocking
---------
+The neighbours must bring their signals to these edges, layers and positions, with the block placed as built.
+Port A's cluster faces the north edge, the NoC's interface the east edge, and the DMA and the register ring the west edge.
+The four instances share one table.
 
-- ``clk_core`` (1.05 GHz) enters at the south-west corner from the SoC clock spine.
-  The block's insertion delay is measured from that pin (at most 380 ps for ``clk_core`` and 450 ps for the divided clocks).
-  The spine's delay up to the pin is the chip's.
-- ``clk_a`` (525 MHz) and ``clk_b`` (262.5 MHz) are generated inside the block by clock gates on ``clk_core``.
-  They are started by ``div_rst_n`` from the SoC clock controller.
-  The initiators on ports A and B (the accelerator cluster and the safety-island DMA) must clock their AXI interfaces from their own copies, made by the same divider rule from the same ``clk_core`` and ``div_rst_n``, so that all copies stay in phase.
-  With E0 the first ``clk_core`` edge that samples ``div_rst_n`` high, ``clk_a`` rises at E0 + 2, E0 + 4 and so on, and ``clk_b`` at E0 + 4, E0 + 8 and so on.
-  When ``div_rst_n`` falls, both run on up to and including the next ``clk_b`` edge, and the copies must stop at the same edge (the interface specification, Clock phase).
-- ``div_rst_n`` must be synchronous to ``clk_core``.
-  It is registered once inside the block, with no synchronizer, and is timed with a 430 ps outside budget.
-- ``clk_ring`` (50 MHz) comes from the register ring and is asynchronous to the other clocks.
-- Port budgets count from the mean clock arrival at the block's port registers.
-  The chip must keep the clock insertion of the neighbours' registers on each interface close to the block's.
+Clock entry
+-----------
 
-.. list-table:: Outside budgets, in and out
+``clk_core`` enters on the south edge 0.060 um from the south-west corner, where the SoC clock spine must end.
+From the pin a trunk on M7 runs to the centre of the register mass, where the core tree and the two divider gates start.
+``clk_a`` and ``clk_b`` are generated clocks on the outputs of those gates, so their insertion contains the gate delay.
+``clk_ring`` enters on the west edge with the ring pins and is asynchronous to the other clocks.
+
+The block's constraints set no clock latency, neither source nor network.
+Clocks are ideal until the tree is built and are propagated from the pins afterwards.
+Insertion is therefore measured from the corner pin, and the spine's delay up to that pin belongs to the chip.
+
+The port budgets count from the mean arrival of the port's clock at the block's registers on that clock.
+The constraints set each outside delay against the register whose arrival is nearest that mean.
+The chip must therefore clock the neighbours' registers on each interface at the block's mean arrival of the same clock, counted from the same spine edge, and any difference comes out of the outside budget.
+
+.. list-table:: Clock trees on layout run ``closure-3``, registers only, from the ``clk_core`` pin
    :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latest arrival
+     - Skew
+     - Limits (insertion, skew)
+   * - ``clk_core``
+     - SS
+     - 335.8 ps
+     - 57.4 ps
+     - 380 ps, 60 ps
+   * - ``clk_a``
+     - SS
+     - 311.3 ps
+     - 24.5 ps
+     - 450 ps, 60 ps
+   * - ``clk_b``
+     - SS
+     - 313.2 ps
+     - 18.9 ps
+     - 450 ps, 60 ps
+   * - ``clk_core``
+     - FF
+     - 228.7 ps
+     - 42.5 ps
+     - 380 ps, 60 ps
+
+All paths among ``clk_core``, ``clk_a`` and ``clk_b`` are timed, and each ratio crossing has one core period.
+Layout run ``closure-3`` has 26,675 core-to-A and core-to-B crossing register pairs, with a worst skew of 38.3 ps at SS and 28.3 ps at FF against the 60 ps limit.
+The hand-off's crossing-skew reports list every pair.
+
+Divider reset
+-------------
+
+``div_rst_n`` comes from the SoC clock controller and must be synchronous to ``clk_core``.
+It is registered once in the block, with no synchronizer, and is timed with a 430 ps outside budget.
+The registered copy clears the divider's phase counter, whose decodes enable the two divider gates.
+
+With E0 the first ``clk_core`` edge that samples ``div_rst_n`` high, ``clk_a`` rises at E0 + 2, E0 + 4 and so on, and ``clk_b`` at E0 + 4, E0 + 8 and so on.
+When ``div_rst_n`` is sampled low, both clocks run on up to and including the next ``clk_b`` edge and then stop.
+The full rule is given in the interface specification, Clock phase.
+
+The cluster on port A and the DMA on port B clock their AXI interfaces from their own copies of ``clk_a`` and ``clk_b``, made from the same ``clk_core`` and ``div_rst_n`` by the same rule.
+The chip must bring one ``div_rst_n`` to all four instances and to every neighbour's divider within the same core cycle.
+All copies then start at the same E0 and stop at the same edge, so the four instances and their neighbours stay in phase.
+
+- ``div_rst_n`` must stay low for at least four core cycles.
+- ``div_rst_n`` acts on both ports as a port reset, and transactions outstanding on either port may be partly answered or not at all.
+  It should be asserted only at start-up, or together with both port resets and their initiators' resets.
+
+Reset order at power-up
+-----------------------
+
+``rst_core_n``, ``rst_a_n``, ``rst_b_n`` and ``rst_ring_n`` are active low, and each passes a two-stage synchronizer on its domain's clock, for both edges.
+A reset must stay low for at least four cycles of its domain's clock with that clock running.
+While ``div_rst_n`` is low the divided clocks are stopped, so a port reset must be held until four port cycles after ``div_rst_n`` has risen.
+
+At power-up the chip must:
+
+#. Run ``clk_core`` and ``clk_ring``, and hold ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n`` and ``div_rst_n`` low, with ``test_mode`` and ``scan_en`` low.
+#. Release ``div_rst_n`` and ``rst_core_n``, in either order.
+#. Release ``rst_a_n`` and ``rst_b_n`` last, together with the resets of their initiators, once the rule above allows.
+#. Release ``rst_ring_n`` together with the rest of the ring and its controller.
+
+The ports then open as after a port reset alone (the interface specification, Resets).
+After the core reset nothing is sent on the NoC until the quiet window has ended, at least 1,024 core cycles without a NoC response.
+Requests are accepted at the ports meanwhile and wait, and register accesses work.
+
+In operation the following hold.
+
+- Transactions outstanding at a core reset get no response, so the initiators of both ports must be reset with the core.
+- Transactions outstanding at a port reset get no response, so that port's initiator must be reset with it.
+  The other port goes on.
+- A ring reset of one node alone loses any access in progress there, so ``rst_ring_n`` should reset the whole ring and its controller at once.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains.
+It is fed from the SoC bump array over it, and each bump lands on the block's M9 straps.
+
+The grid has rails on M1 and M2, straps on M5 and M6 that also cross the macros' M4 supply pins, and straps on M7, M8 and M9.
+The M8 and M9 straps are 1.5 um wide and stand every 5 um for each net, with ``VDD`` and ``VSS`` straps 2.5 um apart.
+The M9 straps run north-south.
+
+The bumps stand at a 50 um pitch with 16 um pads, ``VDD`` and ``VSS`` alternating in both directions.
+Their centres lie at 25 um plus multiples of 50 um from the die's south-west corner, which over this die gives 20 bumps, 10 of each net.
+Each ``VDD`` pad lies over three ``VDD`` straps and each ``VSS`` pad over four ``VSS`` straps.
+The sign-off configuration feeds each rail at three points along every strap under a pad of its net, 90 points for ``VDD`` and 120 for ``VSS``.
+The LEF's supply pins are the same strap pieces under the pads.
+The block must be placed so that the SoC's bump centres fall on these points, since otherwise neither the LEF pins nor the IR-drop figure hold.
+The grid was sized for this bump pattern (run record "Static IR drop on the bump-fed grid").
+
+The static IR drop of the block is limited to 3% of the 0.7 V supply per rail, from the M9 landing to the cells.
+The figure assumes ideal sources at the feed points above, the macro powers of the specification (2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro) and the cells' power on the sustained workload.
+On layout run ``closure-3`` the drop is FIGURE_FROM_RELEASE_RUN on ``VDD`` and FIGURE_FROM_RELEASE_RUN on ``VSS``.
+Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's share of its budget.
+
+Scan
+----
+
+The block has full scan in 16 chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]`` at the south-west corner.
+The chains are stitched after placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
+Each chain stays within one clock tree.
+The flops are QN-only, so every chain inverts.
+
+Shift runs at 100 MHz on the ``clk_core`` pin with ``test_mode`` and ``scan_en`` high.
+In test mode the divider gates pass every edge, the ring domain runs on ``clk_core`` through the ring clock mux, and the reset synchronizers are bypassed, so the test controller drives the resets directly.
+The tester must hold ``clk_ring`` low in test mode, since the shift constraints assume it.
+``test_mode`` is static, and ``scan_en`` is timed to the shift clock.
+
+The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``closure-3``.
+They change with every netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree
+     - Flops per chain
+   * - 0
+     - ``clk_a``
+     - 1,433
+   * - 1
+     - ``clk_b``
+     - 881
+   * - 2, 5, 8, 11
+     - ``clk_core``
+     - 2,234
+   * - 3, 4, 6, 7, 9, 10, 12, 13, 14
+     - ``clk_core``
+     - 2,235
+   * - 15
+     - ``clk_ring``
+     - 152
+
+Port budgets
+------------
+
+Every AXI, NoC and ring port has a register at the boundary on its own clock.
+The block's constraints assume the outside budgets below of the SoC, in and out alike, counted from the mean register arrival described under `Clock entry`_.
+The minimum outside delay is 0 ps everywhere, so the block meets hold at its ports without any delay outside.
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load, and a weaker driver or a larger load at the pin comes out of the chip's share.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 30 14 14 42
 
    * - Interface
      - Clock
-     - Budget
-   * - NoC, ``div_rst_n``
+     - Period
+     - Outside budget
+   * - NoC request and response (``noc_*``, east)
      - ``clk_core``
+     - 952 ps
      - 430 ps
-   * - port A
+   * - ``div_rst_n``
+     - ``clk_core``
+     - 952 ps
+     - 430 ps
+   * - port A (``pa_*``, north)
      - ``clk_a``
+     - 1,904 ps
      - 760 ps
-   * - port B
+   * - port B (``pb_*``, west)
      - ``clk_b``
+     - 3,808 ps
      - 1.9 ns
-   * - register ring
+   * - register ring (``ring_*``, west)
      - ``clk_ring``
+     - 20 ns
      - 10 ns
+   * - ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n``
+     - asynchronous
+     -
+     - pin to the first synchronizer stage within 952 ps, no hold check
+   * - ``ring_node_id``
+     - static
+     -
+     - 10,952 ps to the core registers, no hold check
+   * - ``scan_in``
+     - ``clk_core``
+     -
+     - 430 ps, bounded at 10 ns, no hold check
+   * - ``scan_out``
+     -
+     -
+     - not timed in functional mode
+   * - ``test_mode``, ``scan_en``
+     -
+     -
+     - held at 0
 
-Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
-Hold is checked with an outside delay of 0 ps.
-
-Reset sequencing
-----------------
-
-- Every reset pin is synchronized on its domain's clock, for both edges.
-  A reset must stay low for at least four cycles of its domain's clock with that clock running.
-  While ``div_rst_n`` is low, the divided clocks are stopped, so a port reset must be held until four port cycles after ``div_rst_n`` has risen.
-- At power-up, hold every reset low with ``clk_core`` running, then release ``div_rst_n`` and ``rst_core_n`` in either order.
-  Release the port resets last, with their initiators, once the rule above allows.
-  The ports then open as after a port reset alone (the interface specification, Resets).
-- Transactions outstanding at a core reset get no response.
-  The initiators of both ports must therefore be reset with the core.
-- Transactions outstanding at a port reset get no response, so that port's initiator must be reset with it.
-  The other port goes on.
-- ``div_rst_n`` acts on both ports as a port reset.
-  It should be asserted only at start-up or together with both port resets and their initiators.
-- A core reset can cut a write packet on the NoC request link after its header.
-  The NoC's ingress for this block must discard a packet that is cut off, or be reset with the block.
-- After a core reset the block sends nothing until the NoC has been quiet towards it for 1,024 core cycles (the quiet window).
-  The NoC must go on delivering the responses still owed to the block, and never pause them for 1,024 cycles or more.
-- The ring reset ``rst_ring_n`` should reset the whole ring and its controller at once.
-  A ring reset of one node alone loses any access in progress there.
+In shift mode one clock, ``clk_shift`` (10 ns), runs on the ``clk_core`` pin.
+The tester drives and samples every port on it with 2 ns of the period outside the block on each side.
 
 NoC
 ---
@@ -104,74 +469,42 @@ The block relies on the NoC for the following.
 - Requests of one source to one address are delivered in the order sent.
   Same-ID writes to one address take effect in order only because of this.
 - A write is answered only once it has taken effect, so that a read issued after its B response sees it.
-- The NoC returns exactly one response per read beat and one per write packet, with the tag, beat or packet index and kind of the request, at most one response per core cycle.
+- The NoC returns exactly one response per read beat and one per write packet, with the tag, the beat or packet index and the kind of the request, at most one response per core cycle.
   The block does not check beat and packet indices, and the outcome of a repeated or out-of-range response is undefined.
-  The response link has no ready, and the block never holds a response back.
+- The response link has no ready, and the block never holds a response back.
 - Responses reach this instance by the source node in header bits [16:11], which is ``ring_node_id``.
 - The NoC computes beat addresses from the header (address, length, size, burst and packet index).
 - One credit pulse on ``noc_req_credit`` is returned per flit, at most one per core cycle.
-  The block holds 16 credits after a core reset, so the credits of flits sent before the reset must all be back before its quiet window ends.
 - Full rate on both ports needs a credit loop of at most 21 core cycles and, at 416 tracker entries, a round trip of at most 500 core cycles.
   Longer loops or round trips lower the rate and never break function.
+
+A core reset never leaves a packet open on the request link.
+A write packet whose header is on the link is finished, its missing flits sent as data flits with zero strobes, one a cycle from the reset on, on the credits taken at its grant.
+The write's later packets are not sent.
+The link therefore always sees a tail after a header, and the NoC's ingress needs neither to discard packets nor to be reset with the block.
+The write may take effect in part.
+After a port reset, every granted write of that port is finished on the link in the same way, missing beats with zero strobes, so that its entry completes.
+
+The block holds 16 credits after a core reset and absorbs any credit above that.
+The credits of flits sent before the reset, and of the flits that finish a packet after it, must all be back before the quiet window ends.
+During the window the block drops every response and counts it in ``RSP_DROPPED``.
+The NoC must go on delivering the responses still owed to the block and must never pause them for 1,024 core cycles or more.
 
 Register ring
 -------------
 
 - The ring controller keeps at most one access outstanding on the whole ring.
-  A node answers in a cycle with no word to forward, and the rule keeps its response frame from meeting another frame.
+  A node sends its response in a cycle with no word to forward, and this rule keeps the response frame from meeting another frame.
 - A node forwards a word one ring cycle after it arrives.
 - ``ring_node_id`` is a static strap, unique on the ring, and also names the instance as NoC source node.
   The four instances differ only in it.
 
-Scan
-----
+Open items
+----------
 
-- Full scan in 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` at the south-west corner.
-  The chains are inserted in layout, so in the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
-- Shift runs at 100 MHz on the ``clk_core`` pin with ``test_mode`` and ``scan_en`` high.
-  The divider gates pass every edge, the ring domain runs on ``clk_core``, and the reset synchronizers are bypassed, so the test controller drives the resets directly.
-- The flops are QN-only, so each chain inverts.
-- ``test_mode`` is static, and ``scan_en`` is timed to the shift clock.
-- In shift mode the tester drives and samples every port on the shift clock with 2 ns of the 10 ns period outside the block, on each side.
-
-Power
------
-
-- One supply pair, VDD and VSS, with no power domains.
-- The block is fed from the SoC bump array over it.
-  VDD and VSS bumps alternate at a 50 um pitch, and each lands on the block's M9 straps.
-  The straps run north-south, 1.5 um wide, each net's at a 5 um pitch with VDD and VSS 2.5 um apart; with bump centres at 25 um plus multiples of 50 um from the die's south-west corner, each 16 um pad lies over three (VDD) or four (VSS) straps of its own net.
-  Over the current core that is about 20 bumps, half of them VDD (estimate).
-- The block's static IR drop is at most 3% per rail, from the M9 landing to the cells, with the macro powers of the specification and the sustained workload.
-  Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's own share of its budget.
-
-Hand-off
---------
-
-``make`` builds the hand-off views from the repository.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-   * - GDS
-     - full layout, macros merged
-   * - LEF
-     - abstract with outline, pins and blockages on M1 to M9
-   * - Liberty
-     - boundary timing at the slow, typical and fast corners
-   * - netlist
-     - final Verilog netlist, scan chains included
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - one per mode, ``func`` and ``shift``
-   * - database
-     - the signed-off layout database
-   * - pin order
-     - edge and order of every pin
-   * - crossing skew
-     - core-to-A and core-to-B skew at every crossing register pair, at both corners
-
-Until sign-off passes, the views come from the best routed database and are marked as not signed off.
+- The whole sign-off has not run on layout run ``closure-3``.
+  The IR drop, the sign-off timing, the view check and the model comparison above wait on it.
+- The SRAM and register file macros are the kit's abstract views, with typical timing only and no layout.
+  Timing through them is an estimate, and the GDS holds them as empty cells.
+- The constraints of both modes source the sign-off tool's procedure for the mean clock arrival, so the chip must provide it wherever it reads them.
+- The hand-off folder holds the crossing-skew reports but no clock tree report, and no report gives the mean register arrival of each clock that the port budgets count from.

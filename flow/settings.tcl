@@ -5,9 +5,10 @@
 set thread_count 8
 
 # OUTLINE
-# Set from the routed area of run final-416-freeze-12: standard cells, taps
-# and macros took 36,044 um2 (scripts/utilization.py), so 62% needs a core
-# of 58,135 um2, 264.1 x 220.1 um at 1.2:1 wider east-west. On the site grid
+# Set from the routed area of run closure-3, the first layout of the RTL with
+# the packet, lookup-turn and follower changes: standard cells, taps and
+# macros take 36,036 um2 (scripts/utilization.py), so 62% needs a core of
+# 58,123 um2, 264.1 x 220.1 um at 1.2:1 wider east-west. On the site grid
 # that is 4,891 sites by 815 rows (58,118 um2, 62.0%), and with the margin
 # the die is 266.274 x 222.210 um (59,169 um2).
 set core_width 264.114              ;# 4,891 sites of 0.054

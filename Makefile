@@ -27,6 +27,23 @@ floorplan-rules-selftest:
 	if [ $$status -ne 1 ]; then echo "floorplan rules ended with $$status on the bad layout"; exit 1; fi
 	@echo "floorplan rules rejected the bad layout as they must"
 
+# CONGESTION MAP
+# Overflowing gcell edges of the global route by layer and region, with the
+# route guides of the same route. The adjustment is the one of flow/route.tcl.
+GRT_ADJUSTMENT := 0.25
+
+congestion-map: $(BUILD)/5_route.odb
+	@STAGE_INPUT=$(BUILD)/5_1_grt.odb GUIDE_FILE=$(BUILD)/5_1_grt.guide \
+	    $(call run_layout,flow/guides.tcl,$(BUILD)/logs/5_1_guides.log) \
+	    || { tail -10 $(BUILD)/logs/5_1_guides.log; exit 1; }
+	python3 scripts/congestion_map.py --congestion $(BUILD)/reports/grt_congestion.rpt \
+	    --def $(BUILD)/3_place.def --lef $(TECH_LEF) $(SRAM_LEFS) --guides $(BUILD)/5_1_grt.guide \
+	    --pin-order flow/pin_order.csv --adjustment $(GRT_ADJUSTMENT) \
+	    --image $(BUILD)/reports/congestion_map.png > $(BUILD)/reports/congestion_map.txt
+	@cat $(BUILD)/reports/congestion_map.txt
+
+.PHONY: congestion-map
+
 # LAYOUT RESULT
 # Negative slack or router violations of the last stage fail unless
 # signoff/pending lists them.

@@ -677,7 +677,8 @@ Floorplan
 The floorplan follows the data flow, with the NoC on the east, port A on the north, port B and the ring on the west, and clock, resets and test at the south-west corner.
 
 - North: port A boundary and R path in a strip about 30 um deep, its pins spread along the edge.
-- Middle and north: the 20 port A macros in two rows of ten below that strip, banks kept together, in R0 or MY only (pins on M4 at the left edge), facing pairs sharing one pin channel.
+- Middle and north: the 20 port A macros in two rows of ten below that strip, in R0 or MY only (pins on M4 at the left edge), facing pairs sharing one pin channel.
+  Each data pair holds one lane of the row's two banks, and the check macros form the middle pair, so the four macros of a lane, which share its write data and read select, stand in one channel of the two rows.
   A row is 8 x 16.72 + 2 x 8.36 = 150.5 um of macros and about 30 um of channels.
 - Port B's two macros below the rows at the west end, beside port B's logic.
 - West: port B boundary, W buffer and ring node in a strip about 25 um wide.

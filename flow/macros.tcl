@@ -61,18 +61,27 @@ if {[llength $port_a_check] != 4 || [llength $port_b_check] != 1} {
 }
 
 # PORT A ROWS
-# Two rows of two banks each. A bank is four data macros and its check
-# macro. Macros face in pairs (MY then R0) so that their pin edges share one
-# channel; the pairs stand back to back. The two check macros of a row form
-# the middle pair, so each bank stays on its own half.
+# Two rows of two banks each. A bank is four data macros, one a lane, and
+# its check macro. Macros face in pairs (MY then R0) so that their pin edges
+# share one channel; the pairs stand back to back. Each pair holds one lane
+# of the row's two banks, and the two check macros form the middle pair.
+# A lane's write data goes to the same lane of every bank and its read data
+# is selected among them, so the four macros of a lane stand in one channel
+# of the two rows. With each bank on its own half, those nets crossed the
+# rows from one half to the other on M6, the only horizontal signal layer
+# over the macros (run record on congestion).
 set port_a_rows {}
 foreach row {0 1} {
     set left [expr {2 * $row}]
     set right [expr {2 * $row + 1}]
-    set sequence [concat \
-        [lrange $port_a_data [expr {4 * $left}] [expr {4 * $left + 3}]] \
-        [lindex $port_a_check $left] [lindex $port_a_check $right] \
-        [lrange $port_a_data [expr {4 * $right}] [expr {4 * $right + 3}]]]
+    set sequence {}
+    foreach lane {0 1 2 3} {
+        lappend sequence [lindex $port_a_data [expr {4 * $left + $lane}]] \
+            [lindex $port_a_data [expr {4 * $right + $lane}]]
+        if {$lane == 1} {
+            lappend sequence [lindex $port_a_check $left] [lindex $port_a_check $right]
+        }
+    }
     lappend port_a_rows $sequence
 }
 

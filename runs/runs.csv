@@ -46,3 +46,7 @@ final-416-freeze-10,gatesim_1,e305a07,gds,416,93085,4.2,0.0,3.4,222,0,35809,5939
 final-416-freeze-11,ir_1,e305a07,gds,416,93085,45.0,0.0,5.1,299,0,36018,59397
 final-416-freeze-12,signoff_full_2,e305a07,gds,416,93085,14.3,0.0,5.7,299,0,36044,59397
 final-416-freeze-13,signoff_full_3,e305a07,gds,416,93085,14.3,0.0,5.7,299,0,36044,59397
+R3,congestion_1,ce0ccec,gds,416,93282,6.2,0.0,20.6,279,0,36036,58118
+F1,congestion_1,working copy,route,416,93282,-56.4,-202.7,20.6,2,0,35956,58118
+D1,congestion_1,working copy,route,416,93282,26.9,0.0,23.5,219,0,35870,58118
+F2,congestion_1,3d2a2fb,gds,416,93282,37.7,0.0,23.7,45,0,35898,58118

@@ -5,7 +5,7 @@
 set thread_count 8
 
 # OUTLINE
-# Set from the routed area of run closure-3, the first layout of the RTL with
+# Set from the routed area of run R3, the first layout of the RTL with
 # the packet, lookup-turn and follower changes: standard cells, taps and
 # macros take 36,036 um2 (scripts/utilization.py), so 62% needs a core of
 # 58,123 um2, 264.1 x 220.1 um at 1.2:1 wider east-west. On the site grid

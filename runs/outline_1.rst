@@ -14,7 +14,7 @@ through the flow at the new outline and checked that the area still gives
 Derivation
 ----------
 
-Run ``closure-3`` (build folder ``R3``, the committed flow at ``ce0ccec``)
+Run ``R3`` (the committed flow at ``ce0ccec``)
 is the first layout of the changed RTL. After routing and the ECO its
 cells and taps take 20,797 um2 and the macros 15,239 um2, together
 36,036 um2 (``make utilization``). At 62% that needs 58,123 um2 of core,
@@ -26,7 +26,7 @@ rows) this is 4,891 sites by 815 rows, a core of 264.114 x 220.050 um
 The macro rows, the strips and the pin edges fit: ``flow/macros.tcl``
 needs a core of at least the strips plus the macro rows and channels, and
 the floorplan keeps 28.6 um of width and 18.1 um of height to spare. The
-floorplan rules (``make floorplan-rules``) pass on ``closure-3``: macros in
+floorplan rules (``make floorplan-rules``) pass on ``R3``: macros in
 R0 or MY inside the core, no overlap, no cell in a keep-out, every pin on
 its edge and layer at the position of the pin table, aspect 1.200.
 
@@ -45,20 +45,20 @@ point (it allowed two before).
      - macros, um2
      - utilization
      - check
-   * - ``outline-old-1`` (build folder ``O1``)
+   * - ``O1``
      - 266.976 x 222.480
      - 20,688
      - 15,239
      - 60.5%
      - FAIL
-   * - ``closure-3``
+   * - ``R3``
      - 264.114 x 220.050
      - 20,797
      - 15,239
      - 62.0%
      - pass
 
-``outline-old-1`` is the same commit with only the two core sizes in
+``O1`` is the same commit with only the two core sizes in
 ``flow/settings.tcl`` set back to the old outline, taken through the flow
 to the final database. ``make utilization`` printed::
 
@@ -66,7 +66,7 @@ to the final database. ``make utilization`` printed::
     standard cells 20688 um2, macros 15239 um2
     utilization 60.5%, target 62% within 0.5 points: FAIL
 
-and on ``closure-3``::
+and on ``R3``::
 
     core 264.11 x 220.05 um = 58118 um2
     standard cells 20797 um2, macros 15239 um2
@@ -78,6 +78,6 @@ The check's self-test case, a layout at 61.3%, also fails as it must
 Not checked
 -----------
 
-- ``outline-old-1`` kept the pin table, whose positions were set for the
+- ``O1`` kept the pin table, whose positions were set for the
   new outline, so its timing (placement WNS -27.4 ps, +8.3 ps after the
   ECO) is not a fair comparison of the two outlines and is not used.

@@ -5,8 +5,8 @@ The pins now come from the committed table ``flow/pin_order.csv``, which
 chip integration receives as the hand-off pin order. Before, the pin placer
 chose the order along each edge, so it changed with every run. We judged the
 table against the placer's order on the same netlist, outline and settings:
-run ``closure-3`` (build folder ``R3``, the committed flow at ``ce0ccec``)
-and run ``pins-placer-1`` (build folder ``P1``), which differs only in
+run ``R3`` (the committed flow at ``ce0ccec``)
+and run ``D1``, which differs only in
 ``flow/pins.tcl`` taken back to its version before the table
 (``e55eb09^``). Both ran at 8 threads from the same synthesized netlist.
 
@@ -22,8 +22,8 @@ Results
    :header-rows: 1
 
    * - figure
-     - placer order (``pins-placer-1``)
-     - table order (``closure-3``)
+     - placer order (``D1``)
+     - table order (``R3``)
    * - placement setup WNS, ps
      - -7.6 (a NoC input path)
      - +29.7
@@ -79,7 +79,7 @@ What the table order does
   above what detailed routing can fill shrinks from 0.4% to 0.1% of the
   die. Neither run has a detailed-route violation.
 - One clk_core end misses by 12.8 ps after detailed routing of
-  ``closure-3`` and is mended by the first ECO round (+6.2 ps). The
+  ``R3`` and is mended by the first ECO round (+6.2 ps). The
   placer's order ends at +26.9 ps. A single end is within the spread
   between runs, so we don't count it against the table.
 

@@ -581,7 +581,9 @@ module etsch_niu_tb;
                    test_name, seed, entries, quota_read_a, quota_read_b, quota_write));
 
     // A run may chain tests, as in +test=exhaust,list_heads, since the
-    // sign-off takes at most twelve runs.
+    // sign-off takes at most twelve runs. lookup_turns is left out of
+    // design.json, because it needs the check that tb/lookup_turn_check.sv
+    // binds into the RTL, which a netlist doesn't have.
     test_names = split_names(test_name);
     foreach (test_names[i])
       case (test_names[i])
@@ -589,6 +591,7 @@ module etsch_niu_tb;
         "rt500": test_rt500();
         "one_id": test_one_id();
         "follow_wait": test_follow_wait();
+        "head_wait": test_head_wait();
         "lookup_turns": test_lookup_turns();
         "credit_write": test_credit_write();
         "reset_core": test_reset_core();

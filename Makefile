@@ -27,6 +27,23 @@ floorplan-rules-selftest:
 	if [ $$status -ne 1 ]; then echo "floorplan rules ended with $$status on the bad layout"; exit 1; fi
 	@echo "floorplan rules rejected the bad layout as they must"
 
+# CONGESTION MAP
+# Overflowing gcell edges of the global route by layer and region, with the
+# route guides of the same route. The adjustment is the one of flow/route.tcl.
+GRT_ADJUSTMENT := 0.25
+
+congestion-map: $(BUILD)/5_route.odb
+	@STAGE_INPUT=$(BUILD)/5_1_grt.odb GUIDE_FILE=$(BUILD)/5_1_grt.guide \
+	    $(call run_layout,flow/guides.tcl,$(BUILD)/logs/5_1_guides.log) \
+	    || { tail -10 $(BUILD)/logs/5_1_guides.log; exit 1; }
+	python3 scripts/congestion_map.py --congestion $(BUILD)/reports/grt_congestion.rpt \
+	    --def $(BUILD)/3_place.def --lef $(TECH_LEF) $(SRAM_LEFS) --guides $(BUILD)/5_1_grt.guide \
+	    --pin-order flow/pin_order.csv --adjustment $(GRT_ADJUSTMENT) \
+	    --image $(BUILD)/reports/congestion_map.png > $(BUILD)/reports/congestion_map.txt
+	@cat $(BUILD)/reports/congestion_map.txt
+
+.PHONY: congestion-map
+
 # LAYOUT RESULT
 # Negative slack or router violations of the last stage fail unless
 # signoff/pending lists them.
@@ -52,10 +69,18 @@ signoff-function:
 signoff-early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
 
-# The whole sign-off on the final layout, and the project's own checks of
-# what it doesn't measure. Not part of CI.
+# The release run: the layout to GDS, the whole sign-off on it with its
+# figures written to runs/signoff.csv, the project's own checks of what the
+# sign-off doesn't measure, and the hand-off views. Each step runs even when
+# an earlier one fails, so that one run reports every miss, and the target
+# fails if any of them did. Not part of CI.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/$(DESIGN_TOP)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 6 --record --out build/signoff/$(DESIGN_TOP) \
+	    || { echo "sign-off: exit $$?"; status=1; }; \
+	$(MAKE) --no-print-directory -k own-checks || { echo "own checks: failed"; status=1; }; \
+	$(MAKE) --no-print-directory handoff || { echo "hand-off views: failed"; status=1; }; \
+	exit $$status
 
 # The own checks read the final layout: its netlist, database, parasitics
 # and DEF.

@@ -91,7 +91,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rt500 +seed=2",
-      "+test=one_id,follow_wait,head_wait +seed=3",
+      "+test=one_id,follow_wait,head_wait,write_head_wait +seed=3",
       "+test=credit_write +seed=4",
       "+test=reset_core,reset_packet +seed=5",
       "+test=reset_ports,reset_w_edge +seed=6",

@@ -592,6 +592,7 @@ module etsch_niu_tb;
         "one_id": test_one_id();
         "follow_wait": test_follow_wait();
         "head_wait": test_head_wait();
+        "write_head_wait": test_write_head_wait();
         "lookup_turns": test_lookup_turns();
         "credit_write": test_credit_write();
         "reset_core": test_reset_core();

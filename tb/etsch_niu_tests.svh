@@ -415,6 +415,102 @@
     wait_drain(2000, "head wait");
   endtask
 
+  // WRITE HEAD WITHOUT CONTENTION
+  // The write counterpart of head_wait. Port A writes, one at a time and
+  // each alone on its ID, with the response of the last packet sent at each
+  // phase of clk_b in turn. The latency runs from the core edge that samples
+  // noc_rsp_valid to the core edge (a clk_a edge) from which pa_bvalid is
+  // high, with pa_bready held high.
+  localparam int WRITE_HEAD_WAIT_LIMIT = 12;
+  localparam int WRITE_HEAD_WAIT_WRITES = 52;
+
+  task automatic test_write_head_wait();
+    axi_txn t;
+    longint response_cycle;
+    longint seen;
+    int len;
+    int last_packet;
+    int phase;
+    int worst;
+    int latency;
+    int count[64];
+    bit groups_seen[16];
+    int groups;
+
+    set_round_trip(20, 20, 1, 0);
+    noc.credit_delay = 4;
+    master_a.bready_percent = 100;
+    master_a.hold_b = 0;
+    master_a.w_gap_percent = 0;
+    wait_admission_open();
+    noc.hold_responses = 1;
+    worst = -1;
+    foreach (count[i]) count[i] = 0;
+    foreach (groups_seen[i]) groups_seen[i] = 0;
+
+    for (int i = 0; i < WRITE_HEAD_WAIT_WRITES; i++) begin
+      len = (i % 8 == 5) ? 7 : (i % 8 == 7) ? 15 : 0;
+      t = make_txn(PORT_A, 1, i % 32, 40'h00_01D0_0000 + 40'(i) * 40'h400, len, 5, BURST_INCR);
+      push(t);
+      wait_sent(t, 2000, "write head wait");
+      if (!t.sent) break;
+      groups_seen[t.tag / 32] = 1;
+      last_packet = t.packets_total - 1;
+
+      // the earlier packets are answered well before the last one
+      for (int packet = 0; packet < last_packet; packet++)
+        if (!noc.release_response(t.tag, packet, 1))
+          fail($sformatf("write head wait: no held response for packet %0d of %s", packet, t.describe()));
+      wait_cycles(16);
+      if (pa_bvalid !== 1'b0) fail($sformatf("write head wait: pa_bvalid %b before the last response of %s", pa_bvalid, t.describe()));
+
+      phase = i % 4;
+      while ((cycle - divider_start) % 4 != phase) wait_cycles(1);
+      if (!noc.release_response(t.tag, last_packet, 1))
+        fail($sformatf("write head wait: no held response for packet %0d of %s", last_packet, t.describe()));
+
+      // the response at the NoC port
+      response_cycle = -1;
+      for (int wait_count = 0; wait_count < 8 && response_cycle < 0; wait_count++) begin
+        wait_cycles(1);
+        if (noc_rsp_valid === 1'b1 && noc_rsp_write === 1'b1 && noc_rsp_tag === 9'(t.tag)) response_cycle = cycle;
+      end
+      if (response_cycle < 0) begin
+        fail($sformatf("write head wait: the last response of %s never reached the NoC port", t.describe()));
+        break;
+      end
+
+      // the sampling edge is the next core edge, edge 0
+      seen = -1;
+      while (seen < 0 && cycle - response_cycle <= 64) begin
+        if (pa_bready !== 1'b1) fail($sformatf("write head wait: pa_bready %b while %s is owed", pa_bready, t.describe()));
+        if (pa_bvalid === 1'b1 && pa_bid === 5'(t.id)) seen = cycle;
+        else wait_cycles(1);
+      end
+      latency = (seen < 0) ? -1 : int'(seen - response_cycle - 1);
+      if (trace) note($sformatf("write head wait: %s, tag %0d, phase %0d, %0d core cycles", t.describe(), t.tag, phase, latency));
+      if (seen < 0)
+        fail($sformatf("write head wait: no B response of %s within 64 core cycles of its last response", t.describe()));
+      else if (latency > WRITE_HEAD_WAIT_LIMIT)
+        fail($sformatf("write head wait: %s on pa_bvalid %0d core edges after the edge that sampled its last response (tag %0d, phase %0d), limit %0d",
+                       t.describe(), latency, t.tag, phase, WRITE_HEAD_WAIT_LIMIT));
+      if (latency >= 0 && latency < 64) count[latency]++;
+      if (latency > worst) worst = latency;
+      wait_write_done(t, 200, "write head wait");
+      wait_cycles(4);
+    end
+
+    noc.hold_responses = 0;
+    groups = 0;
+    foreach (groups_seen[i]) groups += groups_seen[i];
+    foreach (count[i])
+      if (count[i] > 0) note($sformatf("write head wait: %0d writes at %0d core cycles", count[i], i));
+    note($sformatf("write head wait: %0d writes on entries of %0d selection groups, worst %0d core cycles, limit %0d",
+                   WRITE_HEAD_WAIT_WRITES, groups, worst, WRITE_HEAD_WAIT_LIMIT));
+    $display("FIGURE write_head_wait_cycles %0d", worst);
+    wait_drain(2000, "write head wait");
+  endtask
+
   // LOOKUP TURNS
   // Port B reads on every ID and single-beat writes on both ports, with no
   // port A read, so that the port B read engine and the write engines ask

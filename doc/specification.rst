@@ -303,6 +303,7 @@ The table counts core clock edges from the edge that loads the response register
 Port A reaches its R output register by edge 12, so the margin is zero at the worst ``clk_a`` phase and no stage may be added to this path.
 A complete successor in the same list is taken without the selection.
 Port B's output register is loaded at the first ``clk_b`` edge after edge 10, by edge 14, unless port A's read engine takes the shared attribute read in the same cycle.
+Without contention, a port A write's B response meets the same 12-cycle bound, counted from the NoC response register that holds the write's last packet response to ``pa_bvalid``.
 
 Request credits
 ~~~~~~~~~~~~~~~

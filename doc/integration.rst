@@ -28,20 +28,20 @@ Port A's 20 buffer macros stand in two rows across the middle and north, port B'
 Signals are routed on M2 to M7, and M8 and M9 carry power only.
 Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
-Layout run ``R3`` is the current layout of the committed flow.
-The flow's own checks on it give the following.
+Layout run ``release-1`` is the layout of the committed flow, built by the release run from a clean checkout.
+The flow's own timing, the project's own checks and the whole sign-off on it give the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout run ``R3``
+     - Layout run ``release-1``
    * - utilization (cells, taps and macros over the core)
-     - 62.0%
+     - 61.8%
    * - worst setup slack, functional mode, SS (flow's own timing)
-     - +6.2 ps
+     - +37.7 ps
    * - worst hold slack, functional mode, FF (flow's own timing)
-     - +5.8 ps
+     - +5.5 ps
    * - worst setup and hold slack, both modes, SS and FF (sign-off timing)
      - FIGURE_FROM_RELEASE_RUN
 
@@ -103,13 +103,13 @@ The chip's constraints must time those ports at the ``clk_a`` and ``clk_b`` edge
 
 The view check compares the netlist, the netlist with supplies, the LEF and both models.
 It fails unless ports, directions and bus widths agree in every view, every LEF signal pin touches one edge only, the supply pins are on M9 alone, and every pin is on the edge and layer that the pin order table gives.
-On layout run ``R3`` its result is FIGURE_FROM_RELEASE_RUN.
+On layout run ``release-1`` its result is FIGURE_FROM_RELEASE_RUN.
 
 The model comparison times every port twice at each corner, once with the model in a wrapper and once with the flat layout and its SPEF.
 Both sessions use the same clocks, derates, 20 ps input transition and 10 fF load, and every port but the ring's is timed on ``clk_core`` so that both take the same edges.
 The worst difference of port slack is reported per interface for input setup, input hold, late output and early output.
 A difference above 5 ps, half the hold uncertainty, fails.
-On layout run ``R3`` the worst difference is FIGURE_FROM_RELEASE_RUN at SS and FIGURE_FROM_RELEASE_RUN at FF.
+On layout run ``release-1`` the worst difference is FIGURE_FROM_RELEASE_RUN at SS and FIGURE_FROM_RELEASE_RUN at FF.
 
 Figures on typical macro models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +263,7 @@ The port budgets count from the mean arrival of the port's clock at the block's 
 The constraints set each outside delay against the register whose arrival is nearest that mean.
 The chip must therefore clock the neighbours' registers on each interface at the block's mean arrival of the same clock, counted from the same spine edge, and any difference comes out of the outside budget.
 
-.. list-table:: Clock trees on layout run ``R3``, registers only, from the ``clk_core`` pin
+.. list-table:: Clock trees on layout run ``release-1``, registers only, from the ``clk_core`` pin
    :header-rows: 1
 
    * - Clock
@@ -273,27 +273,27 @@ The chip must therefore clock the neighbours' registers on each interface at the
      - Limits (insertion, skew)
    * - ``clk_core``
      - SS
-     - 335.8 ps
-     - 57.4 ps
+     - 361.8 ps
+     - 45.4 ps
      - 380 ps, 60 ps
    * - ``clk_a``
      - SS
-     - 311.3 ps
-     - 24.5 ps
+     - 343.6 ps
+     - 19.6 ps
      - 450 ps, 60 ps
    * - ``clk_b``
      - SS
-     - 313.2 ps
-     - 18.9 ps
+     - 343.6 ps
+     - 14.8 ps
      - 450 ps, 60 ps
    * - ``clk_core``
      - FF
-     - 228.7 ps
-     - 42.5 ps
+     - 246.6 ps
+     - 31.2 ps
      - 380 ps, 60 ps
 
 All paths among ``clk_core``, ``clk_a`` and ``clk_b`` are timed, and each ratio crossing has one core period.
-Layout run ``R3`` has 26,675 core-to-A and core-to-B crossing register pairs, with a worst skew of 38.3 ps at SS and 28.3 ps at FF against the 60 ps limit.
+Layout run ``release-1`` has 26,675 core-to-A and core-to-B crossing register pairs, with a worst skew of 20.7 ps at SS and 25.3 ps at FF against the 60 ps limit.
 The hand-off's crossing-skew reports list every pair.
 
 Divider reset
@@ -360,7 +360,7 @@ The grid was sized for this bump pattern (run record "Static IR drop on the bump
 
 The static IR drop of the block is limited to 3% of the 0.7 V supply per rail, from the M9 landing to the cells.
 The figure assumes ideal sources at the feed points above, the macro powers of the specification (2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro) and the cells' power on the sustained workload.
-On layout run ``R3`` the drop is FIGURE_FROM_RELEASE_RUN on ``VDD`` and FIGURE_FROM_RELEASE_RUN on ``VSS``.
+On layout run ``release-1`` the drop is FIGURE_FROM_RELEASE_RUN on ``VDD`` and FIGURE_FROM_RELEASE_RUN on ``VSS``.
 Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's share of its budget.
 
 Scan
@@ -376,7 +376,7 @@ In test mode the divider gates pass every edge, the ring domain runs on ``clk_co
 The tester must hold ``clk_ring`` low in test mode, since the shift constraints assume it.
 ``test_mode`` is static, and ``scan_en`` is timed to the shift clock.
 
-The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``R3``.
+The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``release-1``.
 They change with every netlist.
 
 .. list-table::

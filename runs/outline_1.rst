@@ -75,6 +75,15 @@ and on ``R3``::
 The check's self-test case, a layout at 61.3%, also fails as it must
 (``make layout-targets-selftest``, in CI).
 
+Release layout
+--------------
+
+The congestion fix (``runs/congestion_1.rst``) reordered the port A macros
+after this derivation. Its layout, run ``release-1``, routes in 35,899 um2
+(20,660 um2 of cells and taps), 61.8% of the same core, and passes the
+check. We kept the outline, since 61.8% is within the half point and a
+core sized to it would have moved the macro grid.
+
 Not checked
 -----------
 

@@ -81,8 +81,8 @@ Release layout
 The congestion fix (``runs/congestion_1.rst``) reordered the port A macros
 after this derivation. Its layout, run ``release-1``, routes in 35,899 um2
 (20,660 um2 of cells and taps), 61.8% of the same core, and passes the
-check. We kept the outline, since 61.8% is within the half point and a
-core sized to it would have moved the macro grid.
+check. We kept the outline, since 61.8% lies within the check's half
+point of 62%.
 
 Not checked
 -----------

@@ -42,8 +42,10 @@ The flow's own timing, the project's own checks and the whole sign-off on it giv
      - +37.7 ps
    * - worst hold slack, functional mode, FF (flow's own timing)
      - +5.5 ps
-   * - worst setup and hold slack, both modes, SS and FF (sign-off timing)
-     - FIGURE_FROM_RELEASE_RUN
+   * - worst setup slack, functional mode, SS, TT and FF (sign-off timing)
+     - +49.7, +198.8, +236.9 ps
+   * - worst hold slack, both modes, SS, TT and FF (sign-off timing)
+     - +23.6, +13.4, +4.6 ps (functional); +12.4, +13.4, +4.6 ps (shift)
 
 Hand-off views
 --------------
@@ -103,13 +105,13 @@ The chip's constraints must time those ports at the ``clk_a`` and ``clk_b`` edge
 
 The view check compares the netlist, the netlist with supplies, the LEF and both models.
 It fails unless ports, directions and bus widths agree in every view, every LEF signal pin touches one edge only, the supply pins are on M9 alone, and every pin is on the edge and layer that the pin order table gives.
-On layout run ``release-1`` its result is FIGURE_FROM_RELEASE_RUN.
+On layout run ``release-1`` it passes.
 
 The model comparison times every port twice at each corner, once with the model in a wrapper and once with the flat layout and its SPEF.
 Both sessions use the same clocks, derates, 20 ps input transition and 10 fF load, and every port but the ring's is timed on ``clk_core`` so that both take the same edges.
 The worst difference of port slack is reported per interface for input setup, input hold, late output and early output.
 A difference above 5 ps, half the hold uncertainty, fails.
-On layout run ``release-1`` the worst difference is FIGURE_FROM_RELEASE_RUN at SS and FIGURE_FROM_RELEASE_RUN at FF.
+On layout run ``release-1`` the worst difference is +2.0 ps at SS and at FF (NoC input setup, the model optimistic), and every interface passes.
 
 Figures on typical macro models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,7 +362,7 @@ The grid was sized for this bump pattern (run record "Static IR drop on the bump
 
 The static IR drop of the block is limited to 3% of the 0.7 V supply per rail, from the M9 landing to the cells.
 The figure assumes ideal sources at the feed points above, the macro powers of the specification (2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro) and the cells' power on the sustained workload.
-On layout run ``release-1`` the drop is FIGURE_FROM_RELEASE_RUN on ``VDD`` and FIGURE_FROM_RELEASE_RUN on ``VSS``.
+On layout run ``release-1`` the sign-off's static analysis gives 2.03% on ``VDD`` and 2.78% on ``VSS``.
 Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's share of its budget.
 
 Scan
@@ -502,8 +504,8 @@ Register ring
 Open items
 ----------
 
-- The whole sign-off has not run on layout run ``R3``.
-  The IR drop, the sign-off timing, the view check and the model comparison above wait on it.
+- The whole sign-off on layout run ``release-1`` ended in SIGNOFF FAIL on one goal, port B's read rate in the workload run (98.80% against 99%).
+  Every other check passed, and the miss stands in the pending list with its cause, port B's response space under long round trips (run record "Port B read rate in the workload").
 - The SRAM and register file macros are the kit's abstract views, with typical timing only and no layout.
   Timing through them is an estimate, and the GDS holds them as empty cells.
 - The constraints of both modes source the sign-off tool's procedure for the mean clock arrival, so the chip must provide it wherever it reads them.

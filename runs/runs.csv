@@ -51,3 +51,4 @@ F1,congestion_1,working copy,route,416,93282,-56.4,-202.7,20.6,2,0,35956,58118
 D1,congestion_1,working copy,route,416,93282,26.9,0.0,23.5,219,0,35870,58118
 F2,congestion_1,3d2a2fb,gds,416,93282,37.7,0.0,23.7,45,0,35898,58118
 O1,outline_1,ce0ccec,final,416,93282,8.3,0.0,19.5,160,0,35927,59397
+release-1,release_1,f1c5f7e,gds,416,93257,37.7,0.0,23.7,45,0,35899,58118

@@ -24,12 +24,13 @@ stage to GDS, ran the whole sign-off in both modes at SS, TT and FF, the
 project's own checks and the hand-off views (`runs/release_1.rst`). The
 sign-off ended in **SIGNOFF FAIL** on one goal, port B's read rate in the
 workload run, 98.80% against 99%. The other 26 checks passed, among them
-timing, electrical rules, IR drop, DRC, LVS, gate-level simulation,
-mutants and the die-area goal (59,168.7 um2, at most 59,300). Every own
+timing, electrical rules, IR drop, DRC, LVS, gate-level simulation and
+mutants, and the goals check passed its die-area item (59,168.7 um2, at
+most 59,300) and port A's rate. Every own
 check passed, and the hand-off views, the view check and the Liberty
 comparison passed. The miss stands in `signoff/pending` with its cause,
 and a bench-and-goals run at the present commit shows it as open
-(`runs/release_1.rst`). It stays open until the rate or the goal changes.
+(`runs/release_1.rst`). It stays open until port B's rate meets the goal.
 
 ## Targets and results
 
@@ -116,6 +117,9 @@ come from CI's function check at the last commit, named where used.
 - The constraints source the sign-off tool's procedure for the mean clock
   arrival, so the chip must have it wherever it reads them
   (`doc/integration.rst`).
+- The ring clock mux's `clk_core` input arrives 13.2 ps after its target
+  at the tree stage of `release-1` (308.7 against 295.5 ps). Shift-mode
+  hold repair absorbs it, and the sign-off's shift timing passes.
 - The bench from random power-up states runs eight starts per run; a fault
   that shows only in a run with more starts could still pass it.
 

@@ -12,6 +12,8 @@ include mk/handoff.mk
 # MODEL CHECKS
 include mk/model.mk
 
+include mk/rates.mk
+
 # FLOORPLAN RULES
 floorplan-rules: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \

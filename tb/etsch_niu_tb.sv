@@ -477,6 +477,7 @@ module etsch_niu_tb;
   // RATE WINDOW
   real rate_a;
   real rate_b;
+  bit  rate_window;   // read by the read-rate probe
 
   task automatic measure_rates(int window);
     longint a_edges0, a_beats0, b_edges0, b_beats0;
@@ -484,7 +485,9 @@ module etsch_niu_tb;
     a_beats0 = master_a.r_beats;
     b_edges0 = master_b.edges;
     b_beats0 = master_b.r_beats;
+    rate_window = 1;
     wait_cycles(window);
+    rate_window = 0;
     rate_a = 100.0 * real'(master_a.r_beats - a_beats0) / real'(master_a.edges - a_edges0);
     rate_b = 100.0 * real'(master_b.r_beats - b_beats0) / real'(master_b.edges - b_edges0);
   endtask

@@ -165,6 +165,8 @@ module niu_admission #(
     .alloc_ptr      (a_alloc_ptr),
     .free_run       (a_run),
     .free_bonus     (a_bonus),
+    .want_valid     (a_ar_valid),
+    .want_count_m1  ({1'b0, a_ar_len[7:1]}),
     .free_valid     (a_chunk_free_valid),
     .free_chunk     (a_chunk_free)
   );
@@ -179,12 +181,14 @@ module niu_admission #(
     .alloc_ptr      (b_alloc_ptr),
     .free_run       (b_run),
     .free_bonus     (b_bonus),
+    .want_valid     (b_ar_valid),
+    .want_count_m1  ({1'b0, b_ar_len[7:1]}),
     .free_valid     (b_chunk_free_valid),
     .free_chunk     (b_chunk_free)
   );
 
   // A read of len + 1 beats needs len / 2 + 1 chunks. The chunk that the
-  // reclaim pointer passes in this cycle already counts.
+  // scan passes in this cycle already counts.
   assign a_chunks_ok = a_bonus ? ({3'b000, a_ar_len[7:1]} <= a_run) : ({3'b000, a_ar_len[7:1]} < a_run);
   assign b_chunks_ok = b_bonus ? ({1'b0, b_ar_len[7:1]} <= b_run) : ({1'b0, b_ar_len[7:1]} < b_run);
 

@@ -192,12 +192,15 @@ Latencies are in core cycles (952 ps).
 Recycling budget
 ~~~~~~~~~~~~~~~~
 
-Every reserved resource (entry, port A chunk, port B chunk) can be used again 11 cycles plus the NoC round trip plus its read's wait for room in the R queue after its grant:
+Every reserved resource (entry, port A chunk, port B chunk) is held from its grant until its read has been read out of the buffer, and can be used again one cycle later:
 
 - grant to NoC request register: at most 2 cycles
-- NoC response register to the last buffer read: at most 8 cycles, when the R queue has room
-- the read's wait in the R queue: a beat is read out of the buffer only when the port's R queue has room for it
+- the NoC round trip
+- the wait for release: a read is read out only after every earlier read of its ID (AXI order), and only while the port's R queue has room
+- NoC response register to the last buffer read: at most 8 cycles when nothing waits
 - free to the next grant's check: 1 cycle
+
+With neither wait, this is 11 cycles plus the round trip.
 
 The round trip is counted from the request register to the response register at the NoC ports.
 At full rate on single-beat reads, port A takes 0.5 grants a cycle and port B 0.25, 0.75 in all.
@@ -224,7 +227,8 @@ A read that returns while the queue is full then waits up to the queue's depth o
      - 64
 
 Entries are taken anywhere in their class, and since release 1.1 chunks are taken by next fit (`Response buffers and B slots`_), so both are bound by the number in use and not by the age of the oldest.
-At a grant rate g, a class of Q entries or chunks is enough while the mean of 11 + round trip + R-queue wait stays within ``Q / g``, so the mean of round trip plus wait may reach ``Q / g - 11`` cycles.
+At a grant rate g, a class of Q entries or chunks holds on average g times the mean hold, so the mean of round trip plus waits must stay below ``Q / g - 11`` cycles.
+That is necessary but not enough, because admission stalls at the peaks, so a class is judged by the peak number in use.
 
 - Port A reads: 256 entries / 0.5 - 11 = 501 cycles; 512 chunks / 0.5 - 11 = 1,013 cycles.
 - Port B reads: 128 entries / 0.25 - 11 = 501 cycles; 128 chunks / 0.25 - 11 = 501 cycles.
@@ -233,10 +237,11 @@ At a grant rate g, a class of Q entries or chunks is enough while the mean of 11
 A fixed round trip of 500 cycles has no R-queue wait and needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again about one cycle after it is freed.
 Port B's single macro can hold a release read one cycle behind a response write.
 If it does so for every read, port B's chunks and entries come back one cycle later, 0.25 x 512 = 128 of 128, and port B still carries 500 cycles.
-The workload's round trips, drawn from 100 to 500 cycles (mean 300), need 0.25 x (311 + W) chunks on port B, where W is the mean R-queue wait of at most 64 cycles: 78 to 94 of 128.
+The workload's round trips are drawn from 100 to 500 cycles (mean 300) over 16 IDs, so a read also waits behind earlier reads of its ID, which can add most of a round trip.
+Over the twelve workload seeds port B holds 94 to 97 chunks on average and 108 to 115 at the peak, and port A 204 to 210 and 208 to 214 of 512 (run record "Read rates over twelve seeds").
 Every figure is at least the 500 cycles that the requirements ask for.
 
-Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its wait had to stay within 501 cycles, and a 500-cycle round trip followed by a wait of up to 64 cycles broke that.
+Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its waits had to stay within 501 cycles, and a 500-cycle round trip followed by a wait in a full R queue broke that.
 Port B's admission then stalled with 76 to 107 of 128 chunks in use and its workload read rate was 98.40 to 99.52% over twelve seeds (run record "Port B read rate in the workload").
 
 The quotas set the figure at other sizes as follows.
@@ -374,6 +379,7 @@ Response buffers and B slots
 - The free run is the number of free chunks from the allocation pointer up to the first busy one.
   A scan pointer extends it over free chunks, one chunk a cycle, twice the rate at which port A can free them.
   The chunk that the scan passes in a cycle already counts in that cycle's check, and so does a chunk freed in the cycle before at the scan pointer.
+  Both come from a flag registered a cycle ahead, so no bitmap read enters the admission loop.
   The free-list check compares the needed count with the free run.
   When the run covers the whole ring, the scan stops at the allocation pointer.
 - Next fit.
@@ -381,21 +387,24 @@ Response buffers and B slots
   If the look-ahead reaches the allocation pointer without finding one, it starts again behind the scan.
   If the busy chunk is freed first, the scan takes it and goes on, and the look-ahead is dropped until the scan meets the next busy chunk.
   The look-ahead thus starts as soon as the scan stops, while the run may still feed grants.
-  Only when the read at the head of the port's read queue needs more chunks than the run holds, and the look-ahead has found a free chunk, does the allocation pointer jump there, with the scan.
+  Only when the read at the head of the port's read queue needs more chunks than the run holds, counting the chunk that the scan passes in the cycle, and the look-ahead has found a free chunk, does the allocation pointer jump there, with the scan.
+  The jump is taken in the cycle in which the look-ahead finds the chunk, or later once the run is too short.
+  A jump and a grant of its port therefore never fall in the same cycle.
   The run then starts again at that chunk, and the free chunks left behind are taken when the pointer next reaches them.
   A read that comes back late therefore holds only its own chunks, never the space allocated after it.
   The pointer never jumps past a busy chunk blindly: in the steady state of a fixed 500-cycle round trip on port B, the chunk at the pointer is freed about a cycle before it is needed, and a jump over it when it is a cycle late would send the scan over 127 busy chunks, about 128 cycles without a port B grant.
-- Granted chunks' bits are cleared one cycle after the grant, from a register that the grant writes with its first and last chunk, not inside the admission loop.
+- Granted chunks' bits are cleared one cycle after the grant, from a register that the grant writes with its first and last chunk and a valid flag that is set for that one cycle, not inside the admission loop.
   Until that clear, the scan or the look-ahead can meet a granted chunk only at the first chunk of that grant, and only when the run before the grant covered the whole ring or nearly so, or when the look-ahead reaches the allocation pointer.
-  Both therefore read the first chunk held in that register as busy, which is the wait for the clear.
+  Both therefore read the first chunk held in that register as busy while its valid flag is set, which is the wait for the clear.
   Otherwise a granted chunk would be counted free and granted again while its read is outstanding.
 - The scan and the look-ahead share one read of the bitmap, since the look-ahead runs only while the scan is stopped.
 - A long read at the head of its port's read queue holds back that port's later reads, so the port's reads drain and a run long enough for it forms.
   It waits at most for the reads admitted before it to be read out, plus two laps of the scan (1,024 cycles on port A, 256 on port B).
   At the NoC request port, its header leaves within 2 x chunks + 3 core cycles (1,027 on port A, 259 on port B) of the last R beat of those reads at the AXI port.
+  After a port reset, reads admitted before it give no R beat, and the bound counts from the later of that last R beat and 8 cycles after the NoC response register held the last beat of a discarded read.
 - The cost of a late response in the steady state of a fixed 500-cycle round trip on port B: a response d cycles late holds up only the grant that needs its chunk, by d cycles at most, so at most ``ceil(d/4) + 1`` port B AR edges are lost (2 for d = 1 or 4).
 - Port A's 512 chunks carry 1,013 cycles, so on port A the look-ahead seldom finds a use; port A's bank interleave (bank = chunk mod 4) holds across a jump, since a read's chunks stay consecutive.
-- A core reset sets every bit free, both pointers to chunk 0 and the run to the whole ring.
+- A core reset sets every bit free, the allocation and scan pointers to chunk 0, the run to the whole ring, and clears the scan's flag, the look-ahead and the grant register's valid flag.
 - A 256-beat read takes 128 chunks, a quarter of port A's space and all of port B's.
   A 256-beat port B read is therefore admitted only once port B's buffer is empty.
 - A write takes its B slot at the grant of its first packet and its entry is freed when its response moves into the B queue, but the slot is held until the response has left the port (the interface specification, AXI behaviour).

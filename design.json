@@ -92,7 +92,7 @@
       "+test=workload +seed=1",
       "+test=rt500 +seed=2",
       "+test=one_id,follow_wait,head_wait,write_head_wait +seed=3",
-      "+test=credit_write +seed=4",
+      "+test=credit_write,b_write_heads +seed=4",
       "+test=reset_core,reset_packet +seed=5",
       "+test=reset_ports,reset_w_edge +seed=6",
       "+test=reset_ring_div +seed=7",

@@ -608,6 +608,7 @@ module etsch_niu_tb;
         "exhaust": test_exhaust();
         "list_heads": test_list_heads();
         "mixed": test_mixed();
+        "b_write_heads": test_b_write_heads();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

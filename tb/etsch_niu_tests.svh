@@ -1622,3 +1622,92 @@
     master_a.rready_percent = 90;
     wait_drain(10000, "read lists with port B writes");
   endtask
+
+  // PORT B WRITE HEAD SETS
+  // Every entry but a chain of port B writes on one ID holds a complete
+  // follower behind a held list head. The chain's responses are released
+  // one at a time, so each successor is still incomplete when its
+  // predecessor leaves, and the port B write engine makes it a list head.
+  // A head set that reached another entry would release a follower ahead of
+  // its list head, which the scoreboard rejects. The chain is granted alone,
+  // after 13 more followers in each round, so that its writes take entries
+  // of consecutive groups one row further on.
+  localparam int HEAD_SET_ROUNDS = 32;
+
+  task automatic test_b_write_heads();
+    axi_txn blockers[$];
+    axi_txn followers[$];
+    axi_txn chain[$];
+    bit     head_set[512];
+    int     read_a;
+    int     read_b;
+    int     write_a;
+    int     write_b;
+    int     lead;
+    int     covered;
+
+    set_round_trip(8, 16, 1, 0);
+    noc.credit_delay = 4;
+    wait_admission_open();
+    read_a = (quota_read_a < CHUNKS_A) ? quota_read_a : CHUNKS_A;
+    read_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
+    write_a = quota_write;
+    write_b = (quota_write < B_SLOTS_B) ? quota_write : B_SLOTS_B;
+    foreach (head_set[i]) head_set[i] = 0;
+
+    for (int round = 0; round < HEAD_SET_ROUNDS; round++) begin
+      noc.hold_responses = 1;
+      blockers.delete();
+      followers.delete();
+      chain.delete();
+
+      // list heads, then their followers mixed in the ratio of the quotas
+      blockers.push_back(single_read(PORT_A, 3));
+      blockers.push_back(make_txn(PORT_A, 1, 7, 40'h00_0160_0000, 0, 5, BURST_INCR));
+      blockers.push_back(single_read(PORT_B, 5));
+      foreach (blockers[i]) push(blockers[i]);
+      foreach (blockers[i]) wait_sent(blockers[i], 2000, "list head");
+      for (int i = 1; i < read_a; i++) begin
+        followers.push_back(single_read(PORT_A, 3));
+        if (i < read_b) followers.push_back(single_read(PORT_B, 5));
+        if (i < write_a) followers.push_back(make_txn(PORT_A, 1, 7, 40'h00_0160_0000 + 40'(i) * 32, 0, 5, BURST_INCR));
+      end
+
+      lead = (round * 13) % followers.size();
+      for (int i = 0; i < lead; i++) push(followers[i]);
+      for (int i = 0; i < lead; i++) wait_sent(followers[i], 4000, "follower");
+      for (int i = 0; i < write_b; i++) begin
+        chain.push_back(make_txn(PORT_B, 1, 9, 40'h00_0161_0000 + 40'(i) * 16, 0, 4, BURST_INCR));
+        push(chain[i]);
+      end
+      foreach (chain[i]) wait_sent(chain[i], 4000, "port B write chain");
+      for (int i = lead; i < followers.size(); i++) push(followers[i]);
+      foreach (followers[i]) wait_sent(followers[i], 4000, "follower");
+
+      foreach (followers[i])
+        if (!noc.release_response(followers[i].tag, 0, followers[i].write))
+          fail($sformatf("no held response for %s", followers[i].describe()));
+      wait_cycles(40);
+
+      foreach (chain[i]) begin
+        if (!noc.release_response(chain[i].tag, 0, 1)) fail($sformatf("no held response for %s", chain[i].describe()));
+        wait_write_done(chain[i], 2000, "port B write chain");
+        if (i > 0) head_set[chain[i].tag] = 1;
+      end
+      if (trace) begin
+        string tags = "";
+        foreach (chain[i]) tags = {tags, $sformatf(" %0d", chain[i].tag)};
+        note($sformatf("round %0d: port B write chain on entries%s", round, tags));
+      end
+
+      foreach (blockers[i])
+        if (!noc.release_response(blockers[i].tag, 0, blockers[i].write))
+          fail($sformatf("no held response for %s", blockers[i].describe()));
+      noc.hold_responses = 0;
+      wait_drain(6000, "port B write head sets");
+    end
+
+    covered = 0;
+    foreach (head_set[i]) covered += head_set[i];
+    note($sformatf("port B write successors made list heads on %0d of %0d entries", covered, entries));
+  endtask

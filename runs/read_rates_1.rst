@@ -137,7 +137,8 @@ Not checked
   seed. The seed 1 counts of stalled AR edges and cycles without chunks on
   port B differ by one from that record (30 and 169, against 31 and 170),
   which we put down to the edge of the window.
-- N1 and N3 of the change review ask for directed cases (a delayed port B
-  response at a fixed 500-cycle round trip, and an idle port B going to a
-  full-rate stream). Neither was written here.
+- The specification's bound on the port B AR edges lost to one late
+  response at a fixed 500-cycle round trip (Specification, Response buffers
+  and B slots) has no directed case here, and neither has a start from an
+  idle port B into a full-rate stream.
 - The layout, timing and sign-off of the next-fit RTL were not run here.

@@ -96,9 +96,31 @@ Patch                           Caught by
 ==============================  =================================================
 
 The unmutated RTL passed all 12 runs, in 44.4 s of run time together in
-that unoptimized build, against 21.5 s without the new test. The run
-``credit_write,b_write_heads`` alone took 11.4 s of it and now runs about
-75,000 core cycles.
+that unoptimized build on a loaded machine. The run
+``credit_write,b_write_heads`` took 11.4 s of it, and ``b_write_heads``
+alone runs 74,510 core cycles.
+
+Bench time
+----------
+
+``signoff run signoff/etsch_niu.toml --only design,bench`` on this branch
+passed (``bench 16 of 16 items passed, 267 s``) with the workload figures
+of the next-fit RTL (``bench_read_rate_a_pct=99.68 bench_read_rate_b_pct=99.6``).
+The 12 runs of that check's build, run again one at a time on the same
+loaded machine:
+
+======================================  ============  ==============
+Run                                     Core cycles   Processor time
+======================================  ============  ==============
+``credit_write,b_write_heads`` seed 4   79,951        6.7 s
+the other 11 runs                       296,735       21.5 s
+all 12                                  376,686       28.2 s
+======================================  ============  ==============
+
+The bench stays within its 12 runs and 40 seconds, and ``bench_max_cycles``
+rises from 58,733 to 79,951. The processor times are higher than those of
+the earlier record "Surviving mutants of the sign-off's mutants check"
+(12.5 s for all runs), which were taken with less load on the machine.
 
 Not run
 -------

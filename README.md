@@ -94,9 +94,10 @@ come from CI's function check at the last commit, named where used.
 - **Surviving mutants.** Survivor 94 (the group 8 mask of the port A write
   selector) moves a write response by at most two core cycles and stays
   within the 12-cycle bound, so neither `head_wait` nor `write_head_wait`
-  can catch it (`runs/write_head_wait_1.rst`). Survivor 31
-  (`u_tracker.head_set_entry_q[34]` stuck at 1, port B write engine) was
-  not analysed. The `write_turn` mutant is caught by `lookup_turns`, whose
+  can catch it, and the specification leaves the order among ready heads
+  free (`runs/write_head_wait_1.rst`, `runs/survivors_2.rst`). Survivor 31
+  (`u_tracker.head_set_entry_q[34]` stuck at 1, the head set of entry 197
+  from the port B write engine) is caught by `b_write_heads`. The `write_turn` mutant is caught by `lookup_turns`, whose
   bound check reaches into the RTL, so only `make mutant-kills` and
   `make bench-fourstate` see it, not the sign-off.
 - **`write_head_wait` on netlists.** The test joined the sign-off bench

@@ -58,7 +58,7 @@ module niu_chunk_alloc #(
   assign run_kept  = free_run + (CW+1)'(scan_ready);
   assign full      = run_kept == (CW+1)'(CHUNKS);
   assign short_run = want_valid && ((CW+1)'(want_count_m1) >= run_kept);
-  assign jump      = short_run && (found || (searching && !lapped && read_ok));
+  assign jump      = short_run && (found || (searching && !lapped && read_free));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

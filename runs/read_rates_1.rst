@@ -27,8 +27,10 @@ counts in the testbench's rate window (10,000 core cycles, 5,000
 The script fails unless the probe's beats and edges give the same rate as
 the FIGURE lines, and unless every rate meets its goal. ``READ_RATE_RTL``
 pointed the before run at a copy of the RTL of commit ``aee8595`` outside
-the repository. The after run is the RTL of commit ``d37d197`` merged into
-this branch. Both used the same testbench.
+the repository. The after run is the RTL of commit ``7ca3f62`` merged into
+this branch. Both used the same testbench. The first next-fit commit
+(``d37d197``) gave the same rates and misses on every seed, and only seed
+2's port B AR edges held for chunks differed (3 instead of 4).
 
 Results
 -------
@@ -40,7 +42,7 @@ Seed  Port A        Port B        Missed A    Missed B    AR held B
       before/after  before/after  b/a         b/a         b/a
 ====  ============  ============  ==========  ==========  ==========
 1     99.64 99.68   98.80 99.60   18 16       30 10       23 3
-2     99.86 99.82   99.28 99.28   7 9         18 18       15 3
+2     99.86 99.82   99.28 99.28   7 9         18 18       15 4
 3     99.82 99.92   99.36 99.48   9 4         16 13       6 1
 4     99.88 99.82   99.44 99.64   6 9         14 9        11 0
 5     99.76 99.80   99.24 99.68   12 10       19 8        12 2
@@ -55,10 +57,10 @@ Seed  Port A        Port B        Missed A    Missed B    AR held B
 
 Port A had no AR edge held for chunks in any run, before or after. Port
 B's stalled AR edges fell from 11 to 39 per seed to 2 to 11, and those held
-for chunks from 6 to 29 to 0 to 3. Every seed now meets the 99% goal on
+for chunks from 6 to 29 to 0 to 4. Every seed now meets the 99% goal on
 both ports: port A 99.68 to 99.92% and port B 99.28 to 99.96%.
 
-The cycles without chunks on port B rose from 90 to 230 per seed to 681 to
+The cycles without chunks on port B rose from 90 to 230 per seed to 682 to
 1,315. With next fit the run at the allocation pointer is often empty
 while the look-ahead searches, and the pointer jumps only when the head
 read needs more than the run holds, so the check is low for a cycle or two

@@ -61,11 +61,11 @@ for chunks from 6 to 29 to 0 to 4. Every seed now meets the 99% goal on
 both ports: port A 99.68 to 99.92% and port B 99.28 to 99.96%.
 
 The cycles without chunks on port B rose from 90 to 230 per seed to 682 to
-1,315. With next fit the run at the allocation pointer is often empty
-while the look-ahead searches, and the pointer jumps only when the head
-read needs more than the run holds, so the check is low for a cycle or two
-before most jumps. These short waits fall between port edges or are taken
-up by the AR queue, and few of them hold an AR edge.
+1,315. We did not trace these cycles. Next fit lets the run at the
+allocation pointer be empty while the look-ahead searches, and the pointer
+jumps only once the head read needs more than the run holds, so the check
+can be low for some cycles before a jump. Few of these cycles fall on a
+port B edge with ``arready`` low, as the held AR edges show.
 
 The fixed 500-cycle run gave the same figures before and after:
 

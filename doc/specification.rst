@@ -238,7 +238,7 @@ A fixed round trip of 500 cycles has no R-queue wait and needs 0.25 x 511 = 127.
 Port B's single macro can hold a release read one cycle behind a response write.
 If it does so for every read, port B's chunks and entries come back one cycle later, 0.25 x 512 = 128 of 128, and port B still carries 500 cycles.
 The workload's round trips are drawn from 100 to 500 cycles (mean 300) over 16 IDs, so a read also waits behind earlier reads of its ID, which can add most of a round trip.
-Over the twelve workload seeds port B holds 94 to 97 chunks on average and 108 to 115 at the peak, and port A 204 to 210 and 208 to 214 of 512 (run record "Read rates over twelve seeds").
+Over the twelve workload seeds port B holds 94 to 97 chunks on average and 108 to 115 at the peak, and port A 204 to 210 and 208 to 215 of 512 (run record "Read rates with next-fit chunk allocation").
 Every figure is at least the 500 cycles that the requirements ask for.
 
 Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its waits had to stay within 501 cycles, and a 500-cycle round trip followed by a wait in a full R queue broke that.

@@ -79,6 +79,37 @@ port A AR edges stalled    23      23
 AR edges held for chunks   0       0
 =========================  ======  ======
 
+Chunks in use
+-------------
+
+The probe also counts each port's chunks from grant to free and gives
+their mean and peak over the window (``make read-rates`` at commit
+``7ca3f62`` with the count added). These are the figures that the
+recycling budget judges (Specification, Recycling budget).
+
+====  ==============  ==============
+Seed  Port A of 512   Port B of 128
+      mean / peak     mean / peak
+====  ==============  ==============
+1     206.1 / 211     94.9 / 109
+2     208.7 / 214     96.2 / 115
+3     209.2 / 212     96.0 / 111
+4     205.4 / 211     95.6 / 111
+5     206.3 / 211     94.8 / 108
+6     209.7 / 214     94.1 / 109
+7     207.4 / 211     94.4 / 109
+8     204.3 / 209     95.0 / 109
+9     205.1 / 215     94.8 / 108
+10    204.6 / 208     94.9 / 109
+11    205.4 / 209     96.1 / 108
+12    206.6 / 214     96.8 / 111
+====  ==============  ==============
+
+The fixed 500-cycle run holds 254.4 of port A's chunks on average (peak
+256) and 127.0 of port B's (peak 127). Port B's workload peak of 115 leaves
+13 chunks, so its remaining stalls come from where the free chunks lie, not
+from their number.
+
 Port A's missed edges
 ---------------------
 

@@ -80,6 +80,10 @@ def parse(plusargs, text):
         keys = ("edges", "beats", "missed", "ar_stalled", "ar_held", "cycles_held")
         row["ports"].setdefault(match.group(1), {}).update(
             {key: int(value) for key, value in zip(keys, match.groups()[1:])})
+    for match in re.finditer(r"^RATE PROBE port (\w) chunks_mean (\S+) chunks_peak (\d+)$", text, re.M):
+        port = row["ports"].setdefault(match.group(1), {})
+        port["chunks_mean"] = float(match.group(2))
+        port["chunks_peak"] = int(match.group(3))
     for match in re.finditer(r"^RATE PROBE port (\w) misses no_head (\d+) backlog (\d+) ages(.*)$", text, re.M):
         port = row["ports"].setdefault(match.group(1), {})
         port["no_head"] = int(match.group(2))
@@ -123,7 +127,8 @@ def table(rows, rate_figures):
         lat, ratio = LATENCY[port], RATIO[port]
         header += ["%s rate" % port, "%s missed" % port, "%s no head" % port, "%s 0-%d" % (port, lat - 1),
                    "%s %d-%d" % (port, lat, lat + ratio - 1), "%s %d+" % (port, lat + ratio),
-                   "%s backlog" % port, "%s AR stalled" % port, "%s AR held" % port, "%s cycles held" % port]
+                   "%s backlog" % port, "%s AR stalled" % port, "%s AR held" % port, "%s cycles held" % port,
+                   "%s chunks mean" % port, "%s chunks peak" % port]
     lines = [header]
     for row in rows:
         line = [row["run"]]
@@ -133,6 +138,7 @@ def table(rows, rate_figures):
             line += ["%.2f" % rate if rate is not None else "-", str(counts.get("missed", "-"))]
             line += [str(value) for value in classes(port, counts)]
             line += [str(counts.get(key, "-")) for key in ("backlog", "ar_stalled", "ar_held", "cycles_held")]
+            line += ["%.1f" % counts["chunks_mean"] if "chunks_mean" in counts else "-", str(counts.get("chunks_peak", "-"))]
         lines.append(line)
     widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
     return "\n".join("  ".join(cell.rjust(width) for cell, width in zip(line, widths)) for line in lines)

@@ -21,6 +21,7 @@ module read_rate_probe #(
   // ADMISSION
   input logic [1:0] head_valid,    // a read waits at the head of the port's read queue
   input logic [1:0] chunks_ok,
+  input logic [1:0] chunk_free,    // a chunk of the port is freed in this cycle
 
   // GRANT REGISTER
   input logic       grant_new,
@@ -57,6 +58,10 @@ module read_rate_probe #(
   int no_head [2];
   int age_count [2][AGES];
   int backlog [2];                 // misses with two or more late heads
+  int chunks_used [2];             // granted and not yet freed
+  int chunks_peak [2];
+  longint chunks_sum [2];
+  int window_cycles;
 
   bit was_window = 0;
   bit trace;
@@ -70,6 +75,7 @@ module read_rate_probe #(
   end
 
   function automatic void clear_counts();
+    window_cycles = 0;
     for (int port = 0; port < 2; port++) begin
       edges[port] = 0;
       beats[port] = 0;
@@ -79,6 +85,8 @@ module read_rate_probe #(
       cycles_held[port] = 0;
       no_head[port] = 0;
       backlog[port] = 0;
+      chunks_peak[port] = 0;
+      chunks_sum[port] = 0;
       for (int age = 0; age < AGES; age++) age_count[port][age] = 0;
     end
   endfunction
@@ -121,6 +129,8 @@ module read_rate_probe #(
       end
       $display("RATE PROBE port %s edges %0d beats %0d missed %0d ar_stalled %0d ar_held_chunks %0d cycles_without_chunks %0d",
                name[port], edges[port], beats[port], missed[port], ar_stalled[port], ar_held[port], cycles_held[port]);
+      $display("RATE PROBE port %s chunks_mean %0.1f chunks_peak %0d", name[port],
+               real'(chunks_sum[port]) / real'(window_cycles), chunks_peak[port]);
       $display("RATE PROBE port %s misses no_head %0d backlog %0d ages%s", name[port], no_head[port], backlog[port], ages);
     end
   endfunction
@@ -147,6 +157,17 @@ module read_rate_probe #(
         beats_due[rsp_tag]--;
         if (beats_due[rsp_tag] == 0) returned[rsp_tag] = cycle;
       end
+
+      // chunks in use
+      if (grant_new && !grant_write) chunks_used[grant_port] += int'(grant_len[7:1]) + 1;
+      for (int port = 0; port < 2; port++) begin
+        if (chunk_free[port]) chunks_used[port]--;
+        if (window) begin
+          chunks_sum[port] += chunks_used[port];
+          if (chunks_used[port] > chunks_peak[port]) chunks_peak[port] = chunks_used[port];
+        end
+      end
+      if (window) window_cycles++;
 
       for (int port = 0; port < 2; port++) begin
         if (window && head_valid[port] && !chunks_ok[port]) cycles_held[port]++;
@@ -201,6 +222,7 @@ bind etsch_niu read_rate_probe #(
   .rid_b       (pb_rid),
   .head_valid  ({u_admission.b_ar_valid, u_admission.a_ar_valid}),
   .chunks_ok   ({u_admission.b_chunks_ok, u_admission.a_chunks_ok}),
+  .chunk_free  ({u_admission.b_chunk_free_valid, u_admission.a_chunk_free_valid}),
   .grant_new   (u_admission.gr_new),
   .grant_write (u_admission.gr_write),
   .grant_port  (u_admission.gr_port),

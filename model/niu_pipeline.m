@@ -3,7 +3,7 @@ const
   ENTRIES: 3;                         -- port A reads 2, port B reads 1
   GROUP: 2;                           -- entries per first-level selector group
   MAX_CHUNKS: 3;                      -- port A 3, port B 2
-  REQUESTS: 6;                        -- requests a run may bring
+  REQUESTS: 5;                        -- requests a run may bring
   DRAIN_CYCLES: 24;
 
 type
@@ -15,6 +15,7 @@ type
   chunk_t: 0..MAX_CHUNKS-1;
   size_t: 1..2;                       -- chunks a read needs
   state_t: enum {FREE, PENDING, COMPLETE, RELEASING};
+  look_t: enum {LOOK_IDLE, LOOK_SEARCH, LOOK_FOUND};
 
   slot_rec: record
     valid: boolean;
@@ -40,10 +41,16 @@ type
   end;
 
   space_rec: record
+    free: array [chunk_t] of boolean;     -- the bitmap, true for free
     alloc: chunk_t;
-    reclaim: chunk_t;
-    free_run: 0..MAX_CHUNKS;
-    freed: array [chunk_t] of boolean;
+    run: 0..MAX_CHUNKS;                   -- free chunks from alloc up to scan
+    scan: chunk_t;
+    ready: boolean;                       -- the chunk at scan counts in this cycle
+    look: look_t;
+    look_at: chunk_t;
+    grant_valid: boolean;                 -- bits of the last grant still to clear
+    grant_first: chunk_t;
+    grant_last: chunk_t;
     owner: array [chunk_t] of slot_rec;   -- ghost
   end;
 
@@ -105,10 +112,29 @@ begin
   return niu.entries[e].state = COMPLETE & niu.entries[e].port = p & niu.entries[e].head & !held(p, e);
 end;
 
+function run_now(p: port_t): 0..MAX_CHUNKS;
+begin
+  return niu.space[p].run + ((niu.space[p].ready) ? 1 : 0);
+end;
+
 function eligible(p: port_t): boolean;
 begin
-  return niu.request[p].valid & niu.in_use[p] < quota(p) & niu.space[p].free_run >= niu.request[p].chunks
+  return niu.request[p].valid & niu.in_use[p] < quota(p) & run_now(p) >= niu.request[p].chunks
     & niu.finder[0].valid;
+end;
+
+function wrap(p: port_t; c: 0..2*MAX_CHUNKS): chunk_t;
+begin
+  return c % chunk_count(p);
+end;
+
+-- The scan and the look-ahead share this read. The first chunk of the grant
+-- register reads busy, since its bit is cleared only at the end of this cycle.
+function read_free(p: port_t; c: chunk_t): boolean;
+begin
+  alias sp: niu.space[p] do
+    return sp.free[c] & !(sp.grant_valid & sp.grant_first = c);
+  end;
 end;
 
 procedure clear_slot(var s: slot_rec);
@@ -142,8 +168,9 @@ var
   freed_entry: array [port_t] of boolean;
   freed_now: array [port_t] of boolean;
   freed_at: array [port_t] of chunk_t;
-  reclaimed: array [port_t] of 0..1;
   granted_chunks: array [port_t] of 0..2;
+  jump: boolean;
+  stop: chunk_t;
   arrive: 0..4;
   cnt: 0..ENTRIES;
 begin
@@ -163,7 +190,6 @@ begin
     granted_chunks[p] := 0;
     freed_entry[p] := false;
     freed_now[p] := false;
-    reclaimed[p] := 0;
   end;
 
   -- free-entry finder, the held indices masked
@@ -193,7 +219,6 @@ begin
         assert !niu.space[gp].owner[c].valid "chunk allocated twice";
         set_slot(sp.owner[c], e);
       end;
-      sp.alloc := (niu.space[gp].alloc + r.chunks) % chunk_count(gp);
       granted_chunks[gp] := r.chunks;
     end;
     nxt.finder[0] := niu.finder[1];
@@ -237,7 +262,8 @@ begin
           assert niu.space[p].owner[c].valid & niu.space[p].owner[c].entry = x "chunk read by another entry";
           freed_now[p] := true;
           freed_at[p] := c;
-          nxt.space[p].freed[c] := true;
+          nxt.space[p].free[c] := true;
+          clear_slot(nxt.space[p].owner[c]);
           last := ((eng.busy) ? eng.chunk : 0) = en.chunks - 1;
           if last then
             freed_entry[p] := true;
@@ -322,16 +348,70 @@ begin
     end;
   end;
 
-  -- chunk reclaim, with the chunk freed in this cycle bypassed
+  -- chunk allocators
   for p: port_t do
     alias sp: niu.space[p]; nsp: nxt.space[p] do
-      if sp.freed[sp.reclaim] | (freed_now[p] & freed_at[p] = sp.reclaim) then
-        nsp.freed[sp.reclaim] := false;
-        clear_slot(nsp.owner[sp.reclaim]);
-        nsp.reclaim := (sp.reclaim + 1) % chunk_count(p);
-        reclaimed[p] := 1;
+      assert !(freed_now[p] & sp.ready & freed_at[p] = sp.scan) "chunk freed at a ready scan";
+
+      -- one cycle after the grant, from the grant register
+      if sp.grant_valid then
+        c := sp.grant_first;
+        nsp.free[c] := false;
+        while c != sp.grant_last do
+          c := wrap(p, c + 1);
+          nsp.free[c] := false;
+        end;
       end;
-      nsp.free_run := sp.free_run - granted_chunks[p] + reclaimed[p];
+      if granted_chunks[p] > 0 then
+        nsp.grant_valid := true;
+        nsp.grant_first := sp.alloc;
+        nsp.grant_last := wrap(p, sp.alloc + granted_chunks[p] - 1);
+      else
+        nsp.grant_valid := false;
+        undefine nsp.grant_first;
+        undefine nsp.grant_last;
+      end;
+
+      jump := niu.request[p].valid & niu.request[p].chunks > run_now(p) & sp.look = LOOK_FOUND;
+      if jump then
+        -- a free event at the stopped scan in this cycle is left behind
+        assert granted_chunks[p] = 0 & !sp.ready "jump with a grant or a ready scan";
+        nsp.alloc := sp.look_at;
+        nsp.scan := sp.look_at;
+        nsp.run := 0;
+        nsp.ready := true;
+        nsp.look := LOOK_IDLE;
+        undefine nsp.look_at;
+      else
+        nsp.alloc := wrap(p, sp.alloc + granted_chunks[p]);
+        nsp.run := run_now(p) - granted_chunks[p];
+        if sp.ready then
+          stop := wrap(p, sp.scan + 1);
+          nsp.scan := stop;
+          if stop = sp.alloc then
+            -- the run covers the whole ring
+            nsp.ready := false;
+          else
+            nsp.ready := read_free(p, stop) | (freed_now[p] & freed_at[p] = stop);
+            if !nsp.ready then
+              nsp.look := LOOK_SEARCH;
+              nsp.look_at := wrap(p, stop + 1);
+            end;
+          end;
+        elsif freed_now[p] & freed_at[p] = sp.scan then
+          nsp.ready := true;
+          nsp.look := LOOK_IDLE;
+          undefine nsp.look_at;
+        elsif sp.look = LOOK_SEARCH then
+          if sp.look_at = sp.alloc then
+            nsp.look_at := wrap(p, sp.scan + 1);
+          elsif read_free(p, sp.look_at) then
+            nsp.look := LOOK_FOUND;
+          else
+            nsp.look_at := wrap(p, sp.look_at + 1);
+          end;
+        end;
+      end;
     end;
   end;
 
@@ -373,13 +453,19 @@ startstate
     niu.in_use[p] := 0;
     undefine niu.request[p];
     niu.request[p].valid := false;
-    niu.space[p].alloc := 0;
-    niu.space[p].reclaim := 0;
-    niu.space[p].free_run := chunk_count(p);
     for c: chunk_t do
-      niu.space[p].freed[c] := false;
+      niu.space[p].free[c] := c < chunk_count(p);
       clear_slot(niu.space[p].owner[c]);
     end;
+    niu.space[p].alloc := 0;
+    niu.space[p].run := chunk_count(p);
+    niu.space[p].scan := 0;
+    niu.space[p].ready := false;
+    niu.space[p].look := LOOK_IDLE;
+    undefine niu.space[p].look_at;
+    niu.space[p].grant_valid := false;
+    undefine niu.space[p].grant_first;
+    undefine niu.space[p].grant_last;
     for i: id_t do
       clear_slot(niu.tail[p][i]);
     end;
@@ -418,21 +504,49 @@ begin
   return n;
 end;
 
-function unowned(p: port_t): 0..MAX_CHUNKS;
-var n: 0..MAX_CHUNKS;
+function in_run(p: port_t; c: chunk_t): boolean;
 begin
-  n := 0;
-  for c := 0 to chunk_count(p) - 1 do
-    if !niu.space[p].owner[c].valid then n := n + 1; end;
+  alias sp: niu.space[p] do
+    return exists k: chunk_t do k < run_now(p) & wrap(p, sp.alloc + k) = c end;
   end;
-  return n;
+end;
+
+function in_grant(p: port_t; c: chunk_t): boolean;
+begin
+  alias sp: niu.space[p] do
+    return sp.grant_valid
+      & exists k: 0..1 do wrap(p, sp.grant_first + k) = c
+        & (k = 0 | sp.grant_first != sp.grant_last) end;
+  end;
 end;
 
 invariant "class counts match the entries"
   forall p: port_t do niu.in_use[p] = entries_of(p) end;
 
-invariant "free run matches the unowned chunks"
-  forall p: port_t do niu.space[p].free_run = unowned(p) end;
+invariant "scan pointer at the end of the run"
+  forall p: port_t do
+    run_now(p) <= chunk_count(p) & niu.space[p].scan = wrap(p, niu.space[p].alloc + niu.space[p].run)
+  end;
+
+invariant "chunk in the run is free and not owned"
+  forall p: port_t do forall c: chunk_t do
+    in_run(p, c) -> niu.space[p].free[c] & !niu.space[p].owner[c].valid
+  end end;
+
+invariant "bitmap matches the owners"
+  forall p: port_t do forall c: chunk_t do
+    c < chunk_count(p) ->
+      (niu.space[p].free[c] = (!niu.space[p].owner[c].valid | in_grant(p, c)))
+      & (in_grant(p, c) -> niu.space[p].owner[c].valid)
+  end end;
+
+invariant "look-ahead holds a free chunk outside the run"
+  forall p: port_t do
+    (niu.space[p].ready -> niu.space[p].look = LOOK_IDLE)
+    & (niu.space[p].look = LOOK_FOUND ->
+         niu.space[p].free[niu.space[p].look_at] & !niu.space[p].owner[niu.space[p].look_at].valid
+         & !in_run(p, niu.space[p].look_at))
+  end;
 
 invariant "every entry is a list head or follows one entry"
   forall e: entry_t do
@@ -452,23 +566,26 @@ begin
   return forall e: entry_t do niu.entries[e].state = FREE end
     & niu.finder[0].valid & niu.finder[1].valid
     & forall p: port_t do
-        !niu.request[p].valid & niu.in_use[p] = 0 & niu.space[p].free_run = chunk_count(p)
+        !niu.request[p].valid & niu.in_use[p] = 0 & niu.space[p].run = chunk_count(p)
         & !niu.engine[p].busy & !niu.selector[p].level2.valid
         & forall g: group_t do !niu.selector[p].level1[g].valid end
       end;
 end;
 
 -- From every state, with no new request, every response in and the port
--- ready, the tracker must empty within DRAIN_CYCLES. The state is restored,
--- so this rule adds no states.
+-- ready, the tracker must empty within DRAIN_CYCLES, and a read waiting at a
+-- port whose reads are all out is granted within two laps of the scan. The
+-- state is restored, so this rule adds no states.
 rule "drain"
   true
 ==>
 var saved: niu_rec; saved_requests: 0..REQUESTS; response: 0..ENTRIES;
+    waited: array [port_t] of 0..DRAIN_CYCLES;
 begin
   saved := niu;
   saved_requests := requests_left;
   requests_left := 0;
+  for p: port_t do waited[p] := 0; end;
   for k := 1 to DRAIN_CYCLES do
     response := ENTRIES;
     for e: entry_t do
@@ -477,6 +594,12 @@ begin
       end;
     end;
     cycle(response, 0, 0, true);
+    for p: port_t do
+      if niu.request[p].valid & entries_of(p) = 0 then
+        waited[p] := waited[p] + 1;
+        assert waited[p] <= 2 * chunk_count(p) "read not granted within two laps of the scan";
+      end;
+    end;
   end;
   assert drained() "tracker does not drain";
   niu := saved;

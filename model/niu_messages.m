@@ -89,10 +89,8 @@ type
     b_slots: 0..B_SLOTS;
 
     -- response space
+    free: array [chunk_t] of boolean;
     alloc: chunk_t;
-    reclaim: chunk_t;
-    free_run: 0..MAX_CHUNKS;
-    freed: array [chunk_t] of boolean;
     owner: array [chunk_t] of pointer_rec;
 
     -- lists and class counts
@@ -148,6 +146,26 @@ begin
   return (beats + 1) / 2;
 end;
 
+-- chunks from the allocation pointer, around the ring
+function offset(p: port_t; c: chunk_t): chunk_t;
+begin
+  return (c + chunk_count(p) - ports[p].alloc) % chunk_count(p);
+end;
+
+-- The scan is taken as done, so the run is every free chunk from the
+-- allocation pointer up to the first busy one.
+function free_run(p: port_t): 0..MAX_CHUNKS;
+var n: 0..MAX_CHUNKS;
+begin
+  n := 0;
+  for k := 0 to chunk_count(p) - 1 do
+    if n = k & ports[p].free[(ports[p].alloc + k) % chunk_count(p)] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- ADMISSION CHECK
 function waiting(s: source_t): boolean;
 begin
@@ -172,7 +190,7 @@ begin
   p := source_port(s);
   alias pr: ports[p] do
     if source_dir(s) = READ then
-      return pr.in_use[READ] < quota(p, READ) & pr.free_run >= chunks_for(pr.ar_beats);
+      return pr.in_use[READ] < quota(p, READ) & free_run(p) >= chunks_for(pr.ar_beats);
     end;
     if pr.aw_sent > 0 then return true; end;
     return pr.in_use[WRITE] < quota(p, WRITE) & pr.b_slots > 0;
@@ -255,30 +273,27 @@ begin
     en.chunks := n;
     for k := 0 to n - 1 do
       c := (pr.alloc + k) % chunk_count(p);
-      assert !pr.owner[c].valid "chunk owned twice";
+      assert pr.free[c] & !pr.owner[c].valid "chunk owned twice";
+      pr.free[c] := false;
       pr.owner[c].valid := true;
       pr.owner[c].entry := e;
     end;
     pr.alloc := (pr.alloc + n) % chunk_count(p);
-    pr.free_run := pr.free_run - n;
   end;
 end;
 
--- Frees come out of order. The reclaim pointer is advanced here at once, so
--- its lag is left to the pipeline model.
+-- Frees come out of order, and a freed chunk is in the run at once. The scan's
+-- lag is left to the pipeline model.
 procedure free_entry(e: entry_t);
+var c: chunk_t;
 begin
   alias en: entries[e]; pr: ports[en.port]; t: ports[en.port].tail[en.dir][en.id] do
     if en.dir = READ then
       for k := 0 to en.chunks - 1 do
-        pr.freed[(en.first_chunk + k) % chunk_count(en.port)] := true;
-      end;
-      while pr.freed[pr.reclaim] do
-        pr.freed[pr.reclaim] := false;
-        undefine pr.owner[pr.reclaim];
-        pr.owner[pr.reclaim].valid := false;
-        pr.reclaim := (pr.reclaim + 1) % chunk_count(en.port);
-        pr.free_run := pr.free_run + 1;
+        c := (en.first_chunk + k) % chunk_count(en.port);
+        pr.free[c] := true;
+        undefine pr.owner[c];
+        pr.owner[c].valid := false;
       end;
     end;
     if t.valid & t.entry = e then
@@ -479,6 +494,19 @@ begin
   packet_sent(source_port(s));
 end;
 
+-- Next fit. The look-ahead may have found any free chunk past the first busy
+-- one, since chunks are freed while it searches.
+ruleset p: port_t; c: chunk_t do
+  rule "allocation pointer jumps"
+    c < chunk_count(p) & ports[p].ar_valid & ports[p].active
+    & chunks_for(ports[p].ar_beats) > free_run(p)
+    & ports[p].free[c] & offset(p, c) > free_run(p)
+  ==>
+  begin
+    ports[p].alloc := c;
+  end;
+end;
+
 -- NOC
 rule "credit returns"
   credits_out > 0
@@ -621,10 +649,8 @@ begin
     pr.aw_valid := false;
     pr.b_slots := B_SLOTS;
     pr.alloc := 0;
-    pr.reclaim := 0;
-    pr.free_run := chunk_count(p);
     for c: chunk_t do
-      pr.freed[c] := false;
+      pr.free[c] := c < chunk_count(p);
       undefine pr.owner[c];
       pr.owner[c].valid := false;
     end;
@@ -776,6 +802,11 @@ invariant "free entry has no request in the NoC"
     entries[e].state = FREE -> forall k: packet_t do !flight[e][CURRENT][k].valid end
   end;
 
+invariant "bitmap matches the owners"
+  forall p: port_t do forall c: chunk_t do
+    c < chunk_count(p) -> ports[p].free[c] = !ports[p].owner[c].valid
+  end end;
+
 invariant "class counts match the entries"
   forall p: port_t do forall d: dir_t do
     ports[p].in_use[d] = class_count(p, d)
@@ -800,7 +831,7 @@ begin
     & !(exists e: entry_t do exists g: generation_t do exists k: packet_t do flight[e][g][k].valid end end end)
     & forall p: port_t do
         ports[p].active
-        & (stall_r[p] | (ports[p].in_use[READ] = 0 & !ports[p].ar_valid & ports[p].free_run = chunk_count(p)
+        & (stall_r[p] | (ports[p].in_use[READ] = 0 & !ports[p].ar_valid & free_run(p) = chunk_count(p)
                          & !ports[p].r_queue.valid))
         & ports[p].in_use[WRITE] = 0 & !ports[p].aw_valid & ports[p].b_slots = B_SLOTS
       end;

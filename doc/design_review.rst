@@ -10,6 +10,7 @@ S4 needed a change of the RTL, S5 needed none, and S6 is met by the follower rul
 No fix relaxed a requirement.
 
 M1 to M5 are the counterexamples of the protocol models that needed a decision of their own (the credit hold and the closed admission in the quiet window are S2 and S3).
+M6 to M8 are the faults that the pipeline model shows in the next-fit chunk allocator when one of its rules is taken out.
 C1 is a change of the architecture made after the review, and it is reviewed in the same way.
 
 The last column names the testbench run (``+test=`` name) or the check that covers each case.
@@ -182,6 +183,28 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - An entry leaves the head-ready set when release takes it and stays out until it is freed.
      - ``bursts`` and ``mixed``: multi-beat reads of every burst type on few IDs, with every beat checked.
        Directed case ``model_reselect_during_release``.
+   * - M6
+     - Pipeline model, next-fit allocator with the grant register's first chunk read as free by the look-ahead.
+       A 1-chunk read is granted at the last free chunk before the allocation pointer, and in the next cycle the look-ahead, stepping past the busy chunk where the scan stopped, reads that chunk before its bit is cleared and holds it as free.
+       A 2-chunk read would then jump onto it while it is owned.
+     - high
+     - The scan and the look-ahead both read the grant register's first chunk as busy until its bit is cleared.
+     - Pipeline model.
+       Directed case ``model_look_ahead_at_grant``.
+   * - M7
+     - Pipeline model, next-fit allocator whose scan takes only the bitmap for the chunk it moves to.
+       A chunk is freed in the cycle the scan reads it, the scan stops on it, and no later free event restarts it, so the run never covers the ring again.
+     - high
+     - A chunk freed in the cycle the scan reads it counts as free (the specification's bypass for a chunk freed at the scan pointer).
+     - Pipeline model.
+       Directed case ``model_free_as_scan_reads``.
+   * - M8
+     - Pipeline model, next-fit allocator that starts the look-ahead when the run reaches the allocation pointer.
+       The look-ahead then runs inside the run and holds a chunk that the next grant takes.
+     - high
+     - The look-ahead starts only when the scan reads a busy chunk, not when the run covers the whole ring.
+     - Pipeline model.
+       Directed case ``model_look_ahead_at_grant``.
    * - C1
      - Change after review.
        The plan kept entry e in attribute macro e mod 3 at word e div 3.

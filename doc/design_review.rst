@@ -185,7 +185,8 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
        Directed case ``model_reselect_during_release``.
    * - M6
      - Pipeline model, next-fit allocator with the grant register's first chunk read as free by the look-ahead.
-       A 1-chunk read is granted at the last free chunk before the allocation pointer, and in the next cycle the look-ahead, stepping past the busy chunk where the scan stopped, reads that chunk before its bit is cleared and holds it as free.
+       From an idle port, 1-chunk reads are granted at chunks 0 and 1 in consecutive cycles.
+       The first grant ends the whole-ring stop, the look-ahead starts behind the scan at chunk 1, and in the next cycle it reads chunk 1 before its bit is cleared and holds it as free.
        A 2-chunk read would then jump onto it while it is owned.
      - high
      - The scan and the look-ahead both read the grant register's first chunk as busy until its bit is cleared.
@@ -202,7 +203,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - Pipeline model, next-fit allocator that starts the look-ahead when the run reaches the allocation pointer.
        The look-ahead then runs inside the run and holds a chunk that the next grant takes.
      - high
-     - The look-ahead starts only when the scan reads a busy chunk, not when the run covers the whole ring.
+     - The look-ahead starts when the scan reads a busy chunk, or after the whole-ring stop once a grant has taken from the run, never while the run covers the whole ring.
      - Pipeline model.
        Directed case ``model_look_ahead_at_grant``.
    * - C1

@@ -5,7 +5,7 @@ We model-check the ordering and reservation protocol in two Murphi models, ``mod
 ``make model`` generates each checker's C, compiles it with ``-O2 -mcx16``, runs it with four threads and fails on an error, a crash, a run past five minutes or a missing ``rumur`` (Debian package ``rumur``).
 It runs outside CI.
 Both models are sized at the smallest point where requests collide on an entry, a chunk, a list or a credit.
-Everything found while writing them has been taken into the rules below, and each counterexample has a directed test in ``tests/cases/model_*.txt``.
+Everything found while writing them, or with a rule taken out, has been taken into the rules below, and each counterexample has a directed test in ``tests/cases/model_*.txt``.
 
 Message model
 ~~~~~~~~~~~~~
@@ -16,7 +16,10 @@ A message that a state doesn't expect is an error: a response whose tag is not o
 - Admission picks round-robin among port A reads, port A writes and port B reads, with the credit hold.
   A grant takes an entry within its class's quota, the read's chunks at the allocation pointer, the first write packet's B slot, and the request's credits.
 - The NoC returns each read beat and each write packet's response as a message of its own, in any order, and returns credits in any order.
-- Chunks are freed out of order at release, and the reclaim pointer passes freed chunks.
+- Chunks are freed out of order at release and set their bits in the bitmap.
+  The scan is taken as done at once, so the free run is every free chunk from the allocation pointer up to the first busy one.
+- When the read waiting at a port needs more chunks than the run holds, the allocation pointer may jump to any free chunk past the first busy one.
+  The look-ahead can have found any of them, since chunks are freed while it searches, so the model allows them all.
 - The tracker keeps lists per port, direction and ID.
   Release reads a beat at a time into a one-beat R queue, and follows the list to a complete next entry.
 - A port reset alone may come at any point, and the port may leave reset at any later point.
@@ -62,12 +65,24 @@ The inputs of a cycle are chosen freely: a request at either port, one response 
   It grants one port a cycle, round-robin.
 - The free-entry finder holds two indices and masks both from its search.
   It loads at most one index a cycle, so a freed entry reaches a grant two cycles later.
-- Each port's allocator keeps the allocation and reclaim pointers, a bitmap of freed chunks and a free-run counter.
-  A chunk freed at the reclaim pointer counts in the next cycle's check (the stated bypass), and the pointer passes one freed chunk a cycle.
+- Each port's allocator keeps the free bitmap, the allocation pointer, the run counter, the scan pointer with its registered ready flag, the look-ahead pointer and the grant register.
+  The check compares the needed chunks with the run plus the chunk at a ready scan pointer.
+- The scan reads the chunk after it each cycle, and a chunk freed in that cycle also counts as free (the stated bypass).
+  It stops at a busy chunk, and restarts only on a free event at the chunk where it stopped.
+  When the run reaches the allocation pointer it stops there, and the look-ahead waits until a grant has taken from the run.
+- The look-ahead starts past the chunk where the scan stopped and reads one chunk a cycle, in the bitmap read the scan leaves unused.
+  At the allocation pointer it starts again behind the scan, and it holds the first free chunk it reads.
+  A restart of the scan drops it.
+- The pointers jump to the held chunk, or to a free chunk that the look-ahead reads in that cycle, only when the request at the port needs more than the run holds.
+  A free event at the stopped scan in the same cycle is left behind, and the scan reaches that chunk on its next lap.
+- A grant loads the grant register with its first and last chunk, and their bits are cleared in the next cycle.
+  Until then the scan and the look-ahead read the first chunk as busy.
 - Each port has a two-level head-ready selector (groups of two entries) with entries held in either level masked, and a release engine that reads one chunk a cycle and follows its list.
 - Class counts fall in the cycle after the last chunk is read, so a freed entry counts in the next cycle's check.
 
-A drain rule runs from every state: with no new request, every response in and port A ready, the tracker must be empty within 24 cycles, with every entry free, both finder indices held and both rings whole.
+A drain rule runs from every state: with no new request, every response in and port A ready, the tracker must be empty within 24 cycles, with every entry free, both finder indices held and both runs covering their whole ring.
+A whole run shows that the scan has reached every freed chunk again.
+While it drains, a request that waits at a port with no entry left must be granted within two laps of the scan, six cycles on port A and four on port B.
 The state is restored afterwards, so the rule adds no states.
 
 .. list-table:: Pipeline model sizes
@@ -82,7 +97,7 @@ The state is restored afterwards, so the rule adds no states.
    * - Response space
      - port A 3 chunks (reads of 1 or 2 chunks), port B 2 chunks (every read takes both)
    * - Run
-     - 6 requests
+     - 5 requests
 
 Checks
 ~~~~~~
@@ -99,6 +114,12 @@ Checks
    * - No chunk owned twice
      - checked at every allocation, and each beat is read from its own read's chunk
      - checked at every allocation and every chunk read
+   * - Run and bitmap
+     - the bitmap matches the owned chunks
+     - every chunk in the run (with the chunk at a ready scan) is free and not owned, the scan pointer is at the end of the run, the bitmap matches the owned chunks apart from the grant register's chunks, and a chunk held by the look-ahead is free and outside the run
+   * - No free chunk lost
+     - a finished run must end with the whole ring free
+     - the drain rule ends with the run covering the whole ring
    * - Every response lands on its own request
      - ghost compare at every response
      - not modelled (responses only complete entries)
@@ -107,10 +128,10 @@ Checks
      - release order equals admission order per list
    * - Counts
      - class counts match the entries, credits are conserved outside the quiet window and never exceed the link's buffers
-     - class counts match the entries, the free run matches the unowned chunks, every entry is a list head or follows exactly one entry
+     - class counts match the entries, every entry is a list head or follows exactly one entry
    * - Deadlock
-     - no stuck state with work left, including with one master stalled
-     - the drain rule from every state
+     - no stuck state with work left, including with one master stalled, and a read that needs more than the run holds is not stuck
+     - the drain rule from every state, and a waiting read is granted within two laps of the scan once its port's reads are out
    * - Writes not starved
      - at most two grants pass a write packet that lacks only credits
      - not modelled
@@ -129,18 +150,21 @@ Both runs are from ``make model`` on this machine with four threads.
      - Time
      - Result
    * - ``niu_messages``
-     - 4,012,133
-     - 20,065,453
-     - 110 s
+     - 3,830,737
+     - 19,313,037
+     - 166 s
      - no error
    * - ``niu_pipeline``
-     - 937,649
-     - 13,549,697
-     - 113 s
+     - 1,475,057
+     - 16,526,041
+     - 260 s
      - no error
 
+The pipeline model is within 40 s of the five-minute limit, so any state it gains must be paid for by a cut.
+
 We also checked that each model still finds its faults.
-With one fix taken out at a time, the models report:
+With one fix taken out at a time, the models report what is listed below.
+The next-fit rows were run on the present models, the others on the models with the in-order allocator.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +185,18 @@ With one fix taken out at a time, the models report:
      - messages
      - tag outstanding twice
      - 1,430
-   * - free-run counter (free run from the pointers)
+   * - grant register's first chunk read as busy (look-ahead reads it as free)
      - pipeline
-     - chunk allocated twice
-     - 5,191
+     - look-ahead holds an owned chunk
+     - 931
+   * - a chunk freed as the scan reads it counts as free
+     - pipeline
+     - tracker does not drain (the run never covers the ring again)
+     - 61
+   * - look-ahead held back while the run covers the whole ring
+     - pipeline
+     - look-ahead holds a chunk inside the run
+     - 27,621
    * - head for an entry appended to a tail released in the same cycle
      - pipeline
      - tracker does not drain
@@ -180,7 +212,8 @@ What the models leave out
 The first versions of both models had no bound on requests and ran past five minutes (more than 29 million states for the message model).
 We cut them down as follows.
 
-- A run issues at most four requests (message model) or six (pipeline model), and the message model has at most one port reset and one core reset a run.
+- A run issues at most four requests (message model) or five (pipeline model), and the message model has at most one port reset and one core reset a run.
+  With next fit the pipeline model at six requests reached 2,755,274 states in 285 s on eight threads, too long for four, so it was cut to five.
   Collisions of more requests than that are not explored.
 - Port B writes are left out of the message model, and port B reads there are single-beat.
   Port A's write path stands for both ports' writes, and the pipeline model covers port B's full ring.
@@ -192,6 +225,10 @@ We cut them down as follows.
 - The pipeline model has no NoC, credits, writes, port resets or response beats.
   A response completes its entry in one cycle, and the release engine reads a chunk a cycle without bank conflicts.
 - The response latency, the 12-cycle target and the recycling budget are timing and are not checked.
+  Nor is the cost of a late response to next fit (lost AR edges, design review N1 and N2), since neither model has port clocks or a round trip.
+- The message model takes the scan as done at once and lets the pointer jump to any free chunk past the first busy one.
+  The scan, the look-ahead and the late clear are checked only in the pipeline model, which has no core reset, so the allocator's reset is not checked.
+- The bound on a long read's wait is checked in the drain rule alone, with no new requests at the other port, and counted in core cycles from the cycle its port's last read is out, not from the last R beat at the AXI port.
 - Neither model checks data values, ECC or status.
   Data is followed by tag, chunk and order only.
 
@@ -214,6 +251,14 @@ Each is a rule that the RTL and the testbench rely on.
 - A write packet that lacks only credits is passed by at most one grant of each other source (three with four sources), as the credit hold implies.
 - Each chunk allocator keeps its free run in a counter (0 to 512 for port A, 0 to 128 for port B).
   Equal pointers mean a full or an empty ring, and a port B read of 256 beats takes the whole ring.
+- The scan counts a chunk freed in the cycle it reads that chunk.
+  Otherwise it stops on a free chunk that no later free event restarts, and the run never covers the ring again.
+- The look-ahead starts when the scan reads a busy chunk, or after the whole-ring stop once a grant has taken from the run.
+  Started while the run still covers the whole ring, it would search inside the run and hold a chunk that a grant takes.
+- The look-ahead, like the scan, reads the grant register's first chunk as busy.
+  It reaches that chunk when it starts behind the scan in the cycle after a grant that ended the whole-ring stop, or when it steps onto the allocation pointer of the cycle before.
+- A jump and a free event at the stopped scan in the same cycle are both safe.
+  The model takes the jump and leaves the freed chunk to the next lap of the scan.
 - A read's chunks are consecutive modulo the ring size and may wrap past the last chunk.
 - When a grant appends to a list whose tail is released in the same cycle, the new entry becomes the list's head.
 - An entry leaves the head-ready set when the release engine takes it, from the selector or by following the list, and stays out until it is freed.
@@ -260,3 +305,15 @@ Counterexamples
      - The selector picks a 2-chunk read again while the engine is reading it out, and later releases the freed entry.
      - releasing state
      - ``model_reselect_during_release.txt``
+   * - pipeline, look-ahead reads the grant register's first chunk as free
+     - From an idle port, 1-chunk reads are granted at chunks 0 and 1 in consecutive cycles, and the look-ahead, started behind the scan by the first grant, holds chunk 1 before its bit is cleared.
+     - grant register's first chunk read as busy by both pointers
+     - ``model_look_ahead_at_grant.txt``
+   * - pipeline, look-ahead started at the whole-ring stop
+     - The run reaches the allocation pointer, and the look-ahead holds a chunk of the run.
+     - look-ahead held back until a grant has taken from the run
+     - ``model_look_ahead_at_grant.txt``
+   * - pipeline, no bypass at the chunk the scan reads
+     - A 2-chunk port B read is read out, the scan reads its second chunk in the cycle it is freed, and stops there for good.
+     - free event bypassed into the scan's read
+     - ``model_free_as_scan_reads.txt``

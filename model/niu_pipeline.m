@@ -372,7 +372,9 @@ begin
         undefine nsp.grant_last;
       end;
 
-      jump := niu.request[p].valid & niu.request[p].chunks > run_now(p) & sp.look = LOOK_FOUND;
+      -- a free chunk that the look-ahead reads in this cycle serves at once
+      jump := niu.request[p].valid & niu.request[p].chunks > run_now(p)
+        & (sp.look = LOOK_FOUND | sp.look = LOOK_SEARCH & sp.look_at != sp.alloc & read_free(p, sp.look_at));
       if jump then
         -- a free event at the stopped scan in this cycle is left behind
         assert granted_chunks[p] = 0 & !sp.ready "jump with a grant or a ready scan";
@@ -410,6 +412,10 @@ begin
           else
             nsp.look_at := wrap(p, sp.look_at + 1);
           end;
+        elsif sp.look = LOOK_IDLE & sp.run != chunk_count(p) then
+          -- after the whole-ring stop, once a grant has taken from the run
+          nsp.look := LOOK_SEARCH;
+          nsp.look_at := wrap(p, sp.scan + 1);
         end;
       end;
     end;

@@ -387,6 +387,7 @@ Response buffers and B slots
   If the look-ahead reaches the allocation pointer without finding one, it starts again behind the scan.
   If the busy chunk is freed first, the scan takes it and goes on, and the look-ahead is dropped until the scan meets the next busy chunk.
   The look-ahead thus starts as soon as the scan stops, while the run may still feed grants.
+  After the whole-ring stop it starts only once a grant has taken from the run, and never while the run covers the whole ring.
   Only when the read at the head of the port's read queue needs more chunks than the run holds, counting the chunk that the scan passes in the cycle, and the look-ahead has found a free chunk, does the allocation pointer jump there, with the scan.
   The jump is taken in the cycle in which the look-ahead finds the chunk, or later once the run is too short.
   A jump and a grant of its port therefore never fall in the same cycle.

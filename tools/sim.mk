@@ -72,3 +72,17 @@ bench-fourstate:
 	FOURSTATE_SIMULATOR='$(FOURSTATE_SIMULATOR)' python3 scripts/bench_fourstate.py
 
 .PHONY: bench-fourstate
+
+# CHUNK ALLOCATOR BENCH
+# Random grants and frees on one allocator of 128 and of 512 chunks, with
+# its self-test on a copy that reads the grant register's first chunk free.
+CHUNK_ALLOC_SIMULATOR = poppy sim --threads 1 +define+CHUNK_COUNT={chunks} {files} --top chunk_alloc_tb +seed={seed}
+
+chunk-alloc:
+	CHUNK_ALLOC_SIMULATOR='$(CHUNK_ALLOC_SIMULATOR)' python3 scripts/chunk_alloc.py
+
+chunk-alloc-selftest:
+	CHUNK_ALLOC_SIMULATOR='$(CHUNK_ALLOC_SIMULATOR)' python3 scripts/chunk_alloc.py \
+	    --build build/tb/chunk_alloc_selftest --patch tests/cases/chunk_alloc_grant_first.patch
+
+.PHONY: chunk-alloc chunk-alloc-selftest

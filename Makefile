@@ -99,9 +99,10 @@ own-checks: final
 # The self-test of the equivalence proof takes about seven minutes and stays
 # out of CI; runs/ records its result.
 CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
-                layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest
+                layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest \
+                chunk-alloc-selftest
 
-ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills $(CI_SELFTESTS) place floorplan-rules signoff-early \
+ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills chunk-alloc $(CI_SELFTESTS) place floorplan-rules signoff-early \
     final layout-result final-equivalence
 
 # CI proves the last netlist of the flow, so the proof waits for it.

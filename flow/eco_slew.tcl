@@ -8,3 +8,11 @@
 # SS in the sign-off's electrical check. Hold is not repaired here: the few drivers
 # that this round sizes up or buffers lose little delay.
 repair_design -slew_margin 10
+
+# test_mode is a constant in both modes, so no repair sees a slew on its
+# tree, but the sign-off's electrical check does: in run nf-2 a BUFx3 on it
+# drove 13 pins, a BUFx24 among them, at 356 ps against 320 ps at SS.
+# Its tree is repaired with the case analysis lifted for this step alone.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10
+set_case_analysis 1 [get_ports test_mode]

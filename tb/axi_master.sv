@@ -78,6 +78,7 @@ module axi_master
   // COUNTERS
   longint edges;
   longint r_beats;
+  longint ar_held;                 // edges with arvalid high and arready low
   longint closing_from;            // core edge after which a reset pin fell, or -1
   int     closing_edges;           // port edges after it by which the port is closed
   int     reset_edges;
@@ -121,6 +122,7 @@ module axi_master
     w_beat = 0;
     edges = 0;
     r_beats = 0;
+    ar_held = 0;
     reset_edges = 0;
     closing_from = -1;
     closing_edges = 2;
@@ -207,6 +209,8 @@ module axi_master
         if (arvalid && arready_q) begin
           model.ar_accepted(ar_current);
           ar_current = null;
+        end else if (arvalid) begin
+          ar_held++;
         end
         if (awvalid && awready_q) begin
           model.aw_accepted(aw_current);

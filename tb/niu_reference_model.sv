@@ -156,6 +156,7 @@ package niu_reference_model;
     int w_hold_from;             // first beat that waits for gate_read
     axi_txn gate_read;
     int beats_out;
+    longint last_beat_cycle;     // R handshake of the last beat
     bit b_seen;
     bit abandoned;
     longint abandoned_cycle;
@@ -272,6 +273,8 @@ package niu_reference_model;
     int headers_sent[2][2];
     int flits_sent;
 
+    longint last_r_cycle[2];     // the last R handshake of each port
+
     function new();
       memory = new();
       // the run state falls three core edges after the reset pin, and a grant reaches the request register two edges later
@@ -344,7 +347,11 @@ package niu_reference_model;
       if (last !== (beat == t.len))
         fail($sformatf("R beat %0d of %s: last %b", beat, t.describe(), last));
       t.beats_out++;
-      if (t.beats_out == t.beats()) void'(reads[port][id].pop_front());
+      last_r_cycle[port] = cycle;
+      if (t.beats_out == t.beats()) begin
+        t.last_beat_cycle = cycle;
+        void'(reads[port][id].pop_front());
+      end
     endfunction
 
     function void b_response(int port, int id, logic [1:0] resp);

@@ -90,15 +90,15 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=rt500 +seed=2",
+      "+test=rt500,late_b,idle_ring_b,skip_b +seed=2",
       "+test=one_id,follow_wait,head_wait,write_head_wait +seed=3",
       "+test=credit_write +seed=4",
-      "+test=reset_core,reset_packet +seed=5",
-      "+test=reset_ports,reset_w_edge +seed=6",
+      "+test=reset_core,reset_packet,reset_core_fragmented +seed=5",
+      "+test=reset_ports,reset_w_edge,reset_b_fragmented +seed=6",
       "+test=reset_ring_div +seed=7",
       "+test=ecc_ring +seed=8",
       "+test=bursts +seed=9",
-      "+test=exhaust,list_heads +seed=10",
+      "+test=exhaust,list_heads,long_read +seed=10",
       "+test=mixed +seed=11",
       "+test=mixed +seed=12"
     ],

@@ -605,6 +605,12 @@ module etsch_niu_tb;
         "exhaust": test_exhaust();
         "list_heads": test_list_heads();
         "mixed": test_mixed();
+        "late_b": test_late_b();
+        "idle_ring_b": test_idle_ring_b();
+        "skip_b": test_skip_b();
+        "long_read": test_long_read();
+        "reset_b_fragmented": test_reset_b_fragmented();
+        "reset_core_fragmented": test_reset_core_fragmented();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

@@ -1622,3 +1622,349 @@
     master_a.rready_percent = 90;
     wait_drain(10000, "read lists with port B writes");
   endtask
+
+  // NEXT-FIT CHUNK ALLOCATION
+  localparam int LAP_B = 4 * CHUNKS_B;           // cycles of port B grants at full rate in one lap of its ring
+
+  // Waits until port B has held no AR edge for the given number of cycles.
+  task automatic wait_ar_steady(int quiet, int limit, string what);
+    longint held;
+    longint since;
+    longint start;
+    held = master_b.ar_held;
+    since = cycle;
+    start = cycle;
+    while (cycle - since < quiet) begin
+      wait_cycles(4);
+      if (master_b.ar_held != held) begin
+        held = master_b.ar_held;
+        since = cycle;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: port B still holds AR edges after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic arm_late_read(int port, int round_trip, output axi_txn late, input int limit, input string what);
+    longint start;
+    noc.late_read[port] = null;
+    noc.late_round_trip[port] = round_trip;
+    noc.late_reads[port] = 1;
+    start = cycle;
+    while (noc.late_read[port] == null && cycle - start < limit) wait_cycles(1);
+    late = noc.late_read[port];
+    if (late == null) fail($sformatf("%s: no port %s read sent within %0d cycles", what, port ? "B" : "A", limit));
+  endtask
+
+  // LATE RESPONSE IN THE STEADY STATE
+  // Port B alone streams single-beat reads on 16 IDs at a fixed 500-cycle
+  // round trip, where each chunk comes back about a cycle before the
+  // allocation pointer needs it again. One response is then sent 1 cycle
+  // late, and once port B has taken every AR edge for a lap, another one
+  // 4 cycles late. The chunk of the late read is needed a lap after its
+  // grant, so the held AR edges are counted over two laps from the arming.
+  task automatic test_late_b();
+    int delays[2];
+    axi_txn late;
+    longint held0;
+    int lost;
+    int bound;
+
+    delays = '{1, 4};
+    set_round_trip(500, 500, 1, 0);
+    noc.credit_delay = 19;
+    wait_admission_open();
+    stream_ids = 16;
+    stream_b = 1;
+    foreach (delays[i]) begin
+      wait_ar_steady(LAP_B, 8 * LAP_B, "late response");
+      held0 = master_b.ar_held;
+      arm_late_read(PORT_B, 500 + delays[i], late, 100, "late response");
+      if (late == null) break;
+      wait_cycles(int'(late.sent_cycle + 2 * LAP_B - cycle));
+      lost = int'(master_b.ar_held - held0);
+      bound = (delays[i] + 3) / 4 + 1;
+      note($sformatf("port B response %0d cycles late (%s, tag %0d): %0d AR edges held, limit %0d",
+                     delays[i], late.describe(), late.tag, lost, bound));
+      $display("FIGURE late_b_%0d_held_edges %0d", delays[i], lost);
+      if (lost > bound)
+        fail($sformatf("a port B response %0d cycles late in the 500-cycle steady state held %0d AR edges, limit %0d",
+                       delays[i], lost, bound));
+    end
+    stream_b = 0;
+    wait_drain(4000, "late response");
+  endtask
+
+  // IDLE PORT B INTO FULL RATE
+  // From an idle port B, whose free run is the whole ring, single-beat
+  // reads at full rate and a fixed 500-cycle round trip run for more than
+  // two laps. Right after a grant its chunk still shows free in the bitmap,
+  // and the look-ahead, which starts behind the first grant's chunk, reads
+  // the second grant's chunk in that cycle. A wrong reuse would come a lap
+  // later, when the run ends, while that read is still out. With every
+  // round trip equal the two reads' beats never share the buffer, so a
+  // second pass makes it visible in the data: the first read takes 1,500
+  // cycles, so the scan stays behind it, and the second read returns 200
+  // cycles late while pb_rready is held low and the R queue is full. Its
+  // beat then waits in the buffer until after the response of the grant a
+  // lap later would have landed on the same chunk.
+  localparam int IDLE_RING_GRANTS = 2 * CHUNKS_B + CHUNKS_B / 4;
+
+  task automatic stream_grants_b(int grants, string what);
+    int headers0;
+    longint start;
+    headers0 = model.headers_sent[PORT_B][0];
+    start = cycle;
+    while (model.headers_sent[PORT_B][0] - headers0 < grants && cycle - start < 8 * grants) wait_cycles(4);
+    if (model.headers_sent[PORT_B][0] - headers0 < grants)
+      fail($sformatf("%s: %0d of %0d port B reads granted in %0d cycles", what,
+                     model.headers_sent[PORT_B][0] - headers0, grants, 8 * grants));
+    note($sformatf("%s: %0d port B reads granted in %0d cycles, %0.2f laps of the ring", what,
+                   model.headers_sent[PORT_B][0] - headers0, cycle - start,
+                   real'(model.headers_sent[PORT_B][0] - headers0) / real'(CHUNKS_B)));
+  endtask
+
+  task automatic test_idle_ring_b();
+    axi_txn first;
+    axi_txn second;
+    axi_txn late;
+
+    set_round_trip(500, 500, 1, 0);
+    noc.credit_delay = 19;
+    wait_admission_open();
+
+    stream_ids = 16;
+    stream_b = 1;
+    stream_grants_b(IDLE_RING_GRANTS, "idle port B into full rate");
+    stream_b = 0;
+    wait_drain(4000, "idle port B into full rate");
+
+    // the first two reads alone on their IDs
+    stream_ids = 14;
+    first = single_read(PORT_B, 14);
+    second = single_read(PORT_B, 15);
+    push(first);
+    arm_late_read(PORT_B, 1500, late, 100, "idle port B, first read");
+    if (late != first) fail("idle port B: the first late read is not the first read after idle");
+    push(second);
+    arm_late_read(PORT_B, 700, late, 100, "idle port B, second read");
+    if (late != second) fail("idle port B: the second late read is not the second read after idle");
+    stream_b = 1;
+    wait_cycles(int'(first.sent_cycle + 400 - cycle));
+    master_b.hold_r = 1;
+    wait_cycles(int'(first.sent_cycle + 1100 - cycle));
+    master_b.hold_r = 0;
+    stream_grants_b(CHUNKS_B, "after the held R channel");
+    stream_b = 0;
+    wait_drain(6000, "idle port B, late first reads");
+  endtask
+
+  // BUSY BLOCK AHEAD OF THE POINTER
+  // Port B streams at a fixed 100-cycle round trip, so its run reaches far
+  // ahead of the allocation pointer, and 24 consecutive reads in the middle
+  // take 1,500 cycles. The scan stops at that block a lap after it was
+  // granted, long before the pointer gets there, and the look-ahead has
+  // found the free chunk behind it by then. The pointer jumps there
+  // when the run ends, and the port holds no AR edge at either lap.
+  localparam int BUSY_BLOCK = 24;
+
+  task automatic test_skip_b();
+    axi_txn block[$];
+    longint held0;
+    longint start;
+    int held;
+
+    set_round_trip(100, 100, 1, 0);
+    noc.credit_delay = 19;
+    wait_admission_open();
+    stream_ids = 15;
+    stream_b = 1;
+    wait_cycles(400);
+    stream_b = 0;
+    start = cycle;
+    while ((!master_b.quiet() || model.awaiting_count() != 0) && cycle - start < 200) wait_cycles(1);
+
+    noc.late_read[PORT_B] = null;
+    noc.late_round_trip[PORT_B] = 1500;
+    noc.late_reads[PORT_B] = BUSY_BLOCK;
+    for (int i = 0; i < BUSY_BLOCK; i++) begin
+      block.push_back(single_read(PORT_B, 15));
+      push(block[i]);
+    end
+    foreach (block[i]) wait_sent(block[i], 400, "busy block");
+    if (noc.late_reads[PORT_B] != 0) fail("busy block: another port B read took the late round trip");
+
+    held0 = master_b.ar_held;
+    stream_b = 1;
+    stream_grants_b(2 * CHUNKS_B + BUSY_BLOCK, "port B past a busy block");
+    stream_b = 0;
+    held = int'(master_b.ar_held - held0);
+    note($sformatf("port B past a block of %0d busy chunks, twice: %0d AR edges held", BUSY_BLOCK, held));
+    $display("FIGURE skip_b_held_edges %0d", held);
+    if (held != 0) fail($sformatf("port B held %0d AR edges at a block of %0d busy chunks with free chunks behind it", held, BUSY_BLOCK));
+    wait_drain(4000, "busy block");
+  endtask
+
+  // LONG READ BEHIND A FRAGMENTED BUFFER
+  // Single-beat reads with round trips of 100 to 500 cycles leave the
+  // port's free chunks scattered. On port B one of them takes 900 cycles.
+  // Port A has room for four 256-beat reads, so there eight reads 100
+  // cycles apart take 900 cycles, which leaves no free stretch of 128
+  // chunks until they return. A 256-beat read then needs 128 consecutive
+  // chunks, and its header must leave within 2 x chunks + 3 core cycles of
+  // the last R beat of the reads that were admitted before it.
+  task automatic long_read_case(int port);
+    axi_txn late;
+    axi_txn long_read;
+    axi_txn earlier[$];
+    longint reference;
+    int chunks;
+    int bound;
+    int waited;
+    string name;
+
+    name = port ? "B" : "A";
+    chunks = (port == PORT_A) ? CHUNKS_A : CHUNKS_B;
+    bound = 2 * chunks + 3;
+    set_round_trip(100, 500, 0, 0);
+    noc.credit_delay = 19;
+    stream_ids = (port == PORT_A) ? 32 : 16;
+    if (port == PORT_A) stream_a = 1;
+    else stream_b = 1;
+    wait_cycles(1500);
+    for (int i = 0; i < (port == PORT_A ? 8 : 1); i++) begin
+      arm_late_read(port, 900, late, 100, "long read");
+      wait_cycles(100);
+    end
+    wait_cycles(100);
+    stream_a = 0;
+    stream_b = 0;
+    long_read = make_txn(port, 0, 1, 40'h00_01E0_0000 + 40'(port) * 40'h1000, 255, full_size(port), BURST_INCR);
+    push(long_read);
+    wait_sent(long_read, 4000, "long read");
+    if (!long_read.sent) return;
+
+    // the reads admitted before it, and the last R beat among them
+    reference = model.last_r_cycle[port];
+    for (int id = 0; id < 32; id++)
+      foreach (model.reads[port][id][i])
+        if (model.reads[port][id][i].sent && model.reads[port][id][i].sent_cycle < long_read.sent_cycle)
+          earlier.push_back(model.reads[port][id][i]);
+    foreach (earlier[i]) begin
+      wait_read_done(earlier[i], 4000, "read ahead of the long read");
+      if (earlier[i].last_beat_cycle > reference) reference = earlier[i].last_beat_cycle;
+    end
+    waited = int'(long_read.sent_cycle - reference);
+    note($sformatf("port %s 256-beat read: header %0d cycles after the last R beat of the %0d reads still out at its grant, limit %0d",
+                   name, waited, earlier.size(), bound));
+    $display("FIGURE long_read_%s_cycles %0d", port ? "b" : "a", waited);
+    if (waited > bound)
+      fail($sformatf("port %s 256-beat read: header %0d core cycles after the last R beat of the reads admitted before it, limit %0d",
+                     name, waited, bound));
+    wait_read_done(long_read, 4000, "long read");
+    wait_drain(4000, "long read");
+  endtask
+
+  task automatic test_long_read();
+    wait_admission_open();
+    long_read_case(PORT_A);
+    long_read_case(PORT_B);
+  endtask
+
+  // RESETS WITH A FRAGMENTED BUFFER
+  // Reads of 1 to 8 beats with round trips of 50 to 500 cycles scatter the
+  // free chunks, and a late read holds one of them across the reset. The
+  // chunks of discarded responses must come back: after a port B reset a
+  // 256-beat port B read needs all 128, and after a core reset four
+  // 256-beat port A reads and one port B read must all be admitted with
+  // their responses held.
+  task automatic fragment_buffers(bit both, output axi_txn late[2]);
+    set_round_trip(50, 500, 0, 8);
+    noc.credit_delay = 8;
+    stream_ids = 16;
+    start_traffic(int'(cycle) + 1400, 8, 0, 30, 4);
+    stream_b = 1;
+    stream_a = both;
+    wait_cycles(1000);
+    late = '{null, null};
+    if (both) arm_late_read(PORT_A, 900, late[PORT_A], 200, "fragmented buffer");
+    arm_late_read(PORT_B, 900, late[PORT_B], 200, "fragmented buffer");
+    wait_cycles(200);
+    stream_a = 0;
+    stream_b = 0;
+  endtask
+
+  task automatic test_reset_b_fragmented();
+    axi_txn late[2];
+    longint opened;
+    longint pushed;
+    axi_txn after_read;
+    axi_txn after_write;
+    axi_txn long_read;
+
+    wait_admission_open();
+    fragment_buffers(0, late);
+    note($sformatf("port B reset with %0d port B transactions out, the late read's response due at cycle %0d",
+                   model.outstanding(PORT_B), late[PORT_B] == null ? -1 : late[PORT_B].sent_cycle + 900));
+    port_reset_pulse(PORT_B, 0, 1);
+    opened = cycle;
+    after_read = single_read(PORT_B, 3);
+    after_write = make_txn(PORT_B, 1, 3, 40'h00_01F0_0000, 3, 4, BURST_INCR);
+    push(after_read);
+    push(after_write);
+    first_transfer_expect(PORT_B, 1, 1, "port B reset with a fragmented buffer");
+    wait_traffic();
+    wait_drain(6000, "traffic around a port B reset with a fragmented buffer");
+    if (after_read.beats_out != 1) fail("read in the first cycle after the port B reset not returned");
+    if (!after_write.b_seen) fail("write in the first cycle after the port B reset not answered");
+
+    // every chunk back, the late read's included
+    if (late[PORT_B] != null && late[PORT_B].returned_cycle < opened)
+      fail("port B reset with a fragmented buffer: the late response came before the port reopened");
+    long_read = make_txn(PORT_B, 0, 4, 40'h00_01F1_0000, 255, 4, BURST_INCR);
+    pushed = cycle;
+    push(long_read);
+    wait_sent(long_read, 400, "256-beat port B read after a port B reset");
+    note($sformatf("256-beat port B read sent %0d cycles after its push", long_read.sent_cycle - pushed));
+    wait_drain(4000, "256-beat port B read after a port B reset");
+    status_expect(0, 0, 1, 1);
+  endtask
+
+  task automatic test_reset_core_fragmented();
+    axi_txn late[2];
+    longint pushed;
+    axi_txn after_a;
+    axi_txn after_b;
+    axi_txn write_b;
+    axi_txn fill[$];
+
+    wait_admission_open();
+    fragment_buffers(1, late);
+    wait_traffic();
+    note($sformatf("core reset with %0d responses in the NoC", noc.pending_responses()));
+    core_reset_pulse(10, 0);
+    after_a = single_read(PORT_A, 5);
+    after_b = single_read(PORT_B, 5);
+    write_b = make_txn(PORT_B, 1, 5, 40'h00_01F2_0000, 3, 4, BURST_INCR);
+    push(after_a);
+    push(after_b);
+    push(write_b);
+    first_transfer_expect(PORT_A, 1, 0, "core reset with fragmented buffers");
+    first_transfer_expect(PORT_B, 1, 1, "core reset with fragmented buffers");
+    wait_admission_open();
+    if (after_a.beats_out != 1 || after_b.beats_out != 1) fail("reads in the first cycle after the core reset not returned");
+    if (!write_b.b_seen) fail("write in the first cycle after the core reset not answered");
+
+    // all 512 and 128 chunks free
+    noc.hold_responses = 1;
+    for (int i = 0; i < 4; i++) fill.push_back(make_txn(PORT_A, 0, 10 + i, 40'h00_01F3_0000 + 40'(i) * 40'h2000, 255, 5, BURST_INCR));
+    fill.push_back(make_txn(PORT_B, 0, 10, 40'h00_01F4_0000, 255, 4, BURST_INCR));
+    pushed = cycle;
+    foreach (fill[i]) push(fill[i]);
+    foreach (fill[i]) wait_sent(fill[i], 400, "256-beat reads after a core reset");
+    note($sformatf("four 256-beat port A reads and one port B read sent within %0d cycles of their push", cycle - pushed));
+    noc.hold_responses = 0;
+    wait_drain(12000, "256-beat reads after a core reset");
+  endtask

@@ -30,12 +30,13 @@ module noc_responder
   longint pause_until = 0;
   longint no_request_until = 0;    // a header before this cycle is an error
   bit     quiet_tracking = 0;      // every old response keeps admission closed for the quiet window
-  int     late_round_trip[2] = '{0, 0};  // round trip of the next read header of each port, if set
+  int     late_round_trip[2] = '{0, 0};  // round trip of the next late_reads read headers of each port
+  int     late_reads[2] = '{0, 0};
 
   // STATE
   tb_random request_random;        // set by the bench once the seed is known
   tb_random response_random;
-  axi_txn late_read[2];            // the read that took late_round_trip
+  axi_txn late_read[2];            // the first read that took late_round_trip
   int     credits;                 // given minus flits taken, kept across core resets like the NoC's own
   longint credit_due[$];
   noc_response buckets[longint][$];
@@ -283,10 +284,10 @@ module noc_responder
     t.responses_left = t.beats();
     t.worst = RESP_OKAY;
     base = latency();
-    if (late_round_trip[port] > 0) begin
+    if (late_reads[port] > 0) begin
       base = late_round_trip[port];
-      late_round_trip[port] = 0;
-      late_read[port] = t;
+      late_reads[port]--;
+      if (late_read[port] == null) late_read[port] = t;
     end
     for (int beat = 0; beat < t.beats(); beat++) begin
       t.rdata[beat] = model.memory.read_beat(port, beat_address(t.address, beat, t.size, t.len, t.burst));

@@ -1673,6 +1673,10 @@
     int bound;
 
     delays = '{1, 4};
+    if (quota_read_b < CHUNKS_B) begin
+      note($sformatf("late response: left out, since port B's read quota of %0d entries binds before its chunks", quota_read_b));
+      return;
+    end
     set_round_trip(500, 500, 1, 0);
     noc.credit_delay = 19;
     wait_admission_open();
@@ -1712,15 +1716,18 @@
   // lap later would have landed on the same chunk.
   localparam int IDLE_RING_GRANTS = 2 * CHUNKS_B + CHUNKS_B / 4;
 
+  // A port B read quota below the chunks lowers the rate, so it stretches the limit.
   task automatic stream_grants_b(int grants, string what);
     int headers0;
+    int limit;
     longint start;
     headers0 = model.headers_sent[PORT_B][0];
+    limit = 8 * grants * CHUNKS_B / ((quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B);
     start = cycle;
-    while (model.headers_sent[PORT_B][0] - headers0 < grants && cycle - start < 8 * grants) wait_cycles(4);
+    while (model.headers_sent[PORT_B][0] - headers0 < grants && cycle - start < limit) wait_cycles(4);
     if (model.headers_sent[PORT_B][0] - headers0 < grants)
       fail($sformatf("%s: %0d of %0d port B reads granted in %0d cycles", what,
-                     model.headers_sent[PORT_B][0] - headers0, grants, 8 * grants));
+                     model.headers_sent[PORT_B][0] - headers0, grants, limit));
     note($sformatf("%s: %0d port B reads granted in %0d cycles, %0.2f laps of the ring", what,
                    model.headers_sent[PORT_B][0] - headers0, cycle - start,
                    real'(model.headers_sent[PORT_B][0] - headers0) / real'(CHUNKS_B)));
@@ -1776,6 +1783,10 @@
     longint start;
     int held;
 
+    if (quota_read_b < CHUNKS_B) begin
+      note($sformatf("busy block: left out, since port B's read quota of %0d entries binds before its chunks", quota_read_b));
+      return;
+    end
     set_round_trip(100, 100, 1, 0);
     noc.credit_delay = 19;
     wait_admission_open();

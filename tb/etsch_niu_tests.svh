@@ -1660,7 +1660,7 @@
 
   // LATE RESPONSE IN THE STEADY STATE
   // Port B alone streams single-beat reads on 16 IDs at a fixed 500-cycle
-  // round trip, where each chunk comes back about a cycle before the
+  // round trip, where each chunk comes back a few cycles before the
   // allocation pointer needs it again. One response is then sent 1 cycle
   // late, and once port B has taken every AR edge for a lap, another one
   // 4 cycles late. The chunk of the late read is needed a lap after its

@@ -206,3 +206,48 @@ Also taken into the plan from the first review's budget checks:
 - The static drop is fed from the SoC's bumps over the block rather than from every strap.
 - SRAM inputs need hold delay (about 1,964 pins), so SRAM clocks run about 50 ps early.
 - The SLVT limit has no sign-off figure and is measured by a script of the project.
+
+Directed cases of the next-fit allocation
+-----------------------------------------
+
+These tests of the next-fit rules (Specification, Response buffers and B slots) run chained in the sign-off bench's runs, and every R beat in them is checked against the reference model at the port.
+The figures are from the RTL of commit ``d37d197``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - Test
+     - Run
+     - Case
+     - Result
+   * - ``late_b``
+     - ``rt500``
+     - Port B alone at full rate on 16 IDs with a fixed 500-cycle round trip.
+       In the steady state one response is sent 1 cycle late, and once no AR edge has been held for a lap, another one 4 cycles late.
+       The AR edges held (``pb_arvalid`` high, ``pb_arready`` low) over two laps from each must be at most ``ceil(d/4) + 1``, which is 2 for both.
+     - 0 held edges for 1 cycle and for 4 cycles.
+   * - ``idle_ring_b``
+     - ``rt500``
+     - An idle port B (free run of 128) into full-rate single-beat reads at a fixed 500-cycle round trip for 288 grants (2.25 laps).
+       A second pass makes a chunk counted free a lap early visible in the data: the first read takes 1,500 cycles, the second 700, and ``pb_rready`` is low from 400 to 1,100 cycles after the first grant, so the second read's beat waits in the buffer past the time a wrong reuse would write it.
+     - Passes, 288 and 128 grants.
+   * - ``skip_b``
+     - ``rt500``
+     - Port B at a fixed 100-cycle round trip, with 24 consecutive reads that take 1,500 cycles.
+       The pointer passes that busy block twice, and since the look-ahead runs while the run still feeds grants, no AR edge may be held.
+     - 0 held edges over 280 grants.
+   * - ``long_read``
+     - ``exhaust``
+     - Single-beat reads with round trips of 100 to 500 cycles and late reads of 900 cycles (eight on port A, one on port B), then a 256-beat read on the same port.
+       Its header must leave within 2 x chunks + 3 core cycles (1,027 on port A, 259 on port B) of the last R beat of the reads admitted before it.
+     - Port A 127 cycles before that beat, port B 52 cycles after it.
+   * - ``reset_b_fragmented``
+     - ``reset_ports``
+     - Reads of 1 to 8 beats with round trips of 50 to 500 cycles and a late read fragment port B's buffer, and ``rst_b_n`` falls in mid-traffic with the late read out.
+       A read and a write are offered in the first port cycle after the reset, and afterwards a 256-beat port B read needs all 128 chunks back, the late read's included.
+     - Passes, with 52 port B transactions out at the reset and the 256-beat read sent 13 cycles after its push.
+   * - ``reset_core_fragmented``
+     - ``reset_core``
+     - Both ports' buffers fragmented as above, then a 10-cycle core reset, an access on each port in the first cycle it accepts, and after the quiet window four 256-beat port A reads and one port B read with their responses held, which all 640 chunks must take.
+     - Passes, with 241 responses in the NoC at the reset and the five reads sent within 14 cycles.

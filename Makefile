@@ -12,6 +12,8 @@ include mk/handoff.mk
 # MODEL CHECKS
 include mk/model.mk
 
+include mk/rates.mk
+
 # FLOORPLAN RULES
 floorplan-rules: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -73,10 +75,12 @@ signoff-early: $(BUILD)/3_place.def
 # figures written to runs/signoff.csv, the project's own checks of what the
 # sign-off doesn't measure, and the hand-off views. Each step runs even when
 # an earlier one fails, so that one run reports every miss, and the target
-# fails if any of them did. Not part of CI.
+# fails if any of them did. With nothing in signoff/pending the sign-off
+# judges by the release bars. Not part of CI.
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 6 --record --out build/signoff/$(DESIGN_TOP) \
+	release=$$(grep -q '[^[:space:]]' signoff/pending || echo --release); \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 6 --record $$release --out build/signoff/$(DESIGN_TOP) \
 	    || { echo "sign-off: exit $$?"; status=1; }; \
 	$(MAKE) --no-print-directory -k own-checks || { echo "own checks: failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off views: failed"; status=1; }; \
@@ -95,9 +99,10 @@ own-checks: final
 # The self-test of the equivalence proof takes about seven minutes and stays
 # out of CI; runs/ records its result.
 CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-selftest \
-                layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest
+                layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest \
+                chunk-alloc-selftest
 
-ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills $(CI_SELFTESTS) place floorplan-rules signoff-early \
+ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills chunk-alloc $(CI_SELFTESTS) place floorplan-rules signoff-early \
     final layout-result final-equivalence
 
 # CI proves the last netlist of the flow, so the proof waits for it.

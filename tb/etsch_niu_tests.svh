@@ -1978,6 +1978,8 @@
     note($sformatf("four 256-beat port A reads and one port B read sent within %0d cycles of their push", cycle - pushed));
     noc.hold_responses = 0;
     wait_drain(12000, "256-beat reads after a core reset");
+  endtask
+
   // PORT B WRITE HEAD SETS
   // Every entry but a chain of port B writes on one ID holds a complete
   // follower behind a held list head. The chain's responses are released

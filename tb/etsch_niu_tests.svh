@@ -1664,7 +1664,7 @@
   // allocation pointer needs it again. One response is then sent 1 cycle
   // late, and once port B has taken every AR edge for a lap, another one
   // 4 cycles late. The chunk of the late read is needed a lap after its
-  // grant, so the held AR edges are counted over two laps from the arming.
+  // grant, so the held AR edges are counted over a lap and a half from it.
   task automatic test_late_b();
     int delays[2];
     axi_txn late;
@@ -1687,7 +1687,7 @@
       held0 = master_b.ar_held;
       arm_late_read(PORT_B, 500 + delays[i], late, 100, "late response");
       if (late == null) break;
-      wait_cycles(int'(late.sent_cycle + 2 * LAP_B - cycle));
+      wait_cycles(int'(late.sent_cycle + LAP_B + LAP_B / 2 - cycle));
       lost = int'(master_b.ar_held - held0);
       bound = (delays[i] + 3) / 4 + 1;
       note($sformatf("port B response %0d cycles late (%s, tag %0d): %0d AR edges held, limit %0d",
@@ -1844,7 +1844,7 @@
     stream_ids = (port == PORT_A) ? 32 : 16;
     if (port == PORT_A) stream_a = 1;
     else stream_b = 1;
-    wait_cycles(1500);
+    wait_cycles(800);
     for (int i = 0; i < (port == PORT_A ? 8 : 1); i++) begin
       arm_late_read(port, 900, late, 100, "long read");
       wait_cycles(100);

@@ -235,7 +235,7 @@ Directed cases of the next-fit allocation
 -----------------------------------------
 
 These tests of the next-fit rules (Specification, Response buffers and B slots) run chained in the sign-off bench's runs, and every R beat in them is checked against the reference model at the port.
-The figures are from the RTL of commit ``d37d197``.
+The figures are from the RTL of commit ``d37d197`` and are the same on that of ``7ca3f62``.
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +249,14 @@ The figures are from the RTL of commit ``d37d197``.
      - ``rt500``
      - Port B alone at full rate on 16 IDs with a fixed 500-cycle round trip.
        In the steady state one response is sent 1 cycle late, and once no AR edge has been held for a lap, another one 4 cycles late.
-       The AR edges held (``pb_arvalid`` high, ``pb_arready`` low) over two laps from each must be at most ``ceil(d/4) + 1``, which is 2 for both.
+       The AR edges held (``pb_arvalid`` high, ``pb_arready`` low) over a lap and a half from each must be at most ``ceil(d/4) + 1``, which is 2 for both.
      - 0 held edges for 1 cycle and for 4 cycles.
    * - ``idle_ring_b``
      - ``rt500``
      - An idle port B (free run of 128) into full-rate single-beat reads at a fixed 500-cycle round trip for 288 grants (2.25 laps).
        A second pass makes a chunk counted free a lap early visible in the data: the first read takes 1,500 cycles, the second 700, and ``pb_rready`` is low from 400 to 1,100 cycles after the first grant, so the second read's beat waits in the buffer past the time a wrong reuse would write it.
      - Passes, 288 and 128 grants.
+       This is the bench case of M6 and M8: the allocator without either rule returns another read's data to the second read.
    * - ``skip_b``
      - ``rt500``
      - Port B at a fixed 100-cycle round trip, with 24 consecutive reads that take 1,500 cycles.
@@ -265,7 +266,7 @@ The figures are from the RTL of commit ``d37d197``.
      - ``exhaust``
      - Single-beat reads with round trips of 100 to 500 cycles and late reads of 900 cycles (eight on port A, one on port B), then a 256-beat read on the same port.
        Its header must leave within 2 x chunks + 3 core cycles (1,027 on port A, 259 on port B) of the last R beat of the reads admitted before it.
-     - Port A 127 cycles before that beat, port B 52 cycles after it.
+     - Port A 143 cycles before that beat, port B 41 cycles after it.
    * - ``reset_b_fragmented``
      - ``reset_ports``
      - Reads of 1 to 8 beats with round trips of 50 to 500 cycles and a late read fragment port B's buffer, and ``rst_b_n`` falls in mid-traffic with the late read out.

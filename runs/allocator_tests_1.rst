@@ -8,13 +8,19 @@ directed cases from the rules of the specification (Response buffers and
 B slots), chained them into four of the bench's twelve runs, and wrote four
 mutants of ``rtl/niu_chunk_alloc.sv``, one for each rule that the cases
 aim at. Every case passes on the RTL, and every mutant fails one run.
+Main's later allocator of commit ``7ca3f62``, whose jump takes the
+same-cycle look-ahead read from the bitmap alone, gives the same cycles
+and figures in every run, merged at ``c122c95``.
 
 Cases
 -----
 
 The figures come from the sign-off's bench check,
 ``signoff run signoff/etsch_niu.toml --only design,bench -j 4 --out build/signoff/bench_allocator``
-on commit ``e911d48`` (``PASS  bench  16 of 16 items passed``). The size
+on commit ``e911d48`` (``PASS  bench  16 of 16 items passed``), and it
+passed again after the merge (``--out build/signoff/bench_allocator_2``).
+Commit ``54d91a6`` then shortened two cases, and the long read's figures
+are from our own build of that commit. The size
 regression (``make bench-sizes``) passes at 96 and 448 entries on commit
 ``3a9e7b7``, ``make bench-fourstate`` passes all 13 runs with the same
 cycle counts as the compiled build, and ``make bench-starts`` ends with
@@ -42,7 +48,7 @@ cycle counts as the compiled build, and ``make bench-starts`` ends with
      - 0
    * - ``long_read``
      - ``exhaust`` (seed 10)
-     - header 127 cycles before the last earlier R beat on port A, 52 cycles after it on port B
+     - header 143 cycles before the last earlier R beat on port A, 41 cycles after it on port B
      - 1,027 and 259 cycles
    * - ``reset_b_fragmented``
      - ``reset_ports`` (seed 6)
@@ -72,8 +78,10 @@ Notes on the cases:
 Mutants
 -------
 
-``make mutant-kills`` on commit ``49e4dea`` ended with
-``mutant kills: 11 of 11 mutants as expected``. All four allocator mutants
+``make mutant-kills`` on commit ``54d91a6`` ended with
+``mutant kills: 12 of 12 mutants as expected`` (11 of 11 on ``49e4dea``,
+before the merge brought main's ``mutant_head_set_b_write``, at cycles
+about 550 later than these). All four allocator mutants
 fail the run ``+test=rt500,late_b,idle_ring_b,skip_b +seed=2`` and pass the
 other eleven.
 
@@ -87,20 +95,20 @@ other eleven.
      - First failure
    * - ``mutant_chunk_blind_jump``
      - the pointer jumps only to a free chunk the look-ahead has found (design review, N1)
-     - 18,007
+     - 17,495
      - a port B response 4 cycles late in the 500-cycle steady state held 60 AR edges, limit 2
    * - ``mutant_chunk_clear_late``
      - the grant register's first chunk reads as busy until its clear (N3)
-     - 21,713
-     - R beat 0 of read port B id 15 ... #9677: data 2f9012ef..., expected f8325dbe...
+     - 21,105
+     - R beat 0 of read port B id 15 ... #9549: data 63eaae67..., expected f8325dbe...
    * - ``mutant_chunk_late_look_ahead``
      - the look-ahead starts as soon as the scan stops, not once the run is short (N2)
-     - 24,539
+     - 23,975
      - port B held 10 AR edges at a block of 24 busy chunks with free chunks behind it
    * - ``mutant_chunk_lap_restart``
      - a look-ahead that reaches the allocation pointer starts again behind the scan
-     - 21,713
-     - R beat 0 of read port B id 15 ... #9677: data 2f9012ef..., expected f8325dbe...
+     - 21,105
+     - R beat 0 of read port B id 15 ... #9549: data 63eaae67..., expected f8325dbe...
 
 Before ``skip_b`` was written, ``mutant_chunk_late_look_ahead`` passed all
 twelve runs. Its only trace was in the workload's figures, which the bench
@@ -153,19 +161,33 @@ Bench time
 =====================================  =============  =============
 Figure                                 Before         After
 =====================================  =============  =============
-core cycles, 12 runs                   303,683        332,379
-rt500 run                              16,632         26,611
+core cycles, 12 runs                   303,683        401,958
+rt500 run                              16,632         26,086
 reset_core run                         58,733         64,699
 reset_ports run                        12,767         16,632
-exhaust run                            23,733         31,443
+exhaust run                            23,733         30,225
+credit_write run                       8,292          79,951
 =====================================  =============  =============
 
 Before is the bench of commit ``733e612`` on its own RTL, after is commit
-``e911d48`` on the RTL of ``d37d197``. The workload, bursts, mixed and
-reset_ring_div runs also change by a few hundred cycles with the RTL alone.
+``54d91a6`` with main merged. These tests add about 27,000 cycles to the
+rt500, reset_core, reset_ports and exhaust runs. Main's ``b_write_heads``,
+chained into the credit_write run, adds 71,659, and the workload, bursts,
+mixed and reset_ring_div runs change by a few hundred cycles with the RTL.
+
 The sign-off's own build of the bench took 25.7 s of processor time for
-the 12 runs, one after the other, on a machine that others were loading
-(load average 6 to 12), against 40 s allowed.
+the 12 runs of commit ``e911d48``, one after the other, with the machine
+loaded by others (load average 6 to 12). Its build after the merge
+(``bench_allocator_2``, 403,701 cycles) took 39.3 s at a load average of
+about 3, against the 40 s that the bench may take. We then cut 1,743
+cycles from ``late_b`` and ``long_read``, but the margin stays below 1 s,
+and the same run varies by up to a quarter from one timing to the next
+here.
+
+The size regression after the merge fails one run at 448 entries:
+``+test=credit_write,b_write_heads +seed=4`` reaches the bench's
+80,000-cycle watchdog (``BENCH FAIL cycle 80001``). That run has none of
+these tests, and every other run passes at both sizes.
 
 Not run
 -------

@@ -98,7 +98,7 @@
       "+test=reset_ring_div +seed=7",
       "+test=ecc_ring +seed=8",
       "+test=bursts +seed=9",
-      "+test=exhaust,list_heads,long_read +seed=10",
+      "+test=exhaust,list_heads,long_read,wrap_fill +seed=10",
       "+test=mixed +seed=11",
       "+test=mixed +seed=12"
     ],

@@ -615,6 +615,7 @@ module etsch_niu_tb;
         "reset_b_fragmented": test_reset_b_fragmented();
         "reset_core_fragmented": test_reset_core_fragmented();
         "b_write_heads": test_b_write_heads();
+        "wrap_fill": test_wrap_fill();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

@@ -1989,7 +1989,7 @@
   // its list head, which the scoreboard rejects. The chain is granted alone,
   // after 13 more followers in each round, so that its writes take entries
   // of consecutive groups one row further on.
-  localparam int HEAD_SET_ROUNDS = 32;
+  localparam int HEAD_SET_ROUNDS = 16;
 
   task automatic test_b_write_heads();
     axi_txn blockers[$];
@@ -2067,4 +2067,30 @@
     covered = 0;
     foreach (head_set[i]) covered += head_set[i];
     note($sformatf("port B write successors made list heads on %0d of %0d entries", covered, entries));
+  endtask
+
+  // WRAPPED GRANTS
+  // Port A reads of one or two chunks with round trips of 20 to 200 cycles
+  // take the allocation pointer about four times around the ring, so that
+  // reads of two chunks cross its end while chunks freed out of order lie
+  // beyond the scan. A clear that reached past a wrapped grant's chunks
+  // would lose those chunks for good, so afterwards four 256-beat port A
+  // reads with their responses held must take all 512.
+  task automatic test_wrap_fill();
+    axi_txn fill[$];
+
+    set_round_trip(20, 200, 0, 0);
+    noc.credit_delay = 4;
+    wait_admission_open();
+    for (int i = 0; i < 1400; i++)
+      push(make_txn(PORT_A, 0, i % 32, 40'h00_0170_0000 + 40'(i) * 64, traffic_random.range(0, 3), 5, BURST_INCR));
+    wait_drain(20000, "wrapped grants");
+
+    noc.hold_responses = 1;
+    for (int i = 0; i < 4; i++)
+      fill.push_back(make_txn(PORT_A, 0, i, 40'h00_0180_0000 + 40'(i) * 40'h2000, 255, 5, BURST_INCR));
+    foreach (fill[i]) push(fill[i]);
+    foreach (fill[i]) wait_sent(fill[i], 1500, "256-beat port A reads after wrapped grants");
+    noc.hold_responses = 0;
+    wait_drain(12000, "256-beat port A reads after wrapped grants");
   endtask

@@ -231,6 +231,74 @@ Also taken into the plan from the first review's budget checks:
 - SRAM inputs need hold delay (about 1,964 pins), so SRAM clocks run about 50 ps early.
 - The SLVT limit has no sign-off figure and is measured by a script of the project.
 
+Review of next-fit chunk allocation
+-----------------------------------
+
+Release 1.0 missed port B's workload read-rate goal, and the chunk allocator changed to next fit after it (Specification, Response buffers and B slots).
+The change was reviewed twice against the requirements by reviewers who had no part in it.
+The first review, of the change's first plan, found N1 to N3, which the plan took in before the specification was written.
+The second, of the specification's text, found N4 to N8, and the specification was changed for each.
+Neither relaxed a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Port B at full rate with a fixed 500-cycle round trip, where each chunk is freed about a cycle before it is needed.
+       One response a cycle late makes a pointer that jumps blindly over the busy chunk skip it, the scan then meets 127 busy chunks and laps the ring, and admission closes for about 128 cycles, so port B falls to about 98.7%.
+     - high
+     - A look-ahead goes on past the busy chunk, and the pointer jumps only to a free chunk that it has found, taking the busy one if it is freed first.
+     - ``late_b`` in run ``rt500``: one port B response 1 cycle late and later one 4 cycles late in that steady state, at most ``ceil(d/4) + 1`` AR edges held for each.
+       Mutant ``mutant_chunk_blind_jump`` (``make mutant-kills``).
+       The RTL frees each chunk 2 to 3 cycles before its reuse, not about one, so only the 4-cycle case catches the blind jump (run record "Tests of the next-fit chunk allocator").
+   * - N2
+     - With about a fifth of the chunks met still busy, each costs a scan cycle once the run is empty, and four in a row delay a grant past its ``clk_b`` edge.
+     - medium
+     - The look-ahead starts as soon as the scan stops, while the run still feeds grants.
+     - ``skip_b`` in run ``rt500`` and the workload on seeds 1 to 12 (``make read-rates``), with the AR edges held for want of chunks counted per seed.
+   * - N3
+     - Clearing up to 128 granted bits from the grant itself puts them on the end of the one-cycle admission loop.
+       Clearing them a cycle later instead lets the scan count a granted chunk free when the run covered the whole ring, and grant it again while its read is outstanding.
+     - medium
+     - The bits are cleared a cycle after the grant from the grant register, and the scan and the look-ahead read that register's first chunk as busy until then.
+     - ``idle_ring_b`` in run ``rt500``: an idle port B into full-rate single-beat reads at a 500-cycle round trip for 2.25 laps, every beat checked.
+       Placed timing of the admission loop at SS (run record "Layout of the next-fit allocator").
+       Mutant ``mutant_chunk_clear_late``, and the self-test of ``make chunk-alloc``.
+   * - N4
+     - If the grant register's first chunk read as busy until the next grant, a chunk freed after its port's last grant would stay busy.
+       A 256-beat port B read behind it would then never find 128 free chunks, and port B's reads would stop.
+     - high
+     - The register has a valid flag that is set only in the cycle after a grant, and the first chunk reads busy only then.
+     - ``long_read`` in run ``exhaust`` and ``make chunk-alloc``, whose reads of up to 128 chunks must be granted within 3,000 cycles.
+       This case has no mutant of its own in ``make mutant-kills``.
+   * - N5
+     - The recycling budget left out the wait behind earlier reads of the same ID, which is not an R-queue wait, and judged the chunks by the mean number in use.
+     - medium
+     - A chunk is held from its grant until its read is read out, both waits included, and a class is judged by its peak use.
+     - ``make read-rates``: mean and peak chunks in use per seed (Specification, Recycling budget).
+   * - N6
+     - The text defined neither when the chunk that the scan passes counts, nor whether a jump may fall in a grant cycle.
+       A jump and a grant in one cycle would set the run to minus one, which wraps, and grant busy chunks.
+     - medium
+     - The counted chunk is a flag registered a cycle ahead, and a jump needs more chunks than the run and that chunk hold, so it never falls in a grant cycle.
+     - ``make chunk-alloc``: no jump in a grant cycle, no chunk granted while owned and no counted run over an owned chunk.
+   * - N7
+     - After a port reset the reads admitted before the long read give no R beat, so the long-read bound had no reference point.
+     - low
+     - The bound counts from the later of the last R beat and 8 cycles after the last beat of a discarded read reached the NoC response register.
+     - ``reset_b_fragmented`` in run ``reset_ports``: a 256-beat port B read needs all 128 chunks after a port B reset with a late read out.
+   * - N8
+     - The core reset named only the pointers, and an unreset look-ahead flag could make a jump after the reset.
+     - low
+     - The core reset sets the bitmap, both pointers and the run, and clears the scan's flag, the look-ahead and the grant register's valid flag.
+     - ``reset_core_fragmented`` in run ``reset_core``, and every bench run in four-state simulation (``make bench-fourstate``).
+
 Directed cases of the next-fit allocation
 -----------------------------------------
 
@@ -276,3 +344,9 @@ The figures are from the RTL of commit ``d37d197`` and are the same on that of `
      - ``reset_core``
      - Both ports' buffers fragmented as above, then a 10-cycle core reset, an access on each port in the first cycle it accepts, and after the quiet window four 256-beat port A reads and one port B read with their responses held, which all 640 chunks must take.
      - Passes, with 241 responses in the NoC at the reset and the five reads sent within 14 cycles.
+   * - ``wrap_fill``
+     - ``exhaust``
+     - Port A reads of one or two chunks with round trips of 20 to 200 cycles take the pointer about four times around the ring, so that two-chunk grants cross its end while chunks freed out of order lie beyond the scan.
+       Then four 256-beat port A reads with their responses held must take all 512 chunks.
+       It answers the sign-off's survivor in the allocator, the wrapped grant's clear stuck at every chunk.
+     - Passes on commit ``db473f1``; the mutant (``mutant_chunk_clear_wrapped``) fails at cycle 10,200.

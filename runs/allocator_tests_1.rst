@@ -189,6 +189,39 @@ The size regression after the merge fails one run at 448 entries:
 80,000-cycle watchdog (``BENCH FAIL cycle 80001``). That run has none of
 these tests, and every other run passes at both sizes.
 
+The sign-off's mutants on the new allocator
+-------------------------------------------
+
+``signoff run --only design,bench,coverage,mutants`` on commit
+``7ca3f62`` (before these tests were merged) passed: design 14 of 14,
+bench 16 of 16, coverage 3 of 3, mutants 2 of 2. It left two survivors:
+
+::
+
+    note: survivor 5 (all): rtl/niu_chunk_alloc.sv:164: 'block_before_last[chunk >> LOW_W] ||
+      (block_at_last[chunk >> LOW_W] && word_to_last[chunk % 32])' stuck at 1 in 'from_first || to_last',
+      in the logic of u_admission.u_chunks_a.in_clear
+    note: survivor 94 (control): rtl/niu_head_select.sv:63: 'take_entry == {4'(group), cand_index[group]}'
+      stuck at 1, in the logic of u_tracker.g_class[1].u_select.live
+
+Survivor 5 clears every bit of port A's bitmap at a grant that wraps the
+ring's end. That loses only the free chunks beyond the scan, since the run
+is a counter and the chunks in it are granted anyway, and no run then
+needed all 512 chunks without a core reset between. ``wrap_fill``, chained
+into the exhaust run, takes the pointer about four times around the ring
+with one- and two-chunk reads and round trips of 20 to 200 cycles, then
+holds the responses of four 256-beat reads, which must all be sent. On the
+mutant it fails at cycle 10,200 (``256-beat port A reads after wrapped
+grants: ... not sent after 1500 cycles``), and the patch joined
+``make mutant-kills`` as ``mutant_chunk_clear_wrapped`` (13 of 13 as
+expected at commit ``db473f1``). Survivor 94 is the one that the
+specification leaves free (run record "Survivors 31 and 94 after release 1.0").
+
+To keep the bench clear of its 40-second budget, ``b_write_heads`` takes 16
+rounds instead of 32. Its run falls from 79,951 to 43,628 cycles, and it
+still catches survivor 31's patch, at cycle 16,325. The exhaust run grows to
+40,120 cycles with ``wrap_fill``.
+
 Not run
 -------
 

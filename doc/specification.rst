@@ -459,17 +459,17 @@ To avoid most of these multiplexers, synthesis infers an ICGx1 clock gate for ev
      - Synthesis
    * - cells
      - about 84,000 (78,000 at 384 entries)
-     - 93,205
+     - 95,520
    * - flops
      - about 23,000 (at 384 entries)
-     - 31,515
+     - 31,543
    * - area of cells and macros (um2)
      - 30,239 (cells after tree and repair)
-     - 31,097 (before layout)
+     - 31,371 (before layout)
 
-The synthesis column comes from the run records "Tracker size against the cell budget" and "Clock gating and the full flow at 416 entries".
-The 93,205 cells are 19% over the plan's 78,000.
-After routing, the same netlist takes 36,780 um2 of cells and macros (run ``final-416-cg-3``).
+The synthesis column is run ``nf-2`` of the run record "Layout of the next-fit allocator", the RTL of release 1.1.
+Its 95,520 cells are 22% over the plan's 78,000, and the next-fit allocator added 2,238 of them to release 1.0's 93,282.
+After routing, the netlist takes 36,030 um2 of cells and macros, 62.0% of the core.
 
 Clocks
 ------

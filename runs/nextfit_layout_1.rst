@@ -84,3 +84,34 @@ tracker's take register to the first selection level of a head selector
 47 ps before its launch clock, so it ended the detailed route at -46.6 ps,
 and the ECO stage's setup repair brought it to +8.0 ps. Neither the
 allocator nor the admission loop is on it.
+
+Sign-off timing of nf-2
+-----------------------
+
+``signoff run --only slack,electrical,clocks`` on the ``nf-2`` layout
+(worst slack, ps):
+
+==========  ========  ========  ========
+Check       SS        TT        FF
+==========  ========  ========  ========
+setup func  +24.7     +161.8    +221.3
+setup shift +6,748.0  +7,024.1  +7,178.2
+hold func   +21.0     +12.0     +6.1
+hold shift  +21.0     +12.0     +6.1
+==========  ========  ========  ========
+
+Slack passed 36 of 36 items. Electrical failed two items, the slew in both
+modes at SS::
+
+    fail slew/func/SS: 13 pins over; worst u_clocks.u_gate_a.u_icg/SE 0.3564 ns (at most 0.32),
+      _100866_/A2 0.3341 ns (at most 0.32)
+
+The 13 pins are the loads of one net of the ``test_mode`` tree, driven by
+a BUFx3 that also drives a BUFx24. ``test_mode`` is held by case analysis
+in both modes, so none of the flow's repairs saw a slew on its tree, while
+the sign-off measures it. Lifting the case analysis for the last ECO round's
+repair (run ``nf-3``) only turned that driver into a BUFx2, judged by the
+flow's wire estimate, so the round now sizes every buffer and inverter of
+the tree to at least x8 and x6 before that repair (run ``nf-4``, commit
+``a0db7a1``, 9 cells). ``nf-4`` has the timing of ``nf-2`` in the flow's
+timer (+8.0 ps setup at SS, hold +21.2 ps at SS and +6.2 ps at FF).

@@ -52,3 +52,6 @@ D1,congestion_1,working copy,route,416,93282,26.9,0.0,23.5,219,0,35870,58118
 F2,congestion_1,3d2a2fb,gds,416,93282,37.7,0.0,23.7,45,0,35898,58118
 O1,outline_1,ce0ccec,final,416,93282,8.3,0.0,19.5,160,0,35927,59397
 release-1,release_1,f1c5f7e,gds,416,93257,37.7,0.0,23.7,45,0,35899,58118
+base-1,nextfit_layout_1,aee8595,gds,416,93282,37.7,0.0,23.7,68,0,35898,58118
+nf-1,nextfit_layout_1,d37d197,gds,416,96178,39.2,0.0,20.3,73,0,36087,58118
+nf-2,nextfit_layout_1,7ca3f62,gds,416,95520,8.0,0.0,21.2,88,0,36030,58118

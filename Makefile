@@ -75,12 +75,15 @@ signoff-early: $(BUILD)/3_place.def
 # figures written to runs/signoff.csv, the project's own checks of what the
 # sign-off doesn't measure, and the hand-off views. Each step runs even when
 # an earlier one fails, so that one run reports every miss, and the target
-# fails if any of them did. With nothing in signoff/pending the sign-off
-# judges by the release bars. Not part of CI.
+# fails if any of them did. Not part of CI. The sign-off writes its figures
+# to runs/signoff.csv. It refuses to judge by the release bars in the same
+# run, so with nothing in signoff/pending and that file committed from a
+# run of the same commit, 'make signoff RELEASE=1' judges by them instead.
+SIGNOFF_MODE = $(if $(RELEASE),--release,--record)
+
 signoff: gds
 	@status=0; \
-	release=$$(grep -q '[^[:space:]]' signoff/pending || echo --release); \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 6 --record $$release --out build/signoff/$(DESIGN_TOP) \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 6 $(SIGNOFF_MODE) --out build/signoff/$(DESIGN_TOP) \
 	    || { echo "sign-off: exit $$?"; status=1; }; \
 	$(MAKE) --no-print-directory -k own-checks || { echo "own checks: failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "hand-off views: failed"; status=1; }; \

@@ -234,7 +234,7 @@ That is necessary but not enough, because admission stalls at the peaks, so a cl
 - Port B reads: 128 entries / 0.25 - 11 = 501 cycles; 128 chunks / 0.25 - 11 = 501 cycles.
 - Both together: 384 read entries, ``384 x 4/3 - 11 = 501`` cycles, the plan's ``N x 4/3`` rule with N replaced by the read quotas.
 
-A fixed round trip of 500 cycles has no R-queue wait and needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again about one cycle after it is freed.
+A fixed round trip of 500 cycles has no R-queue wait and needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
 Port B's single macro can hold a release read one cycle behind a response write.
 If it does so for every read, port B's chunks and entries come back one cycle later, 0.25 x 512 = 128 of 128, and port B still carries 500 cycles.
 The workload's round trips are drawn from 100 to 500 cycles (mean 300) over 16 IDs, so a read also waits behind earlier reads of its ID, which can add most of a round trip.
@@ -393,7 +393,7 @@ Response buffers and B slots
   A jump and a grant of its port therefore never fall in the same cycle.
   The run then starts again at that chunk, and the free chunks left behind are taken when the pointer next reaches them.
   A read that comes back late therefore holds only its own chunks, never the space allocated after it.
-  The pointer never jumps past a busy chunk blindly: in the steady state of a fixed 500-cycle round trip on port B, the chunk at the pointer is freed about a cycle before it is needed, and a jump over it when it is a cycle late would send the scan over 127 busy chunks, about 128 cycles without a port B grant.
+  The pointer never jumps past a busy chunk blindly: in the steady state of a fixed 500-cycle round trip on port B, the chunk at the pointer is freed a few cycles before it is needed, and a jump over it when it is late would send the scan over 127 busy chunks, about 128 cycles without a port B grant.
 - Granted chunks' bits are cleared one cycle after the grant, from a register that the grant writes with its first and last chunk and a valid flag that is set for that one cycle, not inside the admission loop.
   Until that clear, the scan or the look-ahead can meet a granted chunk only at the first chunk of that grant, and only when the run before the grant covered the whole ring or nearly so, or when the look-ahead reaches the allocation pointer.
   Both therefore read the first chunk held in that register as busy while its valid flag is set, which is the wait for the clear.

@@ -184,10 +184,12 @@ cycles from ``late_b`` and ``long_read``, but the margin stays below 1 s,
 and the same run varies by up to a quarter from one timing to the next
 here.
 
-The size regression after the merge fails one run at 448 entries:
-``+test=credit_write,b_write_heads +seed=4`` reaches the bench's
+The size regression after the merge failed one run at 448 entries:
+``+test=credit_write,b_write_heads +seed=4`` reached the bench's
 80,000-cycle watchdog (``BENCH FAIL cycle 80001``). That run has none of
-these tests, and every other run passes at both sizes.
+these tests, and every other run passed at both sizes. With 16 rounds of
+``b_write_heads`` (commit ``db473f1``) ``make bench-sizes`` passes every
+run at 96 and 448 entries.
 
 The sign-off's mutants on the new allocator
 -------------------------------------------

@@ -11,116 +11,112 @@ SRAM macros) and leave each port in AXI order per ID. The block is one flat
 level on ASAP7 at 1.05 GHz with 416 tracker entries, in a die of
 266.274 x 222.210 um (59,169 um2).
 
-![Layout overview of run release-1: cell density, macros, M8 and M9 straps, the clk_core trunk and the pins](runs/layout.png)
+![Layout overview of run release-2: cell density, macros, M8 and M9 straps, the clk_core trunk and the pins](runs/layout.png)
 
 The routed layout and the placement density of the same run are in
 `runs/layout_routed.png` and `runs/placement_density.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is **not signed off**. Its release run, `release-1`, is
-`make signoff` on a clean checkout of commit `f1c5f7e`: it rebuilt every
-stage to GDS, ran the whole sign-off in both modes at SS, TT and FF, the
-project's own checks and the hand-off views (`runs/release_1.rst`). The
-sign-off ended in **SIGNOFF FAIL** on one goal, port B's read rate in the
-workload run, 98.80% against 99%. The other 26 checks passed, among them
-timing, electrical rules, IR drop, DRC, LVS, gate-level simulation and
-mutants, and the goals check passed its die-area item (59,168.7 um2, at
-most 59,300) and port A's rate. Every own
-check passed, and the hand-off views, the view check and the Liberty
-comparison passed. The miss stands in `signoff/pending` with its cause,
-and a bench-and-goals run at the present commit shows it as open
-(`runs/release_1.rst`). It stays open until port B's rate meets the goal.
+Release 1.1 is **not signed off**. Its release run, `release-2`, is
+`make signoff` on a clean checkout of commit `136bd9d` in the workspace,
+where the lock check finds the locked limits (`runs/release_2.rst`). It
+changes only the chunk allocator, to next fit, because release 1.0 missed
+port B's workload read-rate goal; port B now gives 99.28 to 99.96% over
+the twelve seeds. The sign-off had passed 22 checks and failed one, the rtl check
+(366 registers and 3 macro inputs, listed in `signoff/pending`), when
+this file was written; gatesim, drc, mutants, routing and goals were still
+running, so the run has no verdict here yet. Every own check and the
+hand-off views passed on the same layout.
 
 ## Targets and results
 
-Every figure below comes from run `release-1`, the clean-checkout
-`make signoff` at commit `f1c5f7e` (`runs/release_1.rst`), unless the row
-names another run. `release-1` rebuilt every stage from the committed
-files; its layout equals run F2 of the congestion record, whose figures
-match it. Commits after `f1c5f7e` changed the testbench, the records and
-this file, not the RTL, the constraints or the flow. Their bench figures
-come from CI's function check at the last commit, named where used.
+Every figure below comes from run `release-2`, the clean-checkout
+`make signoff` at commit `136bd9d` (`runs/release_2.rst`), unless the row
+names another run. Commits after `136bd9d` changed only the records, the
+pictures, `runs/signoff.csv` (written by that run) and this file.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|
-| core clock setup | 952 ps, 5% OCV, 3% setup uncertainty | sign-off, functional: +49.7 ps at SS, +198.8 at TT, +236.9 at FF; flow: +37.7 ps at SS | `release-1` | met |
-| clk_a, clk_b, clk_ring | 1904 ps, 3808 ps, 20 ns | within the sign-off's slack check (36 of 36 items) | `release-1` | met |
-| hold | both modes, SS, TT, FF, 10 ps uncertainty | functional +23.6 (SS), +13.4 (TT), +4.6 ps (FF); shift +12.4, +13.4, +4.6 ps. FF is set by scan-chain hops (QN to SI), where hold repair stops at its margin (`runs/release_1.rst`) | `release-1` | met |
-| slew, capacitance | Liberty's limits | worst slew 267.7 ps (at most 320), capacitance 14.06 fF (at most 23.04); electrical 13 of 13 | `release-1` | met |
-| read rates | full rate on single-beat reads up to 500-cycle round trips; goal 99% | fixed 500-cycle round trip: A 99.54%, B 100%; workload (random 100 to 500): A 99.64%, **B 98.80%** | `release-1`, `f1c5f7e` | **B missed** (pending) |
-| response latency | R output register within 12 core cycles of the NoC response register | 12 core cycles (`head_wait`); port A B responses 11 (`write_head_wait`, from `26c640b`) | `release-1`; CI | met |
-| another ID's wait behind a followed list | bounded (review case S6) | 24 core cycles against 30, no owed port A edge missed (`follow_wait`) | `release-1` | met |
-| clock skew per domain | 60 ps, SS and FF | core 45.4, A 19.6, B 14.8 ps at SS; 31.2, 15.4, 10.6 ps at FF | `release-1` | met |
-| clock insertion | core 380 ps, A and B 450 ps, from the corner pin | core 361.8 ps at SS (246.6 at FF), A 343.6, B 343.6 | `release-1` | met |
-| crossing skew | 60 ps per core-to-A and core-to-B pair, SS and FF | 26,675 pairs, worst 20.7 ps (SS), 25.3 ps (FF) | `release-1` | met |
-| die area | at most 59,300 um2 (goal) | 59,168.7 um2, die 266.274 x 222.210 um | `release-1` | met |
-| utilization | 62% at about 1.2:1 (own check: within half a point) | 61.8% after routing (35,899 um2 on a 58,118 um2 core, 1.200:1); the old outline gives 60.5% and fails (`runs/outline_1.rst`) | `release-1`, `O1` | met |
-| pin order | a fixed order for chip integration | `flow/pin_order.csv`, placed exactly, checked by the floorplan rules and the view check (`runs/pin_order_1.rst`) | `release-1` | met |
-| layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | `release-1` | met |
-| router rules | no violation | 0 after detailed routing; 45 global-route edges over the adjusted capacity, all with free tracks, in the tracker's head logic (317 before the macro fix, `runs/congestion_1.rst`) | `release-1`, `R3` | met |
-| DRC | the sign-off's deck | passes on 125 of the die's 621 windows, the sign-off's sample; 129,504 markers in 14 rules that stock blocks break too are not judged | `release-1` | met on the sample |
-| LVS | layout against the netlist | passes (metal and vias traced to every pin; the kit has no LVS deck) | `release-1` | met |
-| IR drop | 3% per rail, static | VDD 2.03%, VSS 2.78% | `release-1` | met |
-| SLVT share | 25% of cells | 8.7% of 116,841 cells | `release-1` | met |
-| scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | `release-1` | met |
-| reset | four-state reset simulation, incl. divider and port resets released together (case S5) | 5 of 5 cases pass | `release-1` | met |
-| four-state bench | every bench run | 13 of 13 runs pass (`runs/fourstate_1.rst`), in CI | `26a78ca`; CI | met |
-| packet finish across a core reset | every packet that has its header on the link ends with its tail (case S4) | `reset_packet`: 30 resets at every flit position, pass; fails on the RTL without the change (`runs/rtl_changes_1.rst`) | `release-1` | met |
-| lookup turns | writes alternate with port B reads where they meet | `lookup_turns` with its bound check: 181 meetings, none out of turn (RTL only, in CI) | `26a78ca`; CI | met |
-| power-up states | every bench run from any power-up state | `make bench-starts`: 208 of 208 runs pass | CI | met |
-| cells | about 78,000 | 93,077 synthesized, buffers and ties aside | `release-1` | over the estimate (`runs/tracker_size.rst`) |
-| equivalence | final netlist equal to the RTL | proved by the equivalence checker (CI, 60 s at `f8e4b09`), and the sign-off's equiv and rtl checks pass | `release-1`; CI | met |
-| gate-level simulation | the bench on the netlists | 24 of 24 items | `release-1` | met |
-| coverage | 90% of lines and branches | lines 99.01%, branches 98.69% | `release-1` | met |
-| constraints | both modes, every exception reasoned | exceptions, constrained, sdc and clocks checks pass | `release-1` | met |
-| power | recorded | 159.6 mW for the workload run at TT | `release-1` | recorded |
-| mutants | 85% of 30, 70% of 20 in control | all 29 of 30, control 19 of 20; survivors 31 and 94 | `release-1` | met, with survivors |
-| hand-off | views, view check, Liberty within 5 ps of the flat layout | every view built; view check passes; worst difference +2.0 ps (NoC input setup, SS and FF) | `release-1` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the port B read-rate goal, 26 checks pass | `release-1` | **open** |
+| core clock setup | 952 ps, 5% OCV, 3% setup uncertainty | sign-off, functional: +24.7 ps at SS, +162.4 at TT, +221.9 at FF; flow: +8.0 ps at SS | `release-2` | met |
+| clk_a, clk_b, clk_ring | 1904 ps, 3808 ps, 20 ns | within the sign-off's slack check (36 of 36 items) | `release-2` | met |
+| hold | both modes, SS, TT, FF, 10 ps uncertainty | +21.0 (SS), +12.0 (TT), +6.1 ps (FF) in both modes, set by a scan hop in the ring node (QN to SI) | `release-2` | met |
+| slew, capacitance | Liberty's limits | electrical 13 of 13; the `test_mode` tree is sized up in the last ECO round (`runs/nextfit_layout_1.rst`) | `release-2` | met |
+| read rates | full rate on single-beat reads up to 500-cycle round trips; goal 99% | workload (random 100 to 500), seed 1: A 99.68%, B 99.60%; seeds 1 to 12: A 99.68 to 99.92%, B 99.28 to 99.96% (release 1.0: B 98.40 to 99.52%); fixed 500-cycle round trip: A 99.54%, B 100% | `release-2`; `make read-rates` at `7ca3f62` (`runs/read_rates_1.rst`) | met |
+| chunks in use | a class is judged by its peak use (Specification, Recycling budget) | workload seeds 1 to 12: port B mean 94.1 to 96.8, peak 108 to 115 of 128; port A mean 204.3 to 209.7, peak 208 to 215 of 512 | `make read-rates` at `9fc2fe0` | recorded |
+| late response at a fixed 500-cycle round trip | at most `ceil(d/4) + 1` port B AR edges lost | 0 edges held for d = 1 and d = 4 (`late_b`) | `release-2` | met |
+| long read behind a fragmented buffer | header within 2 x chunks + 3 cycles of the last earlier R beat (1,027 on A, 259 on B) | port A 143 cycles before that beat, port B 41 after it (`long_read`) | `release-2` | met |
+| response latency | R output register within 12 core cycles of the NoC response register | 12 core cycles (`head_wait`); port A B responses 11 (`write_head_wait`) | `release-2` | met |
+| another ID's wait behind a followed list | bounded (review case S6) | 24 core cycles against 30, no owed port A edge missed (`follow_wait`) | `release-2` | met |
+| clock skew per domain | 60 ps, SS and FF | core 37.5, A 22.8, B 18.9 ps at SS; 32.3, 17.1, 19.3 ps at FF | `release-2` | met |
+| clock insertion | core 380 ps, A and B 450 ps, from the corner pin | core 330.6 ps at SS (226.2 at FF), A 328.8, B 327.0 | `release-2` | met |
+| crossing skew | 60 ps per core-to-A and core-to-B pair, SS and FF | 26,675 pairs, worst 35.2 ps (SS), 28.4 ps (FF) | `release-2` | met |
+| die area | at most 59,300 um2 (goal) | 59,168.7 um2, die 266.274 x 222.210 um, the outline of release 1.0 | `release-2` | met |
+| utilization | 62% at about 1.2:1 (own check: within half a point) | 62.0% after routing (20,792 um2 of cells and taps, 15,239 um2 of macros, on a 58,118 um2 core, 1.200:1); release 1.0 had 61.8% | `release-2` | met |
+| pin order and macro placement | a fixed order for chip integration | as in release 1.0, `flow/pin_order.csv`, checked by the floorplan rules and the view check | `release-2` | met |
+| layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | `release-2` | met |
+| router rules | no violation | 0 after detailed routing; 88 global-route edges over the adjusted capacity at the first global route (68 in release 1.0) | `release-2`, `nf-2` | met |
+| LVS | layout against the netlist | passes | `release-2` | met |
+| IR drop | 3% per rail, static | VDD 2.04%, VSS 2.77% | `release-2` | met |
+| DRC | the sign-off's deck | still running at 06:17 UTC, when this was written | `release-2` | not yet judged |
+| SLVT share | 25% of cells | 9.5% of 117,810 cells | `release-2` | met |
+| scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | `release-2` | met |
+| reset | four-state reset simulation, incl. divider and port resets released together (case S5) | 5 of 5 cases pass | `release-2` | met |
+| four-state bench | every bench run | 13 of 13 runs pass, in CI | `db473f1`; CI | met |
+| chunk allocator alone | no chunk granted while owned, no jump in a grant cycle, every read granted | `make chunk-alloc`: 4 of 4 runs pass; its self-test fails on the grant register's first chunk read free; in CI | `b094052`; CI | met |
+| power-up states | every bench run from any power-up state | `make bench-starts`, in CI | CI | met |
+| equivalence | final netlist equal to the RTL | proved by the equivalence checker (CI at `bd1dd67`, 87 s); the sign-off's equiv check passes; its rtl check **fails** on 366 registers and 3 macro inputs (pending) | `release-2`; CI | **rtl open** |
+| gate-level simulation | the bench on the netlists, `write_head_wait` included | still running at 06:17 UTC, when this was written | `release-2` | not yet judged |
+| coverage | 90% of lines and branches | 3 of 3 items pass | `release-2` | met |
+| mutants | 85% of 30, 70% of 20 in control | sign-off mutants on `7ca3f62`: all 96.7%, control 95%, 2 of 2 items; in `release-2` still running at 06:17 UTC, when this was written | `release-2` | met on `7ca3f62` |
+| constraints | both modes, every exception reasoned | exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21, clocks 19 of 19 | `release-2` | met |
+| cells | about 78,000 | 95,520 synthesized; size check 2 of 2 | `release-2`, `nf-2` | over the estimate (`runs/tracker_size.rst`) |
+| power | recorded | power check 4 of 4 | `release-2` | recorded |
+| hand-off | views, view check, Liberty within 5 ps of the flat layout | every view built; view check passes; no interface figure over 5 ps | `release-2` | met |
+| sign-off | SIGNOFF PASS | not SIGNOFF PASS: rtl fails (pending); gatesim, drc, mutants, routing and goals still running at 06:17 UTC, when this was written | `release-2` | **open** |
 
 ## Open items and known weaknesses
 
-- **Port B read rate** (`signoff/pending`): 98.80% in the workload run
-  against the 99% goal. No missed port B edge had a beat that AXI order let
-  leave. Admission held port B reads back for response space, because
-  port B's 128 chunks are reclaimed in order and the oldest is held by a
-  read with a 450 to 500 cycle round trip that then waits on a full R
-  queue, past the 501-cycle round trip that the sizing assumes. Seeds 1 to
-  12 give 98.40% to 99.52%, round trips capped at 450 cycles give 99.92%,
-  and the fixed 500-cycle run gives 100% (`runs/read_rate_b_1.rst`).
-  Closing it needs more port B response space or a changed requirement on
-  the workload, and the RTL is frozen.
-- **Surviving mutants.** Survivor 94 (the group 8 mask of the port A write
-  selector) moves a write response by at most two core cycles and stays
-  within the 12-cycle bound, so neither `head_wait` nor `write_head_wait`
-  can catch it, and the specification leaves the order among ready heads
-  free (`runs/write_head_wait_1.rst`, `runs/survivors_2.rst`). Survivor 31
-  (`u_tracker.head_set_entry_q[34]` stuck at 1, the head set of entry 197
-  from the port B write engine) is caught by `b_write_heads`. The `write_turn` mutant is caught by `lookup_turns`, whose
+- **rtl check** (`signoff/pending`): the sign-off's register-by-register
+  comparison of the final netlist with the RTL finds 366 registers and the
+  read enables of the three attribute macros different, around the
+  release engines' shared lookup. Release 1.0 passed it. The equivalence
+  checker proves the netlist of the same flow inputs equal to the RTL with
+  registers free, which points at registers that synthesis joined or
+  dropped from reset on; they were not traced and no `[[retimed]]` entry
+  was written (`runs/release_2.rst`).
+- **Surviving mutant 94** (the group mask of a port A write selector) moves
+  a write response by at most two core cycles within the 12-cycle bound,
+  and the specification leaves the order among ready heads free, so no
+  test can be derived for it (`runs/write_head_wait_1.rst`,
+  `runs/survivors_2.rst`). Survivor 31 is caught by `b_write_heads`, and the
+  sign-off's survivor in the new allocator (the wrapped grant's clear) by
+  `wrap_fill`. The `write_turn` mutant is caught by `lookup_turns`, whose
   bound check reaches into the RTL, so only `make mutant-kills` and
   `make bench-fourstate` see it, not the sign-off.
-- **`write_head_wait` on netlists.** The test joined the sign-off bench
-  after `release-1` (commit `26c640b`). It passes in the simulator's two-
-  and four-state builds and in CI's bench check, but has not run on the
-  netlists.
+- **Next-fit tests.** `late_b` at 1 cycle late can't catch a blind jump,
+  since the RTL frees each chunk 2 to 3 cycles before its reuse; only the
+  4-cycle case does. The clear-late and lap-restart mutants are caught by
+  one contrived pass of `idle_ring_b`. The port A long read seldom waits
+  long behind 512 chunks (`runs/allocator_tests_1.rst`).
+- **Bench time.** The bench's 12 runs took 39.3 s of processor time in the
+  sign-off's build before `b_write_heads` was halved, against the 40 s they
+  may take; a loaded machine can take longer.
+- **Release bars.** The sign-off refuses `--release` and `--record` in one
+  run, and release 1.1 moved the recorded figures, so `release-2` wrote the
+  record. A run with `make signoff RELEASE=1` on a commit with that record
+  has not been made.
 - The SRAM and register file macros have typical timing views only, so
   paths through them are estimates at SS and FF, and their power and the IR
   drop rest on the configured macro powers. The GDS holds them as empty
   cells.
-- The sign-off's rtl check rests 148 of 97,521 compare points on 20,000
-  random cycles; the equivalence checker proves the final netlist in full
-  with `scan_en` at 0.
-- Hold at FF is +4.6 ps at sign-off, on scan-chain hops. It passes with the
-  10 ps uncertainty, but the margin is thin.
-- Global route leaves 45 edges over the adjusted capacity in the tracker's
-  head logic. The detailed router resolves them (0 violations).
+- Setup at SS has less margin than in release 1.0: the worst path, from the
+  tracker's take register to a head selector's first level, carries three
+  hold buffers and a capture clock 47 ps early (`runs/nextfit_layout_1.rst`).
+- Hold at FF is set by scan-chain hops at the hold repair's margin.
 - The constraints source the sign-off tool's procedure for the mean clock
   arrival, so the chip must have it wherever it reads them
   (`doc/integration.rst`).
-- The ring clock mux's `clk_core` input arrives 13.2 ps after its target
-  at the tree stage of `release-1` (308.7 against 295.5 ps). Shift-mode
-  hold repair absorbs it, and the sign-off's shift timing passes.
 - The bench from random power-up states runs eight starts per run; a fault
   that shows only in a run with more starts could still pass it.
 
@@ -129,7 +125,7 @@ come from CI's function check at the last commit, named where used.
 `make handoff` builds every view from the final database of the flow into
 `build/flow/handoff/` (after `make gds`; `make signoff` runs it last). The
 views are built, never committed. `doc/integration.rst` describes them for
-the chip team, and `runs/release_1.rst` keeps short excerpts.
+the chip team, and `runs/release_2.rst` keeps short excerpts.
 
 | view | file |
 |---|---|
@@ -150,14 +146,16 @@ the chip team, and `runs/release_1.rst` keeps short excerpts.
 | command | what it does |
 |---|---|
 | `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the bench from random power-up states, every bench run in four-state simulation, the mutant kills, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules, the early constraint check, the layout result against `signoff/pending` and the equivalence proof |
-| `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` (about 9 minutes to GDS at 8 threads on run `release-1`) |
-| `make signoff` | the release run, outside CI: the flow to GDS, the whole sign-off in both modes at SS, TT and FF with `--record`, `make own-checks` and `make handoff`. Each step runs even when one before it fails, and the target fails if any did (2 h 55 min in all, 9,567 s of it the sign-off at `-j 6`, on run `release-1`) |
+| `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` (12.5 minutes to GDS at 8 threads on run `release-2`) |
+| `make signoff` | the release run, outside CI: the flow to GDS, the whole sign-off in both modes at SS, TT and FF with `--record`, `make own-checks` and `make handoff`. Each step runs even when one before it fails, and the target fails if any did (the sign-off ran past 9,366 s at `-j 6` on run `release-2`). `make signoff RELEASE=1` judges by the sign-off's release bars instead, against the committed record |
 | `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
 | `make handoff` | the hand-off views, the view check and the Liberty comparison |
 | `make layout-image` | the layout overview (`runs/layout.png`), the routed layout and the placement density pictures |
 | `make congestion-map` | the global route's overflowing gcell edges by layer and region, with a picture |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
 | `make bench-sizes` | the testbench at 96 and 448 entries |
+| `make read-rates` | the workload on seeds 1 to 12 and the fixed 500-cycle run with a probe bound into the RTL: rates, missed edges by class, AR edges held for want of chunks, chunks in use; fails below the goals |
+| `make chunk-alloc` | the chunk allocator alone under random grants and frees, with its self-test (in CI) |
 | `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
 | `make bench-fourstate` | every bench run of `design.json` and `lookup_turns` with its check bound into the RTL, in the simulator's four-state mode (in CI, about 15 s) |
 | `make mutant-kills` | every bench run on copies of the RTL with one mutant each from `tests/cases/` (in CI): each `mutant_*.patch` must fail a run and each `survivor_*.patch` pass them all |
@@ -186,11 +184,38 @@ and KLayout merges the GDS.
 | `scripts/` | the project's own checks, the hand-off scripts, the pictures and the GDS merge |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models and integration notes |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, the pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run `release-1` (generated; the sign-off's record check compares later runs with it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, the pictures, and `signoff.csv`, the figures that `signoff run --record` wrote in run `release-2` (generated; the sign-off's record check compares later runs with it) |
 | `tests/cases/` | directed cases, the bad inputs of the own checks and the mutant patches of `make mutant-kills` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Release notes
+
+### Release 1.1
+
+Commit `136bd9d` (release run `release-2`), with the records and documents
+of the commits after it. It changes the chunk allocator and nothing else of
+the design, because release 1.0 missed port B's workload read-rate goal.
+
+- Next-fit chunk allocation for both ports (Specification, Response buffers
+  and B slots): a free bitmap, a scan and a look-ahead that share one
+  bitmap read, a jump of the allocation pointer only to a free chunk that
+  the look-ahead has found, and the grant's bits cleared a cycle later from
+  the grant register. Nothing new enters the admission loop. The recycling
+  budget now counts a chunk from its grant to its read-out, both waits
+  included, and judges a class by its peak use.
+- Two reviews of the change (design review N1 to N8), the Murphi models
+  changed to next fit (`runs/model_next_fit_1.rst`), six directed bench
+  tests and `wrap_fill`, five allocator mutants in `make mutant-kills`,
+  `b_write_heads` for survivor 31, the chunk allocator bench and
+  `make read-rates`.
+- Port B's workload read rate went from 98.40 to 99.52% to 99.28 to
+  99.96% over seeds 1 to 12, with every other bench figure the same
+  (`runs/read_rates_1.rst`).
+- The outline, pin order and macro placement of release 1.0. The allocator
+  adds 2,238 synthesized cells, and utilization is 62.0%
+  (`runs/nextfit_layout_1.rst`).
+- The last ECO round sizes up the `test_mode` tree, whose slew the
+  sign-off measured over its limit on the first layout of the change.
 
 ### Release 1.0
 

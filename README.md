@@ -33,8 +33,9 @@ hand-off views passed on the same layout.
 
 Every figure below comes from run `release-2`, the clean-checkout
 `make signoff` at commit `136bd9d` (`runs/release_2.rst`), unless the row
-names another run. Commits after `136bd9d` changed only the records, the
-pictures, `runs/signoff.csv` (written by that run) and this file.
+names another run. Commits after `136bd9d` changed only the documents, the
+records, the pictures and `signoff/pending`. The figures that the run
+writes to `runs/signoff.csv` are not committed yet, since it had not ended.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|

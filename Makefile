@@ -13,6 +13,7 @@ include mk/handoff.mk
 include mk/model.mk
 
 include mk/rates.mk
+include mk/fanin.mk
 
 # FLOORPLAN RULES
 floorplan-rules: $(BUILD)/3_place.def

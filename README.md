@@ -78,14 +78,17 @@ writes to `runs/signoff.csv` are not committed yet, since it had not ended.
 
 ## Open items and known weaknesses
 
-- **rtl check** (`signoff/pending`): the sign-off's register-by-register
-  comparison of the final netlist with the RTL finds 366 registers and the
-  read enables of the three attribute macros different, around the
-  release engines' shared lookup. Release 1.0 passed it. The equivalence
-  checker proves the netlist of the same flow inputs equal to the RTL with
-  registers free, which points at registers that synthesis joined or
-  dropped from reset on; they were not traced and no `[[retimed]]` entry
-  was written (`runs/release_2.rst`).
+- **rtl check.** Synthesis joined `stage_tried` with `stage_followed` in
+  both write release engines, and the lookup arbiter and what it feeds
+  read the joined register, so their next states differ from the RTL's
+  when registers are paired by name from any start (run `release-2`: 366
+  registers and 3 macro read enables). Release 1.0's netlist holds the
+  same join and passed. The equivalence checker proves the netlist equal
+  to the RTL with registers free; a `[[retimed]]` entry in
+  `signoff/etsch_niu.toml` lists those registers, and what they feed rests
+  on the check's random cycles (4,277 of 97,442 compare points). Keeping
+  every register in synthesis would avoid the join but change the layout
+  at a frozen outline (`runs/rtl_check_1.rst`).
 - **Surviving mutant 94** (the group mask of a port A write selector) moves
   a write response by at most two core cycles within the 12-cycle bound,
   and the specification leaves the order among ready heads free, so no
@@ -159,6 +162,7 @@ the chip team, and `runs/release_2.rst` keeps short excerpts.
 | `make chunk-alloc` | the chunk allocator alone under random grants and frees, with its self-test (in CI) |
 | `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
 | `make bench-fourstate` | every bench run of `design.json` and `lookup_turns` with its check bound into the RTL, in the simulator's four-state mode (in CI, about 15 s) |
+| `make register-fanin` | the registers that chosen next states read in the RTL and in a netlist, both read by Yosys (`FANIN_NETLIST`, `FANIN_REGS`), to find registers that synthesis joined |
 | `make mutant-kills` | every bench run on copies of the RTL with one mutant each from `tests/cases/` (in CI): each `mutant_*.patch` must fail a run and each `survivor_*.patch` pass them all |
 
 `build/` should be a link to a folder outside the checkout (`.ci/run` makes

@@ -56,3 +56,4 @@ base-1,nextfit_layout_1,aee8595,gds,416,93282,37.7,0.0,23.7,68,0,35898,58118
 nf-1,nextfit_layout_1,d37d197,gds,416,96178,39.2,0.0,20.3,73,0,36087,58118
 nf-2,nextfit_layout_1,7ca3f62,gds,416,95520,8.0,0.0,21.2,88,0,36030,58118
 release-3-record,release_3,ad6b85a,gds,416,95520,8.0,0.0,21.2,88,0,36031,58118
+release-3,release_3,f48fef9,gds,416,95520,8.0,0.0,21.2,88,0,36031,58118

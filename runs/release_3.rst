@@ -4,7 +4,7 @@ Release run release-3
 Release 1.1's release run on the layout of run ``release-2`` (final DEF
 MD5 ``7b1f2d8d``, run ``nf-4`` of the run record "Layout of the next-fit
 allocator"), after the ``[[retimed]]`` entry of the configuration (run
-record "The rtl check on release 1.1"). It is made in two steps, since
+record "The rtl check on the next-fit netlist"). It is made in two steps, since
 the sign-off refuses to write its record and to judge by the release bars
 in one run, and release 1.1 moved the recorded figures:
 
@@ -134,7 +134,7 @@ run too. Items of note:
 
 - rtl: passes with the ``[[retimed]]`` entry; 4,277 of 97,442 compare
   points rest on 20,000 random cycles, not on proof (run record "The rtl
-  check on release 1.1").
+  check on the next-fit netlist").
 - gatesim: all 12 bench runs on the synthesized and on the final netlist,
   each from three random starts and from all ones, ``write_head_wait`` in
   the third run.

@@ -341,17 +341,16 @@ module niu_port_unit #(
   end
 
   // READ DATA
+  // While the run state is low the queue is emptied at once and every beat
+  // still arriving from the release pipeline is dropped. The release engine
+  // holds its full credit count meanwhile, so no credit is returned for them.
   logic [RQ_CNT_W-1:0] r_count;
   logic [RBEAT_W-1:0]  r_head;
   logic                r_skid_ready;
   logic                r_move;
-  logic                r_discard;
-  logic                r_push_discard;
   logic [RBEAT_W-1:0]  r_out;
 
-  assign r_move         = port_edge && open_core && (r_count != '0) && r_skid_ready;
-  assign r_discard      = !port_run && (r_count != '0);
-  assign r_push_discard = !port_run && (r_count == '0) && r_push;
+  assign r_move = port_edge && open_core && (r_count != '0) && r_skid_ready;
 
   niu_port_fifo #(
     .WIDTH (RBEAT_W),
@@ -360,10 +359,10 @@ module niu_port_unit #(
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .push      (r_push && !r_push_discard),
+    .push      (r_push && port_run),
     .push_data ({r_id, r_resp, r_last, r_data}),
-    .pop       (r_move || r_discard),
-    .drop      ('0),
+    .pop       (r_move),
+    .drop      (port_run ? '0 : r_count),
     .count     (r_count),
     .head_data (r_head)
   );
@@ -372,7 +371,7 @@ module niu_port_unit #(
     if (!core_rst_n) begin
       r_credit <= 1'b0;
     end else begin
-      r_credit <= r_move || r_discard || r_push_discard;
+      r_credit <= r_move;
     end
   end
 
@@ -397,28 +396,32 @@ module niu_port_unit #(
   logic [BRSP_W-1:0]   b_head;
   logic                b_skid_ready;
   logic                b_move;
-  logic                b_discard;
-  logic                b_push_discard;
   logic                b_taken;               // clk_port: a response was taken at the last edge
   logic                b_accept;
   logic                b_flush;
+  logic                b_return;
   logic [1:0]          b_held;                // responses in the boundary buffer
+  logic [BQ_CNT_W-1:0] b_owed;                // discarded responses with slots not yet returned
 
   // A B slot returns only when its response is taken at the port or
   // discarded, so the master's bready bounds the writes in flight. At most
-  // one slot returns a cycle, and a discard waits for a take in progress.
+  // one slot returns a cycle, and a take comes first.
   // b_taken has no reset: until the first clk_port edge after power-up it
   // holds whatever it powered up with, and the divider need not give an
   // edge before the core leaves reset. A take needs a held response, so
   // b_held bounds it; without that, the gate-level runs of the sign-off
   // (exhaust seed 10, reset_ports seed 6) counted a power-up take at the
   // first port edge, b_held wrapped to 3 and four slots too many returned.
-  assign b_accept       = port_edge && b_taken && (b_held != 2'd0);
-  assign b_move         = port_edge && open_core && (b_count != '0) && b_skid_ready;
-  assign b_discard      = !port_run && (b_count != '0) && !b_accept;
-  assign b_push_discard = !port_run && (b_count == '0) && b_push && !b_accept;
-  assign b_flush        = !port_run && (b_held != 2'd0) && !b_taken && !b_discard && !b_push_discard;
+  assign b_accept = port_edge && b_taken && (b_held != 2'd0);
+  assign b_move   = port_edge && open_core && (b_count != '0) && b_skid_ready;
+  assign b_flush  = !port_run && (b_held != 2'd0) && !b_taken;
+  assign b_return = (b_owed != '0) && !b_accept;
 
+  // PORT RESET OF THE WRITE RESPONSES
+  // While the run state is low the queue is emptied at once, responses still
+  // arriving are dropped, and the boundary buffer's count is cleared once no
+  // take is in progress. Their slots are owed and return one a cycle, also
+  // after the port has reopened.
   niu_port_fifo #(
     .WIDTH (BRSP_W),
     .DEPTH (B_SLOTS)
@@ -426,27 +429,37 @@ module niu_port_unit #(
     .clk       (clk_core),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .push      (b_push && !b_push_discard),
+    .push      (b_push && port_run),
     .push_data ({b_id, b_resp}),
-    .pop       (b_move || b_discard),
-    .drop      ('0),
+    .pop       (b_move),
+    .drop      (port_run ? '0 : b_count),
     .count     (b_count),
     .head_data (b_head)
   );
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      b_slot_free <= 1'b0;
+      b_owed <= '0;
+    end else if (port_run) begin
+      b_owed <= b_owed - BQ_CNT_W'(b_return);
     end else begin
-      b_slot_free <= b_accept || b_discard || b_push_discard || b_flush;
+      b_owed <= b_owed + b_count + BQ_CNT_W'(b_push) + (b_flush ? BQ_CNT_W'(b_held) : '0) - BQ_CNT_W'(b_return);
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
+      b_slot_free <= 1'b0;
+    end else begin
+      b_slot_free <= b_accept || b_return;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || b_flush) begin
       b_held <= 2'd0;
     end else begin
-      b_held <= b_held + 2'(b_move) - 2'(b_accept) - 2'(b_flush);
+      b_held <= b_held + 2'(b_move) - 2'(b_accept);
     end
   end
 

@@ -274,7 +274,8 @@ module niu_release_ctrl #(
         last_follow <= pend_follow && info_complete;
       end
       follow_ready <= tail_valid && tail_has_next && follow_complete;
-      credits      <= credits + CW'(r_credit) - CW'(beat_valid);
+      // An inactive port's R queue is emptied, so every credit is back.
+      credits      <= port_active ? credits + CW'(r_credit) - CW'(beat_valid) : CW'(R_CREDITS);
     end
   end
 

@@ -133,7 +133,9 @@ set_false_path -hold -from $async_resets
 
 # RING CROSSINGS
 # Requests and acknowledges between the ring and the core pass two-stage
-# synchronizers, and the data beside them is held stable by the handshake.
+# synchronizers, and the data beside them is held stable by the handshake,
+# also through a core or ring reset. A core reset keeps a raised acknowledge
+# and the read data until the ring node's request falls.
 # Bounding each crossing to one core period keeps the data settled before
 # the synchronized request or acknowledge can see it, and hold is not
 # checked across the asynchronous boundary.

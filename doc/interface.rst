@@ -521,7 +521,8 @@ Where requests meet
      - Not allowed on the NoC, and the outcome is undefined.
        A response that arrives after its entry is complete is dropped and counted in ``RSP_UNEXPECTED``.
    * - a ring access during a core reset
-     - Answered after the core reset has ended, with the registers' reset values.
+     - An access already acknowledged keeps its acknowledge and read data until the node's request falls, so its response carries the value from before the reset.
+       Any other is answered after the core reset has ended, with the registers' reset values.
 
 Register ring
 -------------

@@ -51,12 +51,15 @@ module niu_regs #(
     .q   (req_sync)
   );
 
-  assign access       = req_sync && !access_ack;
+  // A core reset keeps a raised acknowledge until the request falls and
+  // makes no access, so the read data stays as the ring node may capture it.
+  // An access that arrives during the reset is made once the reset has ended.
+  assign access       = req_sync && !access_ack && rst_n;
   assign write_strobe = access && access_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_ack <= 1'b0;
+      access_ack <= access_ack && req_sync;
     end else begin
       access_ack <= req_sync;
     end

@@ -71,8 +71,11 @@ module niu_packetizer (
   // A core reset never cuts a packet whose header is on the link, since the
   // NoC runs on and would take the next header as part of it. The missing
   // flits follow with zero strobes on the credits taken at the grant. The
-  // busy test comes first, so that an unknown count at power-up still
-  // takes the reset.
+  // busy test comes first, so the reset does not clear a count of 1 to 15
+  // left from power-up either. That count runs down one flit a cycle, and
+  // its data flits leave with zero strobes, no header and no credit. A
+  // four-state simulation does not show this, since an unknown count takes
+  // the reset branch.
   always_ff @(posedge clk) begin
     if (data_busy) begin
       data_left <= data_left - 4'd1;

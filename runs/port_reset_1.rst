@@ -162,10 +162,13 @@ only read from the RTL.
 Not checked
 -----------
 
-- No synthesis or timing run was made. The new logic is an owed counter
-  per port (6 bits on port A, 5 on port B), a select on the release
-  engine's credit count and the queues' existing tail drop, all fed from
-  registers.
+- Only synthesis was run (``make synth``, on the release 1.1 RTL and on
+  the mended RTL), no layout and no sign-off timing. Its layout estimate
+  meets the core clock with 2 ps to spare before and 3 ps after, and the
+  latest path (release engine data register through the decoder into the
+  R queue) holds no new logic. The netlist has 31,543 registers before and
+  31,554 after, the 11 bits of the two owed counters (6 on port A, 5 on
+  port B), and 95,520 and 95,494 cells.
 - No equivalence proof or sign-off check ran on the change.
 - The throwaway testbench is not part of the repository, and no bench
   test was added here.

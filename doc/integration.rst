@@ -324,6 +324,10 @@ Reset order at power-up
 A reset must stay low for at least four cycles of its domain's clock with that clock running.
 While ``div_rst_n`` is low the divided clocks are stopped, so a port reset must be held until four port cycles after ``div_rst_n`` has risen.
 
+At power-up ``rst_core_n`` must stay low for at least 16 cycles of a running ``clk_core``, and the NoC's ingress from the block must be held in reset, taking no flit and returning no credit, until ``rst_core_n`` rises.
+The packetizer's beat counter powers up at any value, and the core reset does not clear a busy count, because a packet whose header is on the link must be finished across a reset.
+The block can therefore send up to 15 data flits without a header or credits, one a cycle from the first ``clk_core`` edge, and no logic in the block can tell them from a packet that is really open.
+
 At power-up the chip must:
 
 #. Run ``clk_core`` and ``clk_ring``, and hold ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n`` and ``div_rst_n`` low, with ``test_mode`` and ``scan_en`` low.
@@ -332,7 +336,7 @@ At power-up the chip must:
 #. Release ``rst_ring_n`` together with the rest of the ring and its controller.
 
 The ports then open as after a port reset alone (the interface specification, Resets).
-After the core reset nothing is sent on the NoC until the quiet window has ended, at least 1,024 core cycles without a NoC response.
+Once ``rst_core_n`` has risen, nothing is sent on the NoC until the quiet window has ended, at least 1,024 core cycles without a NoC response.
 Requests are accepted at the ports meanwhile and wait, and register accesses work.
 
 In operation the following hold.
@@ -480,10 +484,10 @@ The block relies on the NoC for the following.
 - Full rate on both ports needs a credit loop of at most 21 core cycles and, at 416 tracker entries, a round trip of at most 500 core cycles.
   Longer loops or round trips lower the rate and never break function.
 
-A core reset never leaves a packet open on the request link.
+A core reset in operation never leaves a packet open on the request link.
 A write packet whose header is on the link is finished, its missing flits sent as data flits with zero strobes, one a cycle from the reset on, on the credits taken at its grant.
 The write's later packets are not sent.
-The link therefore always sees a tail after a header, and the NoC's ingress needs neither to discard packets nor to be reset with the block.
+From the end of the power-up reset the link therefore always sees a tail after a header, and after that reset the NoC's ingress needs neither to discard packets nor to be reset with the block (`Reset order at power-up`_).
 The write may take effect in part.
 After a port reset, every granted write of that port is finished on the link in the same way, missing beats with zero strobes, so that its entry completes.
 

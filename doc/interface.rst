@@ -448,6 +448,11 @@ A data flit carries one beat.
 Port A's beat is in [255:0] with strobes in ``noc_req_strb[31:0]``, and port B's in [127:0] with strobes in [15:0] and zeros above.
 After a port reset, a granted write is finished with its missing beats as data flits with zero strobes.
 After a core reset, a packet whose header has been sent is finished in the same way, one flit a cycle from the reset on, and its later packets are not sent.
+From the end of the power-up reset the link therefore always sees a tail after a header.
+
+At power-up the packetizer's beat counter holds any value, and a value of 1 to 15 is a busy count that the core reset does not clear.
+Up to 15 data flits then leave without a header and without credits, one a cycle from the first ``clk_core`` edge.
+``rst_core_n`` must therefore stay low for at least 16 cycles of a running ``clk_core``, and the NoC's ingress must be held in reset until it rises (integration notes, Reset order at power-up).
 
 Credits
 ~~~~~~~
@@ -457,7 +462,7 @@ Credits
   The count saturates at 16, so credits returned for flits sent before a core reset, or for the flits that finish a packet after it, are absorbed.
   They return within the credit loop, long before the quiet window ends and the first flit after the reset is granted.
 - A read takes its credit at its grant, and a write packet takes all its credits (beats plus one) at its grant.
-  A flit is therefore never sent without a credit in hand.
+  From the end of the power-up reset a flit is therefore never sent without a credit in hand.
 - ``noc_req_valid`` is high for exactly one core cycle per flit.
   The flits of one packet are sent in order, and no flit of another packet comes between a header and its tail.
 

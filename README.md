@@ -70,7 +70,7 @@ reads), documents and the record `runs/signoff.csv`, and those after
 | reset | four-state reset simulation, incl. divider and port resets released together (case S5) | 5 of 5 cases pass | `release-3` | met |
 | four-state bench | every bench run | 13 of 13 runs pass, in CI | `db473f1`; CI | met |
 | chunk allocator alone | no chunk granted while owned, no jump in a grant cycle, every read granted | `make chunk-alloc`: 4 of 4 runs pass; its self-test fails on the grant register's first chunk read free; in CI | `b094052`; CI | met |
-| power-up states | every bench run from any power-up state | `make bench-starts`, in CI | CI | met |
+| power-up states | every bench run from any power-up state | `make bench-starts`, in CI, with `rst_core_n` held low for 40 core cycles (the integration notes ask for 16) and the bench's NoC model ignoring the link until it rises | CI | met |
 | equivalence | final netlist equal to the RTL | proved by the equivalence checker (CI at `bd1dd67`, 87 s); the sign-off's equiv 6 of 6 and rtl 7 of 7, the rtl check with the `[[retimed]]` entry and 4,277 of 97,442 points on random cycles | `release-3`; CI | met |
 | gate-level simulation | the bench on the netlists, `write_head_wait` included | gatesim 24 of 24: all 12 runs on the synthesized and the final netlist, from three random starts and from all ones | `release-3` | met |
 | coverage | 90% of lines and branches | 3 of 3 items pass | `release-3` | met |

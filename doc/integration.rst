@@ -500,7 +500,8 @@ Register ring
 -------------
 
 - The ring controller keeps at most one access outstanding on the whole ring.
-  A node sends its response in a cycle with no word to forward, and this rule keeps the response frame from meeting another frame.
+  A node sends its response in a cycle with no word to forward.
+  Under this rule only frames of kind 00 can meet a response frame, and the node holds such a word one cycle.
 - A node forwards a word one ring cycle after it arrives.
 - ``ring_node_id`` is a static strap, unique on the ring, and also names the instance as NoC source node.
   The four instances differ only in it.

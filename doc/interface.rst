@@ -354,7 +354,7 @@ AXI behaviour
 - ``rvalid`` may be low between two beats of one read even while ``rready`` is high, as AXI allows.
   Response writes win the single-ported buffer banks, and a burst of responses can keep port B's one buffer macro busy for many cycles, so the next beat waits.
 - Write data must follow the order of the write addresses, as AXI4 requires.
-  W beats may arrive before their AW, up to the 8 beats of the W buffer and the 2 of the boundary buffer.
+  The port takes up to 10 W beats ahead of their AW (8 in the W buffer and 2 in the boundary buffer) and then holds ``wready`` low.
 - ``wlast`` must mark beat ``awlen``, since the port uses it to close a write's last packet.
 - ``rid`` and ``bid`` return the request's ID.
 - Read responses of one ID leave in the order of their requests, and so do write responses of one ID.
@@ -392,8 +392,9 @@ Of two statuses, DECERR is worse than SLVERR, which is worse than OKAY.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Both ports sustain full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with NoC round trips up to 500 core cycles.
+- Both ports sustain full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) at every fixed NoC round trip up to 500 core cycles.
   The tolerated round trip is 501 cycles for each port's reads at 416 tracker entries (see the specification, Recycling budget, for other sizes).
+  Where round trips vary, a read also waits for the earlier reads of its ID, so the rate depends on the pattern, and the README (Targets and results) gives the workload's figure.
 - Without contention, a beat of a read at the head of its ID's list is on ``pa_rvalid`` from the 12th ``clk_core`` edge after the edge that samples its response on ``noc_rsp_valid``, or earlier.
 - Admission grants at most one read or write packet per core cycle.
 
@@ -520,13 +521,14 @@ Where requests meet
      - The write clears the log and the event is then recorded, so the log holds the new error.
    * - a ring write to ``ECC_INJECT`` in the cycle an injection completes
      - The register takes the written value, and every bit that it sets requests a new injection.
-   * - an error on a port A and a port B beat in one cycle
-     - Both counters count, and ``ERR_LOG`` records the port A beat if it was clear.
+   * - erroneous beats on port A and port B within a few cycles
+     - Both counters count, and if ``ERR_LOG`` was clear, which of the two it records is free.
    * - two responses for one read beat or one write packet
      - Not allowed on the NoC, and the outcome is undefined.
        A response that arrives after its entry is complete is dropped and counted in ``RSP_UNEXPECTED``.
    * - a ring access during a core reset
      - Answered after the core reset has ended, with the registers' reset values.
+       A write is applied after the reset ends.
 
 Register ring
 -------------
@@ -547,11 +549,11 @@ A frame is two words in consecutive cycles, a header and then a data word.
    * - [23]
      - write flag, in a response
    * - [11:2]
-     - register word address (byte address = word address x 4)
+     - register word address (byte address = word address x 4), echoed in a response
    * - other
      - zero
 
-The data word is the write data of a write request, the read data of a read response and the written data of a write response.
+The data word is the write data of a write request, the read data of a read response and the request's data word as received in a write response.
 In a read request its value is ignored.
 
 - A node pairs the words it receives into frames, a header and then a data word.
@@ -591,7 +593,7 @@ Bits not listed read zero and ignore writes.
      - ``STATUS``
      - RO
      - see content
-     - [8:0] entries in use, [16] quiet window active, [17] port A active, [18] port B active
+     - [8:0] entries in use, [16] quiet window active, [17] port A run state, [18] port B run state
    * - 0x08
      - ``ECC_INJECT``
      - RW
@@ -636,7 +638,7 @@ Bits not listed read zero and ignore writes.
 - Counters are 16 bits and saturate at 0xFFFF.
   A write sets the value, and an event in the same core cycle adds to the written value.
 - Any write to ``ERR_LOG`` clears its valid bit, whatever the data, and the other fields keep their values until the next error is logged.
-- ``STATUS`` [17] and [18] are 0 while the port, the core or the divider is in reset.
+- ``STATUS`` [17] and [18] are the core's run state of port A and of port B (`Resets`_).
 
 ECC and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,10 +715,11 @@ A synchronizer that resolves late makes its row one edge later.
      - First access after it ends
    * - ``rst_a_n`` (``rst_b_n`` alike)
      - Port A stops, and its ``rvalid`` and ``bvalid`` fall.
-       Its queued requests and writes not yet granted are discarded.
-       A write whose first packet was granted is finished on the NoC (buffered beats as they are, missing beats with zero strobes), so its entry completes, and the W buffer takes no beat of a new write until then.
+       Its queued requests and writes not yet granted are discarded, and a request granted before the port's run state fell is still sent.
+       A write whose first packet was granted is finished on the NoC, so its entry completes, and the W buffer takes no beat of a new write until then.
+       Beats in the W buffer go out as they are, and beats still in the boundary buffer and beats never taken go out with zero strobes.
        Queued R beats and B responses are discarded.
-       Port A's outstanding entries are freed without output when their responses arrive, also after the reset has ended.
+       Port A's outstanding entries are freed without output as release passes them in their list's order, once their responses have arrived, also after the reset has ended.
        Port B, the NoC link and the registers go on.
      - Transfers are accepted from the edge in the table above.
        A new request on an ID whose old entries are still outstanding is returned after their responses have been discarded, so its latency can include the rest of their round trip.
@@ -746,4 +749,6 @@ Quiet window
 
 After a core reset ends, admission stays closed and every NoC response is dropped and counted in ``RSP_DROPPED``.
 The window ends once 1,024 consecutive core cycles have passed without a NoC response, so it lasts at least 1,024 cycles and restarts at every dropped response.
+A response sampled at most 1,024 core edges after the last dropped one is dropped too, and one sampled 1,025 edges after it is not.
+The first header after the window leaves 1,029 edges after the last dropped response, or at C1 + 1,028 if none came (C1 as in `Resets`_).
 ``STATUS`` [16] is 1 while it lasts.

@@ -194,7 +194,7 @@ Recycling budget
 
 Every reserved resource (entry, port A chunk, port B chunk) is held from its grant until its read has been read out of the buffer, and can be used again one cycle later:
 
-- grant to NoC request register: at most 2 cycles
+- grant to NoC request register: at most 2 cycles, and up to 8 more while another packet's data flits hold the link
 - the NoC round trip
 - the wait for release: a read is read out only after every earlier read of its ID (AXI order), and only while the port's R queue has room
 - NoC response register to the last buffer read: at most 8 cycles when nothing waits
@@ -402,7 +402,7 @@ Response buffers and B slots
 - A long read at the head of its port's read queue holds back that port's later reads, so the port's reads drain and a run long enough for it forms.
   It waits at most for the reads admitted before it to be read out, plus two laps of the scan (1,024 cycles on port A, 256 on port B).
   At the NoC request port, its header leaves within 2 x chunks + 3 core cycles (1,027 on port A, 259 on port B) of the last R beat of those reads at the AXI port.
-  After a port reset, reads admitted before it give no R beat, and the bound counts from the later of that last R beat and 8 cycles after the NoC response register held the last beat of a discarded read.
+  After a port reset, reads admitted before it give no R beat, and the bound counts from the later of that last R beat and 8 cycles after the NoC response register held the last response of any read that the reset discarded.
 - The cost of a late response in the steady state of a fixed 500-cycle round trip on port B: a response d cycles late holds up only the grant that needs its chunk, by d cycles at most, so at most ``ceil(d/4) + 1`` port B AR edges are lost (2 for d = 1 or 4).
 - Port A's 512 chunks carry 1,013 cycles, so on port A the look-ahead seldom finds a use; port A's bank interleave (bank = chunk mod 4) holds across a jump, since a read's chunks stay consecutive.
 - A core reset sets every bit free, the allocation and scan pointers to chunk 0, the run to the whole ring, and clears the scan's flag, the look-ahead and the grant register's valid flag.

@@ -798,12 +798,9 @@ Power
 Status
 ------
 
-RTL freeze is declared at commit ``aae05e6``, after the first full sign-off pass on the routed layout.
-A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
-One change has been made since: the port unit's B response take is bounded by a held response (commit ``e305a07``), because the sign-off's gate-level runs of the final netlist failed from some random power-up states (run record "Gate-level failure from random power-up states").
+Release 1.1 is signed off (release run ``release-3``), and the RTL is being changed for reset and rate faults.
 The outline is fixed (`Floorplan`_).
 The plan's figures are estimates, and the synthesis and layout figures are those of the runs named beside them.
-The design is not signed off: the project's README lists each target with its result, and the sign-off's pending list each open item.
 The macro sizes come from the kit's abstract SRAM views, and the macros have typical timing views only, so any timing through them is an estimate.
 
 .. include:: protocol_models.rst

@@ -109,3 +109,13 @@ min = 99.0
 [[goal]]
 figure = "die_area_um2"
 max = 59300.0
+
+# Full rate on single-beat reads at a fixed 500-cycle round trip, as the
+# requirements ask: every port cycle of the steady state carries a beat.
+[[goal]]
+figure = "bench_read_rate_a_rt500_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_read_rate_b_rt500_pct"
+min = 100.0

@@ -48,18 +48,31 @@ congestion-map: $(BUILD)/5_route.odb
 .PHONY: congestion-map
 
 # LAYOUT RESULT
-# Negative slack or router violations of the last stage fail unless
-# signoff/pending lists them.
+# Negative slack in any mode or at any corner of the final stage, or router
+# violations, fail unless signoff/pending lists them under their own key.
+LAYOUT_RESULT = python3 scripts/check_layout_result.py $(addprefix --summary ,$(FINAL_SUMMARIES))
+
 layout-result: $(BUILD)/6_final.odb
-	python3 scripts/check_layout_result.py --summary $(BUILD)/reports/final.summary \
-	    --logs '$(BUILD)/logs/6_final*.log'
+	$(LAYOUT_RESULT) --reports $(BUILD)/reports --logs '$(BUILD)/logs/6_final*.log'
+
+# Each case folder holds the final stage's summaries, its log and a pending
+# list. Only shift_listed may pass, since its one miss is listed.
+layout_result_case = $(LAYOUT_RESULT) --reports tests/cases/layout_result_$(1) \
+    --logs tests/cases/layout_result_$(1)/final_stage.txt --pending tests/cases/layout_result_$(1)/pending \
+    > $(BUILD)/layout_result/$(1).txt 2>&1
 
 layout-result-selftest:
-	@if python3 scripts/check_layout_result.py --summary tests/cases/layout_result_negative/final.summary \
-	    --logs tests/cases/layout_result_negative/final_stage.txt \
-	    --pending tests/cases/layout_result_negative/pending; then \
-	    echo "the layout result check passed a failing layout"; exit 1; fi
-	@echo "the layout result check rejected the failing layout as it must"
+	@mkdir -p $(BUILD)/layout_result
+	$(call expect_failure,$(call layout_result_case,negative),$(BUILD)/layout_result/negative.txt,^FAIL etsch_niu:slack:setup/func/SS -12.5 ps)
+	$(call expect_failure,$(call layout_result_case,hold_ff),$(BUILD)/layout_result/hold_ff.txt,^FAIL etsch_niu:slack:hold/func/FF -2.4 ps)
+	$(call expect_failure,$(call layout_result_case,missing),$(BUILD)/layout_result/missing.txt,can.t check: .*final_shift_ss.summary is missing)
+	$(call expect_failure,$(call layout_result_case,unparsed),$(BUILD)/layout_result/unparsed.txt,can.t check: .*final_func_ff.summary has no hold_ps)
+	$(call expect_failure,$(call layout_result_case,untimed),$(BUILD)/layout_result/untimed.txt,can.t check: .*final_shift_ff.summary: hold_ps=.*no timed path)
+	$(call expect_failure,$(call layout_result_case,unreasoned),$(BUILD)/layout_result/unreasoned.txt,can.t check: .*row etsch_niu:slack:hold/shift/FF has no reason)
+	@$(call layout_result_case,shift_listed) || { cat $(BUILD)/layout_result/shift_listed.txt; \
+	    echo "FAIL: the layout result check failed a miss that the pending list holds"; exit 1; }
+	@grep -q '^pending: etsch_niu:slack:hold/shift/FF -12.6 ps' $(BUILD)/layout_result/shift_listed.txt
+	@echo "passed as it must: $(BUILD)/layout_result/shift_listed.txt"
 
 # SIGN-OFF
 # Each run gets a folder of its own, since a run empties its folder first.

@@ -131,6 +131,11 @@ $(FINAL_ODB): $(STAMPS)/final.sha
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(FINAL_ODB) ;
 
+# Every session above writes reports/STAGE.summary, and the layout result
+# check reads each one named here as MODE/CORNER=STAGE. A session added
+# above must be added here too.
+FINAL_SUMMARIES := func/SS=final func/FF=final_func_ff shift/SS=final_shift_ss shift/FF=final_shift_ff
+
 final: $(FINAL_ODB)
 
 # GDS

@@ -16,12 +16,20 @@ include mk/rates.mk
 include mk/fanin.mk
 
 # FLOORPLAN RULES
-floorplan-rules: $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def $< --pin-order flow/pin_order.csv
+# Pins, macros, keep-outs and layers are held on the placed layout, and
+# utilization on the final one, which make utilization reads in the own
+# checks. The outline's 62% was sized on the routed area, and the clock
+# tree, hold buffers and ECO cells are not placed yet after placement.
+FLOORPLAN_RULES = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+floorplan-rules: $(BUILD)/3_place.def $(BUILD)/6_final.def
+	$(FLOORPLAN_RULES) --def $(BUILD)/3_place.def --utilization-def $(BUILD)/6_final.def \
+	    --pin-order flow/pin_order.csv
 
 # The rules check must reject a layout that breaks them: exit 1, as opposed
-# to 2 for inputs that it can't read.
+# to 2 for inputs that it can't read. Each utilization case lies 0.1 point
+# outside the band and breaks no other rule.
 floorplan-rules-selftest:
 	@mkdir -p $(BUILD)
 	@python3 scripts/check_floorplan.py --settings tests/cases/floorplan_bad/settings.tcl \
@@ -29,6 +37,10 @@ floorplan-rules-selftest:
 	    > $(BUILD)/floorplan_bad.txt 2>&1; status=$$?; cat $(BUILD)/floorplan_bad.txt; \
 	if [ $$status -ne 1 ]; then echo "floorplan rules ended with $$status on the bad layout"; exit 1; fi
 	@echo "floorplan rules rejected the bad layout as they must"
+	$(call expect_failure,$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/low.def \
+	    > $(BUILD)/floorplan_utilization_low.txt 2>&1,$(BUILD)/floorplan_utilization_low.txt,^FAIL utilization 61.4% is outside)
+	$(call expect_failure,$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
+	    > $(BUILD)/floorplan_utilization_high.txt 2>&1,$(BUILD)/floorplan_utilization_high.txt,^FAIL utilization 62.6% is outside)
 
 # CONGESTION MAP
 # Overflowing gcell edges of the global route by layer and region, with the

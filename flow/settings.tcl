@@ -15,7 +15,8 @@ set core_width 264.114              ;# 4,891 sites of 0.054
 set core_height 220.050             ;# 815 rows of 0.270
 set core_aspect 1.2                 ;# width over height
 set core_margin 1.08                ;# core to die on every side, four rows
-set utilization_max 0.70            ;# placed cells, taps and macros over the core
+set utilization_target 0.62         ;# cells, taps and macros over the core, after routing
+set utilization_tolerance 0.005     ;# half a point either way, for a small netlist change and no more
 
 # MACROS
 set north_strip 30.0                ;# port A boundary logic above the macro rows

@@ -83,9 +83,9 @@ LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 slvt-share: $(LAYOUT_DEF)
 	python3 scripts/slvt_share.py --def $(LAYOUT_DEF) --lef $(LAYOUT_LEFS)
 
-# Half a point either way of the outline's 62% allows for a small netlist
-# change and no more.
-UTILIZATION_CHECK = python3 scripts/utilization.py --target 0.62 --tolerance 0.005 --lef $(LAYOUT_LEFS)
+# The target and its tolerance are the outline's, in the flow's settings,
+# which the floorplan rules read too.
+UTILIZATION_CHECK = python3 scripts/utilization.py --settings flow/settings.tcl --lef $(LAYOUT_LEFS)
 
 utilization: $(LAYOUT_DEF)
 	$(UTILIZATION_CHECK) --def $(LAYOUT_DEF)

@@ -6,6 +6,9 @@ import csv
 import re
 import sys
 
+from flow_settings import read_settings
+from utilization import measure, target_text, within_target
+
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_ONLY_LAYERS = ["M8", "M9"]
 ORIENTATIONS = {"R0": "N", "MY": "FN"}
@@ -17,26 +20,6 @@ EDGES = [
     (re.compile(r"pb_|ring_|clk_ring$|rst_ring_n$"), {"west"}),
 ]
 CORNER_PORTS = re.compile(r"(clk_core|div_rst_n|rst_core_n|rst_a_n|rst_b_n|test_mode|scan_en|scan_in|scan_out)(\[|$)")
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as stream:
-        for line in stream:
-            line = line.split(";#")[0].split("#")[0].strip()
-            match = re.match(r"set\s+(\w+)\s+(.+)$", line)
-            if not match:
-                continue
-            name, value = match.groups()
-            value = value.strip()
-            if value.startswith("{"):
-                settings[name] = value.strip("{}").split()
-            else:
-                try:
-                    settings[name] = float(value)
-                except ValueError:
-                    settings[name] = value
-    return settings
 
 
 def read_lef(paths):
@@ -136,7 +119,7 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check(settings, macros, layout, pin_order=None):
+def check(settings, macros, layout, used, pin_order=None):
     faults = []
     notes = []
 
@@ -162,7 +145,11 @@ def check(settings, macros, layout, pin_order=None):
     if abs(aspect - settings["core_aspect"]) > 0.1 * settings["core_aspect"]:
         faults.append("outline: aspect %.3f is more than 10%% off %.2f" % (aspect, settings["core_aspect"]))
 
-    used = 0.0
+    utilization = used["utilization"]
+    notes.append("utilization %.1f%% of %s (cells, taps and macros over the core)" % (100 * utilization, used["def"]))
+    if not within_target(utilization, settings):
+        faults.append("utilization %.1f%% is outside the %s" % (100 * utilization, target_text(settings)))
+
     cells = []
     blocks = []
     for name, master, place in layout["components"]:
@@ -177,15 +164,10 @@ def check(settings, macros, layout, pin_order=None):
         if orientation in ("W", "E", "FW", "FE"):
             width, height = height, width
         box = (x, y, x + width, y + height)
-        used += width * height
         if macros[master]["class"] == "BLOCK":
             blocks.append((name, master, box, orientation))
         else:
             cells.append((name, box))
-    utilization = used / (core_width * core_height)
-    notes.append("utilization %.3f (cells, taps and macros over the core)" % utilization)
-    if utilization > settings["utilization_max"]:
-        faults.append("utilization %.3f is over %.2f" % (utilization, settings["utilization_max"]))
 
     # MACROS
     allowed = {ORIENTATIONS[o] for o in settings["macro_orientations"] if o in ORIENTATIONS}
@@ -275,14 +257,17 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pin-order", help="the pin table, whose edges and positions the pins must keep")
+    parser.add_argument("--utilization-def", help="the layout whose utilization is judged, if not the --def")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
         macros, sites = read_lef(arguments.lef)
         layout = read_def(arguments.def_file, sites)
+        used = measure(arguments.utilization_def or arguments.def_file, arguments.lef)
+        used["def"] = arguments.utilization_def or arguments.def_file
         pin_order = read_pin_order(arguments.pin_order) if arguments.pin_order else None
-        faults, notes = check(settings, macros, layout, pin_order)
-    except (OSError, KeyError, AttributeError, ValueError, IndexError) as error:
+        faults, notes = check(settings, macros, layout, used, pin_order)
+    except (OSError, KeyError, AttributeError, ValueError, IndexError, SystemExit) as error:
         print("floorplan rules: can't check: %s" % error)
         return 2
     for note in notes:

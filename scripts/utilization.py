@@ -4,20 +4,14 @@
 import argparse
 import sys
 
+from flow_settings import read_settings
 from placed_cells import read_def, read_lef
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--target", type=float, default=0.62)
-    parser.add_argument("--tolerance", type=float, default=0.005,
-                        help="largest distance from the target, as a fraction of the core")
-    args = parser.parse_args()
-
-    masters, sites = read_lef(args.lef)
-    components, core = read_def(args.def_file, sites)
+def measure(def_file, lef_files):
+    """Cell and macro area in um2, the core box in um and the utilization."""
+    masters, sites = read_lef(lef_files)
+    components, core = read_def(def_file, sites)
 
     # Taps count as cells. Fill and decoupling cells only take up free room.
     cell_area = 0.0
@@ -33,16 +27,41 @@ def main():
         elif not kind.startswith("CORE SPACER"):
             cell_area += width * height
     if missing:
-        print("masters without LEF: %s" % ", ".join(sorted(missing)[:10]))
+        raise ValueError("masters without LEF: %s" % ", ".join(sorted(missing)[:10]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return {"cells": cell_area, "macros": macro_area, "core": core, "core_area": core_area,
+            "utilization": (cell_area + macro_area) / core_area}
+
+
+def within_target(utilization, settings):
+    return abs(utilization - settings["utilization_target"]) <= settings["utilization_tolerance"]
+
+
+def target_text(settings):
+    return "target %.0f%% within %.1f points" % (100 * settings["utilization_target"],
+                                                  100 * settings["utilization_tolerance"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", required=True, help="the flow's settings, which hold the target")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    try:
+        layout = measure(args.def_file, args.lef)
+    except ValueError as error:
+        print(error)
         return 1
 
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = (cell_area + macro_area) / core_area
-    passed = abs(utilization - args.target) <= args.tolerance
-    print("core %.2f x %.2f um = %.0f um2" % (core[2] - core[0], core[3] - core[1], core_area))
-    print("standard cells %.0f um2, macros %.0f um2" % (cell_area, macro_area))
-    print("utilization %.1f%%, target %.0f%% within %.1f points: %s"
-          % (100 * utilization, 100 * args.target, 100 * args.tolerance, "pass" if passed else "FAIL"))
+    core = layout["core"]
+    passed = within_target(layout["utilization"], settings)
+    print("core %.2f x %.2f um = %.0f um2" % (core[2] - core[0], core[3] - core[1], layout["core_area"]))
+    print("standard cells %.0f um2, macros %.0f um2" % (layout["cells"], layout["macros"]))
+    print("utilization %.1f%%, %s: %s" % (100 * layout["utilization"], target_text(settings),
+                                         "pass" if passed else "FAIL"))
     return 0 if passed else 1
 
 

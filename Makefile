@@ -16,12 +16,20 @@ include mk/rates.mk
 include mk/fanin.mk
 
 # FLOORPLAN RULES
-floorplan-rules: $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def $< --pin-order flow/pin_order.csv
+# Pins, macros, keep-outs and layers are held on the placed layout, and
+# utilization on the final one, which make utilization reads in the own
+# checks. The outline's 62% was sized on the routed area, and the clock
+# tree, hold buffers and ECO cells are not placed yet after placement.
+FLOORPLAN_RULES = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+floorplan-rules: $(BUILD)/3_place.def $(BUILD)/6_final.def
+	$(FLOORPLAN_RULES) --def $(BUILD)/3_place.def --utilization-def $(BUILD)/6_final.def \
+	    --pin-order flow/pin_order.csv
 
 # The rules check must reject a layout that breaks them: exit 1, as opposed
-# to 2 for inputs that it can't read.
+# to 2 for inputs that it can't read. Each utilization case lies 0.1 point
+# outside the band and breaks no other rule.
 floorplan-rules-selftest:
 	@mkdir -p $(BUILD)
 	@python3 scripts/check_floorplan.py --settings tests/cases/floorplan_bad/settings.tcl \
@@ -29,6 +37,10 @@ floorplan-rules-selftest:
 	    > $(BUILD)/floorplan_bad.txt 2>&1; status=$$?; cat $(BUILD)/floorplan_bad.txt; \
 	if [ $$status -ne 1 ]; then echo "floorplan rules ended with $$status on the bad layout"; exit 1; fi
 	@echo "floorplan rules rejected the bad layout as they must"
+	$(call expect_failure,$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/low.def \
+	    > $(BUILD)/floorplan_utilization_low.txt 2>&1,$(BUILD)/floorplan_utilization_low.txt,^FAIL utilization 61.4% is outside)
+	$(call expect_failure,$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
+	    > $(BUILD)/floorplan_utilization_high.txt 2>&1,$(BUILD)/floorplan_utilization_high.txt,^FAIL utilization 62.6% is outside)
 
 # CONGESTION MAP
 # Overflowing gcell edges of the global route by layer and region, with the
@@ -48,18 +60,31 @@ congestion-map: $(BUILD)/5_route.odb
 .PHONY: congestion-map
 
 # LAYOUT RESULT
-# Negative slack or router violations of the last stage fail unless
-# signoff/pending lists them.
+# Negative slack in any mode or at any corner of the final stage, or router
+# violations, fail unless signoff/pending lists them under their own key.
+LAYOUT_RESULT = python3 scripts/check_layout_result.py $(addprefix --summary ,$(FINAL_SUMMARIES))
+
 layout-result: $(BUILD)/6_final.odb
-	python3 scripts/check_layout_result.py --summary $(BUILD)/reports/final.summary \
-	    --logs '$(BUILD)/logs/6_final*.log'
+	$(LAYOUT_RESULT) --reports $(BUILD)/reports --logs '$(BUILD)/logs/6_final*.log'
+
+# Each case folder holds the final stage's summaries, its log and a pending
+# list. Only shift_listed may pass, since its one miss is listed.
+layout_result_case = $(LAYOUT_RESULT) --reports tests/cases/layout_result_$(1) \
+    --logs tests/cases/layout_result_$(1)/final_stage.txt --pending tests/cases/layout_result_$(1)/pending \
+    > $(BUILD)/layout_result/$(1).txt 2>&1
 
 layout-result-selftest:
-	@if python3 scripts/check_layout_result.py --summary tests/cases/layout_result_negative/final.summary \
-	    --logs tests/cases/layout_result_negative/final_stage.txt \
-	    --pending tests/cases/layout_result_negative/pending; then \
-	    echo "the layout result check passed a failing layout"; exit 1; fi
-	@echo "the layout result check rejected the failing layout as it must"
+	@mkdir -p $(BUILD)/layout_result
+	$(call expect_failure,$(call layout_result_case,negative),$(BUILD)/layout_result/negative.txt,^FAIL etsch_niu:slack:setup/func/SS -12.5 ps)
+	$(call expect_failure,$(call layout_result_case,hold_ff),$(BUILD)/layout_result/hold_ff.txt,^FAIL etsch_niu:slack:hold/func/FF -2.4 ps)
+	$(call expect_failure,$(call layout_result_case,missing),$(BUILD)/layout_result/missing.txt,can.t check: .*final_shift_ss.summary is missing)
+	$(call expect_failure,$(call layout_result_case,unparsed),$(BUILD)/layout_result/unparsed.txt,can.t check: .*final_func_ff.summary has no hold_ps)
+	$(call expect_failure,$(call layout_result_case,untimed),$(BUILD)/layout_result/untimed.txt,can.t check: .*final_shift_ff.summary: hold_ps=.*no timed path)
+	$(call expect_failure,$(call layout_result_case,unreasoned),$(BUILD)/layout_result/unreasoned.txt,can.t check: .*row etsch_niu:slack:hold/shift/FF has no reason)
+	@$(call layout_result_case,shift_listed) || { cat $(BUILD)/layout_result/shift_listed.txt; \
+	    echo "FAIL: the layout result check failed a miss that the pending list holds"; exit 1; }
+	@grep -q '^pending: etsch_niu:slack:hold/shift/FF -12.6 ps' $(BUILD)/layout_result/shift_listed.txt
+	@echo "passed as it must: $(BUILD)/layout_result/shift_listed.txt"
 
 # SIGN-OFF
 # Each run gets a folder of its own, since a run empties its folder first.

@@ -72,7 +72,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
      - medium
      - Every resource is reusable 11 cycles plus the round trip after its grant, with the free counted in the next cycle's check.
        The budget now counts every cycle.
-     - ``rt500``: single-beat reads on 32 IDs on both ports at a fixed 500-cycle round trip, both read rates at least 99% and 0.74 grants a cycle or more.
+     - ``rt500``: single-beat reads on random IDs on both ports at a fixed 500-cycle round trip, a beat on every port edge of the steady state and 0.74 grants a cycle or more.
        ``workload`` gives the read rates at round trips of 100 to 500 cycles.
    * - R8
      - The free-entry finder held one index, found a cycle ahead.
@@ -222,7 +222,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
        Every resource comes back one cycle later (11 cycles plus the round trip), so each port's reads tolerate 501 cycles instead of 502, still above the 500 that the requirements ask.
        The decoded beat goes straight into the R queue, which keeps 12 cycles to port A's R register.
        The pipeline model was not updated for the extra stage.
-     - ``rt500`` and ``workload``: both ports at 99% or more with 500-cycle round trips; ``one_id``: 12 cycles and full rate.
+     - ``rt500``: both ports at full rate at a fixed 500-cycle round trip; ``workload``: both ports at 99% or more with round trips up to 500 cycles; ``one_id``: 12 cycles and full rate.
 
 Also taken into the plan from the first review's budget checks:
 

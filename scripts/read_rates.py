@@ -3,7 +3,7 @@
 # with tb/read_rate_probe.sv bound into the RTL. The probe's counts must
 # agree with the testbench's FIGURE lines. Exits 1 when a run fails, the two
 # disagree, or a rate misses its goal: 99% on both ports in every workload
-# run and 100% on port B in the fixed 500-cycle run.
+# run and 100% on both ports in the fixed 500-cycle run.
 #
 # BENCH_SIMULATOR (tools/sim.mk) builds the testbench; {top}, {files},
 # {incdirs}, {defines} and {build} are filled in.
@@ -20,7 +20,7 @@ import sys
 
 PROBE = "tb/read_rate_probe.sv"
 WORKLOAD_GOAL = 99.0
-RT500_GOAL_B = 100.0
+RT500_GOAL = 100.0
 
 # Miss classes by the age of the longest-waiting ID head, in core cycles:
 # within the uncontended path to the R output register, within one more
@@ -185,9 +185,10 @@ def main():
                 failures.append("%s: port %s at %.2f%%, goal %.0f%%"
                                 % (row["run"], port, row["figures"].get(figure, 0.0), WORKLOAD_GOAL))
     failures += ["%s: %s" % (rt500, text) for text in check(rows[-1], rt500_figures)]
-    if rows[-1]["figures"].get("read_rate_b_rt500_pct", 0.0) < RT500_GOAL_B:
-        failures.append("%s: port B at %.2f%%, goal %.0f%%"
-                        % (rt500, rows[-1]["figures"].get("read_rate_b_rt500_pct", 0.0), RT500_GOAL_B))
+    for port, figure in rt500_figures.items():
+        if rows[-1]["figures"].get(figure, 0.0) < RT500_GOAL:
+            failures.append("%s: port %s at %.2f%%, goal %.0f%%"
+                            % (rt500, port, rows[-1]["figures"].get(figure, 0.0), RT500_GOAL))
 
     report += "\n" + ("\n".join(failures) if failures else "every rate meets its goal") + "\n"
     with open(os.path.join(args.build, "read_rates.txt"), "w") as stream:

@@ -79,6 +79,7 @@ module axi_master
   longint edges;
   longint r_beats;
   longint ar_held;                 // edges with arvalid high and arready low
+  longint ar_taken;
   longint closing_from;            // core edge after which a reset pin fell, or -1
   int     closing_edges;           // port edges after it by which the port is closed
   int     reset_edges;
@@ -123,6 +124,7 @@ module axi_master
     edges = 0;
     r_beats = 0;
     ar_held = 0;
+    ar_taken = 0;
     reset_edges = 0;
     closing_from = -1;
     closing_edges = 2;
@@ -209,6 +211,7 @@ module axi_master
         if (arvalid && arready_q) begin
           model.ar_accepted(ar_current);
           ar_current = null;
+          ar_taken++;
         end else if (arvalid) begin
           ar_held++;
         end

@@ -33,13 +33,6 @@
     noc.beat_spread = spread;
   endtask
 
-  // A rate goal holds only where the read quotas carry the round trip.
-  function automatic bit rate_goal_applies(int round_trip);
-    int chunks_b;
-    chunks_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
-    return (quota_read_a * 2 - 10 >= round_trip) && (chunks_b * 4 - 10 >= round_trip);
-  endfunction
-
   task automatic wait_write_done(axi_txn t, int limit, string what);
     longint start;
     start = cycle;
@@ -172,35 +165,100 @@
     $display("FIGURE read_rate_a_pct %0.2f", rate_a);
     $display("FIGURE read_rate_b_pct %0.2f", rate_b);
     $display("FIGURE round_trip_max_cycles %0d", noc.round_trip_max);
-    // The goals judge these figures, while test_rt500 fails below them.
+    // The goals judge these figures, while test_rt500 fails on any missed edge.
     if (rate_a < 99.0 || rate_b < 99.0) note("a read rate is below the 99% goal");
   endtask
 
-  // Fixed 500-cycle round trip on many IDs; the quotas leave 2 cycles of margin.
+  // STEADY-STATE WATCH
+  // At every port edge of the window the port must take an R beat
+  // (beat_watch) or an AR (ar_watch). The first misses fail at their cycle.
+  bit     beat_watch[2] = '{0, 0};
+  bit     ar_watch[2] = '{0, 0};
+  int     beat_misses[2] = '{0, 0};
+  int     ar_misses[2] = '{0, 0};
+  longint watched_edges[2] = '{0, 0};
+  longint beats_last[2] = '{0, 0};
+  longint ars_last[2] = '{0, 0};
+
+  function automatic void watch_edge(int port, longint beats, longint ars);
+    if (beat_watch[port] || ar_watch[port]) watched_edges[port]++;
+    if (beat_watch[port] && beats == beats_last[port]) begin
+      beat_misses[port]++;
+      if (beat_misses[port] <= 3) fail($sformatf("port %s edge without an R beat in the steady state", port ? "B" : "A"));
+    end
+    if (ar_watch[port] && ars == ars_last[port]) begin
+      ar_misses[port]++;
+      if (ar_misses[port] <= 3) fail($sformatf("port %s edge without an AR taken in the steady state", port ? "B" : "A"));
+    end
+    beats_last[port] = beats;
+    ars_last[port] = ars;
+  endfunction
+
+  always @(negedge clk_core) begin
+    #(period_ns * TEST_POINT);
+    if (a_edge) watch_edge(PORT_A, master_a.r_beats, master_a.ar_taken);
+    if (b_edge) watch_edge(PORT_B, master_b.r_beats, master_b.ar_taken);
+  end
+
+  function automatic void watch_clear();
+    beat_watch = '{0, 0};
+    ar_watch = '{0, 0};
+    beat_misses = '{0, 0};
+    ar_misses = '{0, 0};
+    watched_edges = '{0, 0};
+  endfunction
+
+  // Round trip that a port's read quota carries at full rate (Specification, Recycling budget)
+  function automatic int tolerated_round_trip(int port);
+    int chunks_b;
+    chunks_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
+    return (port == PORT_A) ? quota_read_a * 2 - 11 : chunks_b * 4 - 11;
+  endfunction
+
+  // FIXED ROUND TRIP
+  // Single-beat reads on random IDs at a fixed 500-cycle round trip, or at
+  // port A's tolerated figure where the quotas carry less (111 cycles at 96
+  // entries). Every edge of the window must carry a beat on each port whose
+  // quota carries the round trip.
+  localparam int RT500_WINDOW = 4000;
+
   task automatic test_rt500();
+    int round_trip;
     int headers0;
     real grant_rate;
-    set_round_trip(500, 500, 1, 0);
-    noc.credit_delay = 19;
+    bit judged[2];
+    round_trip = (tolerated_round_trip(PORT_A) < 500) ? tolerated_round_trip(PORT_A) : 500;
+    judged[PORT_A] = 1;
+    judged[PORT_B] = tolerated_round_trip(PORT_B) >= round_trip;
+    set_round_trip(round_trip, round_trip, 1, 0);
+    noc.credit_delay = 2;
     stream_ids = 32;
     wait_admission_open();
     stream_a = 1;
     stream_b = 1;
     wait_cycles(1500);
     headers0 = model.headers_sent[0][0] + model.headers_sent[1][0];
-    measure_rates(10000);
-    grant_rate = real'(model.headers_sent[0][0] + model.headers_sent[1][0] - headers0) / 10000.0;
+    watch_clear();
+    beat_watch = judged;
+    measure_rates(RT500_WINDOW);
+    beat_watch = '{0, 0};
+    grant_rate = real'(model.headers_sent[0][0] + model.headers_sent[1][0] - headers0) / real'(RT500_WINDOW);
     $display("FIGURE grant_rate_rt500 %0.3f", grant_rate);
     stream_a = 0;
     stream_b = 0;
     $display("FIGURE read_rate_a_rt500_pct %0.2f", rate_a);
     $display("FIGURE read_rate_b_rt500_pct %0.2f", rate_b);
     $display("FIGURE round_trip_rt500_max_cycles %0d", noc.round_trip_max);
-    if (rate_goal_applies(500)) begin
-      if (grant_rate < 0.74) fail($sformatf("%0.3f grants a cycle at full rate, expected 0.75", grant_rate));
-      if (rate_a < 99.0) fail($sformatf("port A read rate %0.2f%% below 99%% at a 500-cycle round trip", rate_a));
-      if (rate_b < 99.0) fail($sformatf("port B read rate %0.2f%% below 99%% at a 500-cycle round trip", rate_b));
+    for (int port = 0; port < 2; port++) begin
+      if (judged[port] && beat_misses[port] > 0)
+        fail($sformatf("port %s: %0d of %0d edges without an R beat at a fixed %0d-cycle round trip", port ? "B" : "A",
+                       beat_misses[port], watched_edges[port], round_trip));
+      if (!judged[port])
+        note($sformatf("port %s not judged: its read quota carries %0d cycles, the round trip is %0d", port ? "B" : "A",
+                       tolerated_round_trip(port), round_trip));
     end
+    if (judged[PORT_A] && judged[PORT_B] && grant_rate < 0.74)
+      fail($sformatf("%0.3f grants a cycle at full rate, expected 0.75", grant_rate));
     wait_drain(4000, "round trip stream");
     latency_probe(PORT_A);
     latency_probe(PORT_B);

@@ -91,7 +91,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rt500,late_b,idle_ring_b,skip_b +seed=2",
-      "+test=one_id,follow_wait,head_wait,write_head_wait +seed=3",
+      "+test=one_id,follow_wait,head_wait,write_head_wait,one_id_both +seed=3",
       "+test=credit_write,b_write_heads +seed=4",
       "+test=reset_core,reset_packet,reset_core_fragmented +seed=5",
       "+test=reset_ports,reset_w_edge,reset_b_fragmented +seed=6",

@@ -616,6 +616,7 @@ module etsch_niu_tb;
         "reset_core_fragmented": test_reset_core_fragmented();
         "b_write_heads": test_b_write_heads();
         "wrap_fill": test_wrap_fill();
+        "one_id_both": test_one_id_both();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

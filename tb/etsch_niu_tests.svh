@@ -2152,3 +2152,30 @@
     noc.hold_responses = 0;
     wait_drain(12000, "256-beat port A reads after wrapped grants");
   endtask
+
+  // ONE ID ON BOTH PORTS
+  // Single-beat reads on one ARID on each port at once, at a fixed 60-cycle
+  // round trip. Both ports must take an AR at every edge of the steady state.
+  task automatic test_one_id_both();
+    set_round_trip(60, 60, 1, 0);
+    noc.credit_delay = 2;
+    stream_ids = 1;
+    wait_admission_open();
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(600);
+    watch_clear();
+    ar_watch = '{1, 1};
+    wait_cycles(4000);
+    ar_watch = '{0, 0};
+    stream_a = 0;
+    stream_b = 0;
+    for (int port = 0; port < 2; port++) begin
+      $display("FIGURE ar_rate_%s_one_id_both_pct %0.2f", port ? "b" : "a",
+               100.0 * real'(watched_edges[port] - ar_misses[port]) / real'(watched_edges[port]));
+      if (ar_misses[port] > 0)
+        fail($sformatf("one ID on both ports: port %s took no AR at %0d of %0d edges", port ? "B" : "A",
+                       ar_misses[port], watched_edges[port]));
+    end
+    wait_drain(2000, "one ID on both ports");
+  endtask

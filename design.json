@@ -94,7 +94,7 @@
       "+test=one_id,follow_wait,head_wait,write_head_wait,one_id_both +seed=3",
       "+test=credit_write,b_write_heads +seed=4",
       "+test=reset_core,reset_packet,reset_core_fragmented +seed=5",
-      "+test=reset_ports,reset_w_edge,reset_b_fragmented +seed=6",
+      "+test=reset_ports,reset_w_edge,reset_b_fragmented,reset_queues +seed=6",
       "+test=reset_ring_div +seed=7",
       "+test=ecc_ring +seed=8",
       "+test=bursts +seed=9",

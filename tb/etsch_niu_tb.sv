@@ -617,6 +617,7 @@ module etsch_niu_tb;
         "b_write_heads": test_b_write_heads();
         "wrap_fill": test_wrap_fill();
         "one_id_both": test_one_id_both();
+        "reset_queues": test_reset_queues();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

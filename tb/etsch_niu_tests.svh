@@ -2179,3 +2179,157 @@
     end
     wait_drain(2000, "one ID on both ports");
   endtask
+
+  // RESPONSES QUEUED AT A RESET
+  // A response queued at a port reset or a divider stop belongs to a
+  // transaction accepted before it, so nothing may leave the port after it
+  // reopens until a new transfer is accepted. No transfer is offered in the
+  // watch, which starts as the reset pin rises.
+  localparam int STALE_WATCH = 120;
+
+  task automatic stale_watch(bit [1:0] ports, string what);
+    bit [1:0] seen;
+    seen = 0;
+    for (int i = 0; i < STALE_WATCH; i++) begin
+      wait_cycles(1);
+      if (ports[PORT_A] && !seen[PORT_A] && (pa_rvalid === 1'b1 || pa_bvalid === 1'b1)) begin
+        seen[PORT_A] = 1;
+        if (pa_rvalid === 1'b1) fail($sformatf("%s: port A R beat id %0d after the reset, with no transfer accepted since", what, pa_rid));
+        else fail($sformatf("%s: port A B response id %0d after the reset, with no transfer accepted since", what, pa_bid));
+      end
+      if (ports[PORT_B] && !seen[PORT_B] && (pb_rvalid === 1'b1 || pb_bvalid === 1'b1)) begin
+        seen[PORT_B] = 1;
+        if (pb_rvalid === 1'b1) fail($sformatf("%s: port B R beat id %0d after the reset, with no transfer accepted since", what, pb_rid));
+        else fail($sformatf("%s: port B B response id %0d after the reset, with no transfer accepted since", what, pb_bid));
+      end
+    end
+  endtask
+
+  // divider stop of the given number of core cycles, with both initiators reset
+  task automatic stop_divider(int length);
+    a_initiator_reset = 1;
+    b_initiator_reset = 1;
+    master_a.drop_all();
+    master_b.drop_all();
+    model.port_reset(PORT_A);
+    model.port_reset(PORT_B);
+    div_rst_n = 0;
+    master_a.closing(1);
+    master_b.closing(1);
+    wait_cycles(length);
+    div_rst_n = 1;
+    master_a.opening(cycle + 1 + 4);
+    master_b.opening(cycle + 1 + 8);
+    model.purge_awaiting(PORT_A);
+    model.purge_awaiting(PORT_B);
+    a_initiator_reset = 0;
+    b_initiator_reset = 0;
+  endtask
+
+  // a port reset of the given number of port cycles, or a divider stop of that many core cycles
+  task automatic reset_or_stop(int port, bit divider, int length);
+    if (divider) stop_divider(length);
+    else port_reset_pulse(port, length * (port == PORT_A ? 2 : 4), 0);
+  endtask
+
+  // Writes of 1 to max_len beats on random IDs with bready low, all answered.
+  task automatic fill_b_queue(int port, int count, int max_len, logic [39:0] base, output int admitted);
+    int headers0;
+    if (port == PORT_A) master_a.hold_b = 1;
+    else master_b.hold_b = 1;
+    headers0 = model.headers_sent[port][1];
+    for (int i = 0; i < count; i++)
+      push(make_txn(port, 1, test_random.below(port == PORT_A ? 32 : 16), base + 40'(i) * 128,
+                    test_random.range(0, max_len - 1), full_size(port), BURST_INCR));
+    wait_headers_settle(100);
+    admitted = model.headers_sent[port][1] - headers0;
+    while (noc.pending_responses() != 0) wait_cycles(4);
+    wait_cycles(40);
+  endtask
+
+  // bready high on 30% of the port's edges for up to the given number of core cycles
+  task automatic take_some_b(int port, int most);
+    if (port == PORT_A) begin
+      master_a.bready_percent = 30;
+      master_a.hold_b = 0;
+    end else begin
+      master_b.bready_percent = 30;
+      master_b.hold_b = 0;
+    end
+    wait_cycles(test_random.range(0, most));
+  endtask
+
+  // The pin falls at the given phase, in core cycles before a clk_b (port B
+  // and divider) or clk_a edge, since the run state's time low depends on it.
+  task automatic queued_case(int port, bit read, bit divider, int length, int phase);
+    string what;
+    string queue;
+    string kind;
+    string unit;
+    axi_txn t;
+    int admitted;
+    int ratio;
+    ratio = (port == PORT_A) ? 2 : 4;
+    queue = read ? "R beats" : "B responses";
+    kind = divider ? "divider stop" : "port reset";
+    unit = divider ? "core" : (port == PORT_A) ? "clk_a" : "clk_b";
+    what = $sformatf("%s queued on port %s at a %s of %0d %s cycles, phase %0d", queue, port ? "B" : "A", kind, length,
+                     unit, phase);
+    if (trace) note(what);
+    if (read) begin
+      // a long read with all its responses in, leaving at full rate or held after a few beats
+      if (port == PORT_A) master_a.hold_r = 1;
+      else master_b.hold_r = 1;
+      t = make_txn(port, 0, test_random.below(port == PORT_A ? 32 : 16), 40'h00_01C0_0000 + 40'(port) * 40'h1000,
+                   port == PORT_A ? 15 : 27, full_size(port), BURST_INCR);
+      push(t);
+      while (!t.sent || t.responses_left != 0) wait_cycles(4);
+      wait_cycles(40);
+      if (port == PORT_A) master_a.hold_r = 0;
+      else master_b.hold_r = 0;
+      wait_cycles(ratio * test_random.range(2, 4));
+      if (!divider) begin
+        if (port == PORT_A) master_a.hold_r = 1;
+        else master_b.hold_r = 1;
+        wait_cycles(4 * ratio);
+      end
+    end else begin
+      fill_b_queue(port, (port == PORT_A ? B_SLOTS_A : B_SLOTS_B) + 4, 3, 40'h00_01C8_0000 + 40'(port) * 40'h2000, admitted);
+      take_some_b(port, port == PORT_A ? 40 : 8);
+    end
+
+    while (!divided_edge(cycle + 1 + phase, (divider || port == PORT_B) ? 4 : 2)) wait_cycles(1);
+    reset_or_stop(port, divider, length);
+    master_a.hold_r = 0;
+    master_b.hold_r = 0;
+    master_a.hold_b = 0;
+    master_b.hold_b = 0;
+    master_a.bready_percent = 100;
+    master_b.bready_percent = 100;
+    stale_watch(divider ? 2'b11 : (port == PORT_A ? 2'b01 : 2'b10), what);
+    wait_drain(3000, what);
+  endtask
+
+  // Every phase at the shortest length, and one random phase at longer ones.
+  task automatic queued_cases(int port, bit read, bit divider, int longer[]);
+    for (int phase = 0; phase < ((divider || port == PORT_B) ? 4 : 2); phase++) queued_case(port, read, divider, 4, phase);
+    foreach (longer[i]) queued_case(port, read, divider, longer[i], test_random.below(4));
+  endtask
+
+  task automatic test_reset_queues();
+    set_round_trip(5, 30, 0, 0);
+    noc.credit_delay = 4;
+    wait_admission_open();
+
+    // port resets, in port cycles
+    queued_cases(PORT_A, 0, 0, '{5, 8});
+    queued_cases(PORT_A, 1, 0, '{6});
+    queued_cases(PORT_B, 1, 0, '{5, 8});
+    queued_cases(PORT_B, 0, 0, '{6});
+
+    // divider stops, in core cycles
+    queued_cases(PORT_A, 1, 1, '{6});
+    queued_cases(PORT_A, 0, 1, '{7});
+    queued_cases(PORT_B, 1, 1, '{5});
+    queued_cases(PORT_B, 0, 1, '{6});
+  endtask

@@ -95,7 +95,7 @@
       "+test=credit_write,b_write_heads +seed=4",
       "+test=reset_core,reset_packet,reset_core_fragmented +seed=5",
       "+test=reset_ports,reset_w_edge,reset_b_fragmented,reset_queues +seed=6",
-      "+test=reset_ring_div +seed=7",
+      "+test=reset_ring_div,reset_b_slots +seed=7",
       "+test=ecc_ring +seed=8",
       "+test=bursts +seed=9",
       "+test=exhaust,list_heads,long_read,wrap_fill +seed=10",

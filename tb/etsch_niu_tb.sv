@@ -618,6 +618,7 @@ module etsch_niu_tb;
         "wrap_fill": test_wrap_fill();
         "one_id_both": test_one_id_both();
         "reset_queues": test_reset_queues();
+        "reset_b_slots": test_reset_b_slots();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

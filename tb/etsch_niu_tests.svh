@@ -2333,3 +2333,58 @@
     queued_cases(PORT_B, 1, 1, '{5});
     queued_cases(PORT_B, 0, 1, '{6});
   endtask
+
+  // B SLOTS AFTER REPEATED RESETS
+  // Each round fills the port's B slots with bready low, takes a few
+  // responses, resets the port and drains. After every reset the port must
+  // admit its full number of writes with bready low again.
+  localparam int SLOT_ROUNDS = 5;
+
+  task automatic b_slot_series(int port, bit divider);
+    int admitted;
+    int slots;
+    string counts;
+    string what;
+    slots = (port == PORT_A) ? B_SLOTS_A : B_SLOTS_B;
+    if (divider) what = "divider stop";
+    else what = $sformatf("port %s reset", port ? "B" : "A");
+    counts = "";
+    for (int round = 0; round <= SLOT_ROUNDS; round++) begin
+      fill_b_queue(port, slots + 6, 2, 40'h00_01D0_0000 + 40'(port) * 40'h4000 + 40'(round) * 40'h400, admitted);
+      counts = {counts, $sformatf(" %0d", admitted)};
+      if (admitted != slots)
+        fail($sformatf("%0d port %s writes admitted with bready low after %0d of %0d %ss, expected %0d", admitted,
+                       port ? "B" : "A", round, SLOT_ROUNDS, what, slots));
+      if (round == SLOT_ROUNDS) break;
+      take_some_b(port, 30);
+      reset_or_stop(port, divider, divider ? test_random.range(4, 7) : test_random.range(4, 8));
+      master_a.hold_b = 0;
+      master_b.hold_b = 0;
+      master_a.bready_percent = 100;
+      master_b.bready_percent = 100;
+      wait_drain(3000, $sformatf("B slots after a %s", what));
+    end
+    note($sformatf("port %s writes admitted with bready low, before and after each %s:%s", port ? "B" : "A", what, counts));
+    if (port == PORT_A) master_a.hold_b = 0;
+    else master_b.hold_b = 0;
+    wait_drain(3000, $sformatf("B slots after %0d %ss", SLOT_ROUNDS, what));
+  endtask
+
+  // A core reset between the series frees every B slot, so that each series shows its own losses.
+  task automatic slots_renewed();
+    core_reset_pulse(8, 0);
+    wait_admission_open();
+  endtask
+
+  task automatic test_reset_b_slots();
+    set_round_trip(5, 30, 0, 0);
+    noc.credit_delay = 4;
+    wait_admission_open();
+    b_slot_series(PORT_A, 0);
+    slots_renewed();
+    b_slot_series(PORT_A, 1);
+    slots_renewed();
+    b_slot_series(PORT_B, 1);
+    slots_renewed();
+    b_slot_series(PORT_B, 0);
+  endtask

@@ -12,10 +12,11 @@ import sys
 import time
 
 # Runs of the project's own beside those of design.json, each with the files
-# that it adds. lookup_turns binds a check into the RTL, so a netlist can't
-# run it and the sign-off's bench leaves it out.
+# that it adds. lookup_turns and ring_read_reset bind a check into the RTL,
+# so a netlist can't run them and the sign-off's bench leaves them out.
 OWN_RUNS = [
     ("+test=lookup_turns +seed=4", ["tb/lookup_turn_check.sv"]),
+    ("+test=ring_read_reset +seed=13 +reset_captures=4", ["tb/ring_capture_check.sv"]),
 ]
 
 
@@ -37,7 +38,8 @@ def run(command, plusargs, folder):
     with open(os.path.join(folder, name + ".log"), "w") as stream:
         stream.write(result.stdout)
     cycles = re.findall(r"^FIGURE cycles (\d+)", result.stdout, re.MULTILINE)
-    first = [line for line in result.stdout.splitlines() if line.startswith("BENCH FAIL")][:1]
+    first = [line for line in result.stdout.splitlines()
+             if line.startswith("BENCH FAIL") or line.startswith("ERROR:") or line.startswith("%Error")][:1]
     return plusargs, verdict(result.returncode, result.stdout), seconds, cycles[-1] if cycles else "-", \
         first[0] if first else ""
 

@@ -584,9 +584,10 @@ module etsch_niu_tb;
                    test_name, seed, entries, quota_read_a, quota_read_b, quota_write));
 
     // A run may chain tests, as in +test=exhaust,list_heads, since the
-    // sign-off takes at most twelve runs. lookup_turns is left out of
-    // design.json, because it needs the check that tb/lookup_turn_check.sv
-    // binds into the RTL, which a netlist doesn't have.
+    // sign-off takes at most twelve runs. lookup_turns and ring_read_reset
+    // are left out of design.json, because they need the checks that
+    // tb/lookup_turn_check.sv and tb/ring_capture_check.sv bind into the
+    // RTL, which a netlist doesn't have.
     test_names = split_names(test_name);
     foreach (test_names[i])
       case (test_names[i])
@@ -619,6 +620,7 @@ module etsch_niu_tb;
         "one_id_both": test_one_id_both();
         "reset_queues": test_reset_queues();
         "reset_b_slots": test_reset_b_slots();
+        "ring_read_reset": test_ring_read_reset();
         default: fail($sformatf("unknown test %s", test_names[i]));
       endcase
 

@@ -2388,3 +2388,36 @@
     slots_renewed();
     b_slot_series(PORT_B, 0);
   endtask
+
+  // RING READ ACROSS A CORE RESET
+  // A ring read of ECC_CORR_A, holding 0x1234, meets a core reset whose pin
+  // falls at a sweep of offsets after the read is issued, so that some fall
+  // between the acknowledge and the ring node's capture. The read returns
+  // the value at the acknowledge or the reset value. The bound check
+  // tb/ring_capture_check.sv judges the capture window itself, which the
+  // ports can't show in simulation.
+  localparam int RING_RESET_STEPS = 24;
+  localparam int RING_RESET_STRIDE = 5;
+
+  task automatic test_ring_read_reset();
+    int offset;
+    for (int step = 0; step < RING_RESET_STEPS; step++) begin
+      reg_write(REG_ECC_CORR_A, 32'h0000_1234);
+      model.exp_corr[PORT_A] = 32'h1234;
+      offset = 40 + step * RING_RESET_STRIDE;
+      ring_done = 0;
+      fork
+        begin
+          reg_read(REG_ECC_CORR_A, ring_data);
+          ring_done = 1;
+        end
+      join_none
+      wait_cycles(offset);
+      core_reset_pulse(8, 0);
+      while (!ring_done) wait_ring_cycles(1);
+      if (trace) note($sformatf("ring read with the core reset %0d cycles after it began: %h", offset, ring_data));
+      if (ring_data !== 32'h0000_1234 && ring_data !== 32'd0)
+        fail($sformatf("ring read with a core reset %0d cycles after it began returned %h, expected 1234 or 0", offset, ring_data));
+    end
+    wait_admission_open();
+  endtask

@@ -91,11 +91,11 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rt500,late_b,idle_ring_b,skip_b +seed=2",
-      "+test=one_id,follow_wait,head_wait,write_head_wait +seed=3",
+      "+test=one_id,follow_wait,head_wait,write_head_wait,one_id_both +seed=3",
       "+test=credit_write,b_write_heads +seed=4",
       "+test=reset_core,reset_packet,reset_core_fragmented +seed=5",
-      "+test=reset_ports,reset_w_edge,reset_b_fragmented +seed=6",
-      "+test=reset_ring_div +seed=7",
+      "+test=reset_ports,reset_w_edge,reset_b_fragmented,reset_queues +seed=6",
+      "+test=reset_ring_div,reset_b_slots +seed=7",
       "+test=ecc_ring +seed=8",
       "+test=bursts +seed=9",
       "+test=exhaust,list_heads,long_read,wrap_fill +seed=10",

@@ -33,13 +33,6 @@
     noc.beat_spread = spread;
   endtask
 
-  // A rate goal holds only where the read quotas carry the round trip.
-  function automatic bit rate_goal_applies(int round_trip);
-    int chunks_b;
-    chunks_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
-    return (quota_read_a * 2 - 10 >= round_trip) && (chunks_b * 4 - 10 >= round_trip);
-  endfunction
-
   task automatic wait_write_done(axi_txn t, int limit, string what);
     longint start;
     start = cycle;
@@ -172,35 +165,100 @@
     $display("FIGURE read_rate_a_pct %0.2f", rate_a);
     $display("FIGURE read_rate_b_pct %0.2f", rate_b);
     $display("FIGURE round_trip_max_cycles %0d", noc.round_trip_max);
-    // The goals judge these figures, while test_rt500 fails below them.
+    // The goals judge these figures, while test_rt500 fails on any missed edge.
     if (rate_a < 99.0 || rate_b < 99.0) note("a read rate is below the 99% goal");
   endtask
 
-  // Fixed 500-cycle round trip on many IDs; the quotas leave 2 cycles of margin.
+  // STEADY-STATE WATCH
+  // At every port edge of the window the port must take an R beat
+  // (beat_watch) or an AR (ar_watch). The first misses fail at their cycle.
+  bit     beat_watch[2] = '{0, 0};
+  bit     ar_watch[2] = '{0, 0};
+  int     beat_misses[2] = '{0, 0};
+  int     ar_misses[2] = '{0, 0};
+  longint watched_edges[2] = '{0, 0};
+  longint beats_last[2] = '{0, 0};
+  longint ars_last[2] = '{0, 0};
+
+  function automatic void watch_edge(int port, longint beats, longint ars);
+    if (beat_watch[port] || ar_watch[port]) watched_edges[port]++;
+    if (beat_watch[port] && beats == beats_last[port]) begin
+      beat_misses[port]++;
+      if (beat_misses[port] <= 3) fail($sformatf("port %s edge without an R beat in the steady state", port ? "B" : "A"));
+    end
+    if (ar_watch[port] && ars == ars_last[port]) begin
+      ar_misses[port]++;
+      if (ar_misses[port] <= 3) fail($sformatf("port %s edge without an AR taken in the steady state", port ? "B" : "A"));
+    end
+    beats_last[port] = beats;
+    ars_last[port] = ars;
+  endfunction
+
+  always @(negedge clk_core) begin
+    #(period_ns * TEST_POINT);
+    if (a_edge) watch_edge(PORT_A, master_a.r_beats, master_a.ar_taken);
+    if (b_edge) watch_edge(PORT_B, master_b.r_beats, master_b.ar_taken);
+  end
+
+  function automatic void watch_clear();
+    beat_watch = '{0, 0};
+    ar_watch = '{0, 0};
+    beat_misses = '{0, 0};
+    ar_misses = '{0, 0};
+    watched_edges = '{0, 0};
+  endfunction
+
+  // Round trip that a port's read quota carries at full rate (Specification, Recycling budget)
+  function automatic int tolerated_round_trip(int port);
+    int chunks_b;
+    chunks_b = (quota_read_b < CHUNKS_B) ? quota_read_b : CHUNKS_B;
+    return (port == PORT_A) ? quota_read_a * 2 - 11 : chunks_b * 4 - 11;
+  endfunction
+
+  // FIXED ROUND TRIP
+  // Single-beat reads on random IDs at a fixed 500-cycle round trip, or at
+  // port A's tolerated figure where the quotas carry less (111 cycles at 96
+  // entries). Every edge of the window must carry a beat on each port whose
+  // quota carries the round trip.
+  localparam int RT500_WINDOW = 4000;
+
   task automatic test_rt500();
+    int round_trip;
     int headers0;
     real grant_rate;
-    set_round_trip(500, 500, 1, 0);
-    noc.credit_delay = 19;
+    bit judged[2];
+    round_trip = (tolerated_round_trip(PORT_A) < 500) ? tolerated_round_trip(PORT_A) : 500;
+    judged[PORT_A] = 1;
+    judged[PORT_B] = tolerated_round_trip(PORT_B) >= round_trip;
+    set_round_trip(round_trip, round_trip, 1, 0);
+    noc.credit_delay = 2;
     stream_ids = 32;
     wait_admission_open();
     stream_a = 1;
     stream_b = 1;
     wait_cycles(1500);
     headers0 = model.headers_sent[0][0] + model.headers_sent[1][0];
-    measure_rates(10000);
-    grant_rate = real'(model.headers_sent[0][0] + model.headers_sent[1][0] - headers0) / 10000.0;
+    watch_clear();
+    beat_watch = judged;
+    measure_rates(RT500_WINDOW);
+    beat_watch = '{0, 0};
+    grant_rate = real'(model.headers_sent[0][0] + model.headers_sent[1][0] - headers0) / real'(RT500_WINDOW);
     $display("FIGURE grant_rate_rt500 %0.3f", grant_rate);
     stream_a = 0;
     stream_b = 0;
     $display("FIGURE read_rate_a_rt500_pct %0.2f", rate_a);
     $display("FIGURE read_rate_b_rt500_pct %0.2f", rate_b);
     $display("FIGURE round_trip_rt500_max_cycles %0d", noc.round_trip_max);
-    if (rate_goal_applies(500)) begin
-      if (grant_rate < 0.74) fail($sformatf("%0.3f grants a cycle at full rate, expected 0.75", grant_rate));
-      if (rate_a < 99.0) fail($sformatf("port A read rate %0.2f%% below 99%% at a 500-cycle round trip", rate_a));
-      if (rate_b < 99.0) fail($sformatf("port B read rate %0.2f%% below 99%% at a 500-cycle round trip", rate_b));
+    for (int port = 0; port < 2; port++) begin
+      if (judged[port] && beat_misses[port] > 0)
+        fail($sformatf("port %s: %0d of %0d edges without an R beat at a fixed %0d-cycle round trip", port ? "B" : "A",
+                       beat_misses[port], watched_edges[port], round_trip));
+      if (!judged[port])
+        note($sformatf("port %s not judged: its read quota carries %0d cycles, the round trip is %0d", port ? "B" : "A",
+                       tolerated_round_trip(port), round_trip));
     end
+    if (judged[PORT_A] && judged[PORT_B] && grant_rate < 0.74)
+      fail($sformatf("%0.3f grants a cycle at full rate, expected 0.75", grant_rate));
     wait_drain(4000, "round trip stream");
     latency_probe(PORT_A);
     latency_probe(PORT_B);
@@ -2093,4 +2151,273 @@
     foreach (fill[i]) wait_sent(fill[i], 1500, "256-beat port A reads after wrapped grants");
     noc.hold_responses = 0;
     wait_drain(12000, "256-beat port A reads after wrapped grants");
+  endtask
+
+  // ONE ID ON BOTH PORTS
+  // Single-beat reads on one ARID on each port at once, at a fixed 60-cycle
+  // round trip. Both ports must take an AR at every edge of the steady state.
+  task automatic test_one_id_both();
+    set_round_trip(60, 60, 1, 0);
+    noc.credit_delay = 2;
+    stream_ids = 1;
+    wait_admission_open();
+    stream_a = 1;
+    stream_b = 1;
+    wait_cycles(600);
+    watch_clear();
+    ar_watch = '{1, 1};
+    wait_cycles(4000);
+    ar_watch = '{0, 0};
+    stream_a = 0;
+    stream_b = 0;
+    for (int port = 0; port < 2; port++) begin
+      $display("FIGURE ar_rate_%s_one_id_both_pct %0.2f", port ? "b" : "a",
+               100.0 * real'(watched_edges[port] - ar_misses[port]) / real'(watched_edges[port]));
+      if (ar_misses[port] > 0)
+        fail($sformatf("one ID on both ports: port %s took no AR at %0d of %0d edges", port ? "B" : "A",
+                       ar_misses[port], watched_edges[port]));
+    end
+    wait_drain(2000, "one ID on both ports");
+  endtask
+
+  // RESPONSES QUEUED AT A RESET
+  // A response queued at a port reset or a divider stop belongs to a
+  // transaction accepted before it, so nothing may leave the port after it
+  // reopens until a new transfer is accepted. No transfer is offered in the
+  // watch, which starts as the reset pin rises.
+  localparam int STALE_WATCH = 120;
+
+  task automatic stale_watch(bit [1:0] ports, string what);
+    bit [1:0] seen;
+    seen = 0;
+    for (int i = 0; i < STALE_WATCH; i++) begin
+      wait_cycles(1);
+      if (ports[PORT_A] && !seen[PORT_A] && (pa_rvalid === 1'b1 || pa_bvalid === 1'b1)) begin
+        seen[PORT_A] = 1;
+        if (pa_rvalid === 1'b1) fail($sformatf("%s: port A R beat id %0d after the reset, with no transfer accepted since", what, pa_rid));
+        else fail($sformatf("%s: port A B response id %0d after the reset, with no transfer accepted since", what, pa_bid));
+      end
+      if (ports[PORT_B] && !seen[PORT_B] && (pb_rvalid === 1'b1 || pb_bvalid === 1'b1)) begin
+        seen[PORT_B] = 1;
+        if (pb_rvalid === 1'b1) fail($sformatf("%s: port B R beat id %0d after the reset, with no transfer accepted since", what, pb_rid));
+        else fail($sformatf("%s: port B B response id %0d after the reset, with no transfer accepted since", what, pb_bid));
+      end
+    end
+  endtask
+
+  // divider stop of the given number of core cycles, with both initiators reset
+  task automatic stop_divider(int length);
+    a_initiator_reset = 1;
+    b_initiator_reset = 1;
+    master_a.drop_all();
+    master_b.drop_all();
+    model.port_reset(PORT_A);
+    model.port_reset(PORT_B);
+    div_rst_n = 0;
+    master_a.closing(1);
+    master_b.closing(1);
+    wait_cycles(length);
+    div_rst_n = 1;
+    master_a.opening(cycle + 1 + 4);
+    master_b.opening(cycle + 1 + 8);
+    model.purge_awaiting(PORT_A);
+    model.purge_awaiting(PORT_B);
+    a_initiator_reset = 0;
+    b_initiator_reset = 0;
+  endtask
+
+  // a port reset of the given number of port cycles, or a divider stop of that many core cycles
+  task automatic reset_or_stop(int port, bit divider, int length);
+    if (divider) stop_divider(length);
+    else port_reset_pulse(port, length * (port == PORT_A ? 2 : 4), 0);
+  endtask
+
+  // Writes of 1 to max_len beats on random IDs with bready low, all answered.
+  task automatic fill_b_queue(int port, int count, int max_len, logic [39:0] base, output int admitted);
+    int headers0;
+    if (port == PORT_A) master_a.hold_b = 1;
+    else master_b.hold_b = 1;
+    headers0 = model.headers_sent[port][1];
+    for (int i = 0; i < count; i++)
+      push(make_txn(port, 1, test_random.below(port == PORT_A ? 32 : 16), base + 40'(i) * 128,
+                    test_random.range(0, max_len - 1), full_size(port), BURST_INCR));
+    wait_headers_settle(100);
+    admitted = model.headers_sent[port][1] - headers0;
+    while (noc.pending_responses() != 0) wait_cycles(4);
+    wait_cycles(40);
+  endtask
+
+  // bready high on 30% of the port's edges for up to the given number of core cycles
+  task automatic take_some_b(int port, int most);
+    if (port == PORT_A) begin
+      master_a.bready_percent = 30;
+      master_a.hold_b = 0;
+    end else begin
+      master_b.bready_percent = 30;
+      master_b.hold_b = 0;
+    end
+    wait_cycles(test_random.range(0, most));
+  endtask
+
+  // The pin falls at the given phase, in core cycles before a clk_b (port B
+  // and divider) or clk_a edge, since the run state's time low depends on it.
+  task automatic queued_case(int port, bit read, bit divider, int length, int phase);
+    string what;
+    string queue;
+    string kind;
+    string unit;
+    axi_txn t;
+    int admitted;
+    int ratio;
+    ratio = (port == PORT_A) ? 2 : 4;
+    queue = read ? "R beats" : "B responses";
+    kind = divider ? "divider stop" : "port reset";
+    unit = divider ? "core" : (port == PORT_A) ? "clk_a" : "clk_b";
+    what = $sformatf("%s queued on port %s at a %s of %0d %s cycles, phase %0d", queue, port ? "B" : "A", kind, length,
+                     unit, phase);
+    if (trace) note(what);
+    if (read) begin
+      // a long read with all its responses in, leaving at full rate or held after a few beats
+      if (port == PORT_A) master_a.hold_r = 1;
+      else master_b.hold_r = 1;
+      t = make_txn(port, 0, test_random.below(port == PORT_A ? 32 : 16), 40'h00_01C0_0000 + 40'(port) * 40'h1000,
+                   port == PORT_A ? 15 : 27, full_size(port), BURST_INCR);
+      push(t);
+      while (!t.sent || t.responses_left != 0) wait_cycles(4);
+      wait_cycles(40);
+      if (port == PORT_A) master_a.hold_r = 0;
+      else master_b.hold_r = 0;
+      wait_cycles(ratio * test_random.range(2, 4));
+      if (!divider) begin
+        if (port == PORT_A) master_a.hold_r = 1;
+        else master_b.hold_r = 1;
+        wait_cycles(4 * ratio);
+      end
+    end else begin
+      fill_b_queue(port, (port == PORT_A ? B_SLOTS_A : B_SLOTS_B) + 4, 3, 40'h00_01C8_0000 + 40'(port) * 40'h2000, admitted);
+      take_some_b(port, port == PORT_A ? 40 : 8);
+    end
+
+    while (!divided_edge(cycle + 1 + phase, (divider || port == PORT_B) ? 4 : 2)) wait_cycles(1);
+    reset_or_stop(port, divider, length);
+    master_a.hold_r = 0;
+    master_b.hold_r = 0;
+    master_a.hold_b = 0;
+    master_b.hold_b = 0;
+    master_a.bready_percent = 100;
+    master_b.bready_percent = 100;
+    stale_watch(divider ? 2'b11 : (port == PORT_A ? 2'b01 : 2'b10), what);
+    wait_drain(3000, what);
+  endtask
+
+  // Every phase at the shortest length, and one random phase at longer ones.
+  task automatic queued_cases(int port, bit read, bit divider, int longer[]);
+    for (int phase = 0; phase < ((divider || port == PORT_B) ? 4 : 2); phase++) queued_case(port, read, divider, 4, phase);
+    foreach (longer[i]) queued_case(port, read, divider, longer[i], test_random.below(4));
+  endtask
+
+  task automatic test_reset_queues();
+    set_round_trip(5, 30, 0, 0);
+    noc.credit_delay = 4;
+    wait_admission_open();
+
+    // port resets, in port cycles
+    queued_cases(PORT_A, 0, 0, '{5, 8});
+    queued_cases(PORT_A, 1, 0, '{6});
+    queued_cases(PORT_B, 1, 0, '{5, 8});
+    queued_cases(PORT_B, 0, 0, '{6});
+
+    // divider stops, in core cycles
+    queued_cases(PORT_A, 1, 1, '{6});
+    queued_cases(PORT_A, 0, 1, '{7});
+    queued_cases(PORT_B, 1, 1, '{5});
+    queued_cases(PORT_B, 0, 1, '{6});
+  endtask
+
+  // B SLOTS AFTER REPEATED RESETS
+  // Each round fills the port's B slots with bready low, takes a few
+  // responses, resets the port and drains. After every reset the port must
+  // admit its full number of writes with bready low again.
+  localparam int SLOT_ROUNDS = 5;
+
+  task automatic b_slot_series(int port, bit divider);
+    int admitted;
+    int slots;
+    string counts;
+    string what;
+    slots = (port == PORT_A) ? B_SLOTS_A : B_SLOTS_B;
+    if (divider) what = "divider stop";
+    else what = $sformatf("port %s reset", port ? "B" : "A");
+    counts = "";
+    for (int round = 0; round <= SLOT_ROUNDS; round++) begin
+      fill_b_queue(port, slots + 6, 2, 40'h00_01D0_0000 + 40'(port) * 40'h4000 + 40'(round) * 40'h400, admitted);
+      counts = {counts, $sformatf(" %0d", admitted)};
+      if (admitted != slots)
+        fail($sformatf("%0d port %s writes admitted with bready low after %0d of %0d %ss, expected %0d", admitted,
+                       port ? "B" : "A", round, SLOT_ROUNDS, what, slots));
+      if (round == SLOT_ROUNDS) break;
+      take_some_b(port, 30);
+      reset_or_stop(port, divider, divider ? test_random.range(4, 7) : test_random.range(4, 8));
+      master_a.hold_b = 0;
+      master_b.hold_b = 0;
+      master_a.bready_percent = 100;
+      master_b.bready_percent = 100;
+      wait_drain(3000, $sformatf("B slots after a %s", what));
+    end
+    note($sformatf("port %s writes admitted with bready low, before and after each %s:%s", port ? "B" : "A", what, counts));
+    if (port == PORT_A) master_a.hold_b = 0;
+    else master_b.hold_b = 0;
+    wait_drain(3000, $sformatf("B slots after %0d %ss", SLOT_ROUNDS, what));
+  endtask
+
+  // A core reset between the series frees every B slot, so that each series shows its own losses.
+  task automatic slots_renewed();
+    core_reset_pulse(8, 0);
+    wait_admission_open();
+  endtask
+
+  task automatic test_reset_b_slots();
+    set_round_trip(5, 30, 0, 0);
+    noc.credit_delay = 4;
+    wait_admission_open();
+    b_slot_series(PORT_A, 0);
+    slots_renewed();
+    b_slot_series(PORT_A, 1);
+    slots_renewed();
+    b_slot_series(PORT_B, 1);
+    slots_renewed();
+    b_slot_series(PORT_B, 0);
+  endtask
+
+  // RING READ ACROSS A CORE RESET
+  // A ring read of ECC_CORR_A, holding 0x1234, meets a core reset whose pin
+  // falls at a sweep of offsets after the read is issued, so that some fall
+  // between the acknowledge and the ring node's capture. The read returns
+  // the value at the acknowledge or the reset value. The bound check
+  // tb/ring_capture_check.sv judges the capture window itself, which the
+  // ports can't show in simulation.
+  localparam int RING_RESET_STEPS = 24;
+  localparam int RING_RESET_STRIDE = 5;
+
+  task automatic test_ring_read_reset();
+    int offset;
+    for (int step = 0; step < RING_RESET_STEPS; step++) begin
+      reg_write(REG_ECC_CORR_A, 32'h0000_1234);
+      model.exp_corr[PORT_A] = 32'h1234;
+      offset = 40 + step * RING_RESET_STRIDE;
+      ring_done = 0;
+      fork
+        begin
+          reg_read(REG_ECC_CORR_A, ring_data);
+          ring_done = 1;
+        end
+      join_none
+      wait_cycles(offset);
+      core_reset_pulse(8, 0);
+      while (!ring_done) wait_ring_cycles(1);
+      if (trace) note($sformatf("ring read with the core reset %0d cycles after it began: %h", offset, ring_data));
+      if (ring_data !== 32'h0000_1234 && ring_data !== 32'd0)
+        fail($sformatf("ring read with a core reset %0d cycles after it began returned %h, expected 1234 or 0", offset, ring_data));
+    end
+    wait_admission_open();
   endtask

@@ -618,7 +618,6 @@ module etsch_niu #(
   logic                info_orphan;
   logic [UPPER-1:0][8:0] upper_first;
   logic [3:0]          look_valid;
-  logic [3:0]          look_sure;
   logic [3:0]          look_request;
   logic [3:0][8:0]     look_entry;
   logic [3:0]          look_pick;
@@ -638,13 +637,12 @@ module etsch_niu #(
 
   // LOOKUP ARBITRATION
   // The four release engines share the entry lookup and the attribute read.
-  // A follower of unknown state is looked up only when no other engine asks.
-  // Then port A reads go first for their latency. Where a write meets a
+  // Port A reads go first for their latency. Where a write meets a
   // port B read, the two take turns, so neither can hold the other off, and
   // the two ports' writes take turns in the same way. Both turns change only
   // where their requests meet. The winner and its entry are registered, and
   // the lookup is made in the next cycle.
-  assign look_request = ((look_valid & look_sure) != '0) ? (look_valid & look_sure) : look_valid;
+  assign look_request = look_valid;
   assign read_meets_write = !look_request[0] && look_request[2] && (look_request[1] || look_request[3]);
   assign writes_meet = !look_request[0] && look_request[1] && look_request[3];
 
@@ -882,7 +880,6 @@ module etsch_niu #(
     .select_take      (select_take[0]),
     .select_look      (select_look[0]),
     .look_valid       (look_valid[0]),
-    .look_sure        (look_sure[0]),
     .look_entry       (look_entry[0]),
     .look_grant       (look_grant[0]),
     .info_complete    (info_complete),
@@ -934,7 +931,6 @@ module etsch_niu #(
     .select_take      (select_take[2]),
     .select_look      (select_look[2]),
     .look_valid       (look_valid[2]),
-    .look_sure        (look_sure[2]),
     .look_entry       (look_entry[2]),
     .look_grant       (look_grant[2]),
     .info_complete    (info_complete),
@@ -1004,7 +1000,6 @@ module etsch_niu #(
     .select_take      (select_take[1]),
     .select_look      (select_look[1]),
     .look_valid       (look_valid[1]),
-    .look_sure        (look_sure[1]),
     .look_entry       (look_entry[1]),
     .look_grant       (look_grant[1]),
     .info_complete    (info_complete),
@@ -1069,7 +1064,6 @@ module etsch_niu #(
     .select_take      (select_take[3]),
     .select_look      (select_look[3]),
     .look_valid       (look_valid[3]),
-    .look_sure        (look_sure[3]),
     .look_entry       (look_entry[3]),
     .look_grant       (look_grant[3]),
     .info_complete    (info_complete),

@@ -14,7 +14,6 @@ module niu_release_b #(
 
   // ENTRY LOOKUP
   output logic            look_valid,
-  output logic            look_sure,
   output logic [8:0]      look_entry,
   input  logic            look_grant,
   input  logic            info_complete,
@@ -109,7 +108,6 @@ module niu_release_b #(
     .select_take      (select_take),
     .select_look      (select_look),
     .look_valid       (look_valid),
-    .look_sure        (look_sure),
     .look_entry       (look_entry),
     .look_grant       (look_grant),
     .info_complete    (info_complete),

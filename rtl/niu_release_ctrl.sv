@@ -17,7 +17,6 @@ module niu_release_ctrl #(
 
   // ENTRY LOOKUP (shared, made a cycle after the request, attributes a cycle later)
   output logic            look_valid,
-  output logic            look_sure,      // not a follower of unknown state
   output logic [8:0]      look_entry,
   input  logic            look_grant,     // the lookup requested last cycle is made now
   input  logic            info_complete,
@@ -31,7 +30,7 @@ module niu_release_ctrl #(
 
   // TRACKER
   output logic [8:0]      follow_entry,
-  input  logic            follow_complete,
+  input  logic            follow_complete,  // complete from the next cycle on
   input  logic            link_valid,
   input  logic [8:0]      link_tail,
   input  logic [8:0]      link_entry,
@@ -103,7 +102,8 @@ module niu_release_ctrl #(
   logic            pend_orphan;    // its predecessor left with the request
   logic [8:0]      pend_entry;
   logic            hand_over;      // the entry ends while its successor is requested
-  logic            orphan_head;    // that successor was not taken, so it becomes a head
+  logic            hand_retry;     // that lookup was not made, so it is asked for again
+  logic            orphan_head;    // that successor was found incomplete, so it becomes a head
   logic [CW-1:0]   credits;
   logic            follow_ready;
   logic [8:0]      follow_ready_entry;
@@ -128,6 +128,7 @@ module niu_release_ctrl #(
   logic            tail_tried;
   logic            follow_try;
   logic            follow_known;
+  logic            follow_has;
   logic            space;
   logic            look_ok;
   logic            found;
@@ -185,8 +186,14 @@ module niu_release_ctrl #(
   assign tail_has_next = stage_valid ? stage_has_next : cur_has_next;
   assign tail_next     = stage_valid ? stage_next : cur_next;
   assign tail_tried    = stage_valid ? stage_tried : cur_tried;
-  assign follow_entry  = tail_next;
 
+  // The flag is made a cycle ahead for the tail of the next cycle, which is
+  // the entry being loaded from the lookup, else the present tail. The
+  // tracker returns the completion as it will stand then, so a successor is
+  // followed from the cycle in which it completes. The next field of a tail
+  // without a successor was never written, so its completion is not taken.
+  assign follow_entry = look_ok ? info_next : tail_next;
+  assign follow_has   = look_ok ? info_has_next : (tail_valid && tail_has_next);
   assign follow_known = follow_ready && follow_ready_entry == tail_next;
   assign follow_try   = tail_valid && tail_has_next && !(last_follow && select_valid)
                         && (follow_known || (!tail_tried && !select_valid));
@@ -194,25 +201,27 @@ module niu_release_ctrl #(
   // The request does not wait for the current beat, so the lookup is made
   // even if the entry then finds no room and is looked up again. No request
   // is made while a lookup is in progress, because it can change the tail.
-  assign look_valid  = !look_grant && (!stage_valid || may_finish) && (follow_try || select_valid);
-  assign look_sure   = !follow_try || follow_known;
-  assign look_entry  = follow_try ? tail_next : select_entry;
+  assign look_valid  = hand_retry || (!look_grant && (!stage_valid || may_finish) && (follow_try || select_valid));
+  assign look_entry  = hand_retry ? pend_entry : (follow_try ? tail_next : select_entry);
 
   // An entry that ends while the engine requests its successor leaves the
-  // successor to that lookup. The successor becomes a list head in the next
-  // cycle unless the lookup took it.
-  assign hand_over = done && !stage_valid && look_valid && follow_try;
+  // successor to that lookup. Where another engine won the lookup, the
+  // successor is asked for again in the next cycle, because a detour through
+  // the selector would cost a port B read its clk_b edge. The engine is empty
+  // meanwhile.
+  assign hand_over  = done && !stage_valid && look_valid && follow_try;
+  assign hand_retry = pend_orphan && !look_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_orphan <= 1'b0;
     end else begin
-      pend_orphan <= hand_over;
+      pend_orphan <= hand_over || hand_retry;
     end
   end
 
   always_ff @(posedge clk) begin
-    pend_follow <= follow_try;
+    pend_follow <= follow_try || hand_retry;
     pend_entry  <= look_entry;
   end
 
@@ -241,7 +250,7 @@ module niu_release_ctrl #(
   assign free_id    = id_now;
   assign free_tail  = !next_known;
 
-  assign orphan_head    = pend_orphan && !(look_grant && info_complete);
+  assign orphan_head    = pend_orphan && look_grant && !info_complete;
   assign head_set_valid = (done && next_known && !cur_followed && !(mark_followed && !stage_valid) && !hand_over)
                           || orphan_head;
   assign head_set_entry = pend_orphan ? pend_entry : (cur_link ? link_entry : cur_next);
@@ -273,15 +282,13 @@ module niu_release_ctrl #(
       if (look_ok) begin
         last_follow <= pend_follow && info_complete;
       end
-      follow_ready <= tail_valid && tail_has_next && follow_complete;
+      follow_ready <= follow_has && follow_complete;
       credits      <= credits + CW'(r_credit) - CW'(beat_valid);
     end
   end
 
-  // The next field of a tail without a successor was never written, so its
-  // completion is not taken.
   always_ff @(posedge clk) begin
-    follow_ready_entry <= tail_next;
+    follow_ready_entry <= follow_entry;
   end
 
   // CURRENT ENTRY

@@ -279,8 +279,10 @@ module niu_tracker #(
     assign upper_first = '0;
   end
 
+  // Completion as it stands from the next cycle, with the commit in flight.
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine
-    assign follow_complete[engine] = (follow_entry[engine] < 9'(ENTRIES)) && complete[follow_entry[engine]];
+    assign follow_complete[engine] = (commit_valid && commit_tag == follow_entry[engine]) ? commit_complete
+                                     : (follow_entry[engine] < 9'(ENTRIES)) && complete[follow_entry[engine]];
   end
 
   // HEAD-READY SELECTION

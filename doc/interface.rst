@@ -392,8 +392,9 @@ Of two statuses, DECERR is worse than SLVERR, which is worse than OKAY.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Both ports sustain full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with NoC round trips up to 500 core cycles.
-  The tolerated round trip is 501 cycles for each port's reads at 416 tracker entries (see the specification, Recycling budget, for other sizes).
+- Port B sustains full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with fixed NoC round trips up to 500 core cycles, and so does port A on one ID, also while port B reads.
+  Port A on many IDs loses a few AR edges at a fixed 500-cycle round trip at 416 tracker entries, 5 of 5,000 (99.90%) in the bench's fixed run.
+  The budget's round trip is 501 cycles for each port's reads at 416 tracker entries, and it holds for port A only while its release engine misses no lookup (see the specification, Recycling budget, for the case that misses one and for other sizes).
 - Without contention, a beat of a read at the head of its ID's list is on ``pa_rvalid`` from the 12th ``clk_core`` edge after the edge that samples its response on ``noc_rsp_valid``, or earlier.
 - Admission grants at most one read or write packet per core cycle.
 

@@ -75,19 +75,21 @@ When the last beat is in, the entry is complete.
 When a complete entry is at the head of its list, the release engine reads its beats out in order, decodes them and pushes them into the port's R queue.
 It then follows the list.
 A next entry that is already complete is released straight away, without passing the selector again, so one ID can keep its port at full rate.
+The engine knows the completion of that entry in the cycle in which it completes, because the flag is made a cycle ahead with the completion that the tracker writes in that cycle.
+A next entry of unknown state is looked up only when no head is ready, and once.
 After a follower, the engine takes the selector's head if another list has one ready, so a list that is being followed holds another ID back by one entry at most.
 Chunks are freed as their beats are read out, and the entry when its last beat has been read.
 
 Each port has a read and a write release engine, four in all, so a B response never waits behind a read whose R data the initiator holds back.
 The four engines share one tracker lookup and one attribute read a cycle.
 An engine's request and the arbitration are registered, and the lookup and the attribute read are made in the next cycle.
-Port A's read engine goes first, for its latency.
+Port A's read engine goes first, for its latency, whether it asks for a selector head or a follower.
 Where a write engine and port B's read engine ask in the same cycle without port A's read engine, the two take turns from one such cycle to the next, and so do the two write engines where they meet.
 A turn changes only in a cycle in which its requests meet.
 An engine asks at most every second cycle.
 A read engine asks for the next entry of its list while the current one is still being read out.
 An entry that ends while its engine asks for its successor leaves the successor to that lookup.
-If the lookup does not take it, the successor becomes a list head a cycle later.
+If another engine wins that cycle, the engine asks for the successor again in the next cycle.
 
 A port's reads are admitted in arrival order.
 A read that waits for response space therefore holds back that port's later reads, whatever their IDs.
@@ -196,11 +198,25 @@ Every reserved resource (entry, port A chunk, port B chunk) is held from its gra
 
 - grant to NoC request register: at most 2 cycles
 - the NoC round trip
-- the wait for release: a read is read out only after every earlier read of its ID (AXI order), and only while the port's R queue has room
+- the wait for release: a read is read out only after every earlier read of its ID (AXI order), only while the port's R queue has room, and only when its release engine takes it
 - NoC response register to the last buffer read: at most 8 cycles when nothing waits
 - free to the next grant's check: 1 cycle
 
-With neither wait, this is 11 cycles plus the round trip.
+Without these waits, this is 11 cycles plus the round trip.
+
+A release engine asks for a lookup at most every second cycle, which is port A's full rate on single-beat reads, so port A's read engine has no spare cycle.
+Reads that wait for the engine while it takes an entry at each chance don't raise the number in use, whatever order the selector gives them.
+What raises it is a chance that the engine misses, which adds one cycle to the hold of every read behind it until admission stalls.
+Two such cases remain:
+
+- After a follower, the engine takes another list's ready head, and the followed list's complete successor becomes a list head.
+  That successor reaches the selector's output three cycles after its predecessor ends (head set register, first level, second level), one cycle after the engine's next chance.
+  If no other head is ready then, the engine loses that cycle.
+- A next entry of unknown state that the lookup finds incomplete costs the engine a lookup.
+  Its state is unknown only in the cycle after the engine's last entry changes without a lookup.
+
+Two such losses before admission stalls cost one port A AR edge.
+The figures below count 11 cycles and so hold only where port A misses no chance, and port A's rate near them is given as measured.
 
 The round trip is counted from the request register to the response register at the NoC ports.
 At full rate on single-beat reads, port A takes 0.5 grants a cycle and port B 0.25, 0.75 in all.
@@ -234,17 +250,23 @@ That is necessary but not enough, because admission stalls at the peaks, so a cl
 - Port B reads: 128 entries / 0.25 - 11 = 501 cycles; 128 chunks / 0.25 - 11 = 501 cycles.
 - Both together: 384 read entries, ``384 x 4/3 - 11 = 501`` cycles, the plan's ``N x 4/3`` rule with N replaced by the read quotas.
 
-A fixed round trip of 500 cycles has no R-queue wait and needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
+A fixed round trip of 500 cycles has no R-queue wait.
+It leaves port A's read entries one cycle of slack (256 / 0.5 = 512 against 511), so port A loses an AR edge after two missed chances of its engine.
+The bench's fixed 500-cycle run loses 5 of 5,000 port A edges (99.90%) and none on port B (run record "Release waits at full rate").
+Port B's engine has spare cycles at 0.25 grants a cycle and loses nothing to the case above.
+The same round trip needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
 Port B's single macro can hold a release read one cycle behind a response write.
 If it does so for every read, port B's chunks and entries come back one cycle later, 0.25 x 512 = 128 of 128, and port B still carries 500 cycles.
 The workload's round trips are drawn from 100 to 500 cycles (mean 300) over 16 IDs, so a read also waits behind earlier reads of its ID, which can add most of a round trip.
 Over the twelve workload seeds port B holds 94 to 97 chunks on average and 108 to 115 at the peak, and port A 204 to 210 and 208 to 215 of 512 (run record "Read rates with next-fit chunk allocation").
-Every figure is at least the 500 cycles that the requirements ask for.
+Every figure is at least the 500 cycles that the requirements ask for, but port A does not reach full rate at it (see above).
 
 Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its waits had to stay within 501 cycles, and a 500-cycle round trip followed by a wait in a full R queue broke that.
 Port B's admission then stalled with 76 to 107 of 128 chunks in use and its workload read rate was 98.40 to 99.52% over twelve seeds (run record "Port B read rate in the workload").
 
 The quotas set the figure at other sizes as follows.
+Port A's column counts 11 cycles, and port A loses edges at and below it where its engine misses chances.
+At 96 entries, with 32 random IDs, port A took 98.45 to 99.05% of its AR edges at fixed round trips from 50 to 105 cycles and 97.3% at 111 (run record "Release waits at full rate").
 
 .. list-table:: Quotas and tolerated round trip on single-beat reads (cycles)
    :header-rows: 1

@@ -59,15 +59,15 @@ Synthesis
 
 ``make synth`` (4 threads) before and after:
 
-==========================  ===========================================  ==========================================
-Figure                      Before                                       After
-==========================  ===========================================  ==========================================
-layout estimate             met, 2 ps to spare                           met, 6 ps to spare
-latest path                 ``u_admission.gr_write`` to ``u_tracker.head``  chunk allocator A, ``read_ptr`` to ``alloc_ptr``
-cells                       95,520                                       96,827
-registers                   31,543                                       31,543
-area                        31,371 um2                                   31,486 um2
-==========================  ===========================================  ==========================================
+===============  =====================================  ================================================
+Figure           Before                                 After
+===============  =====================================  ================================================
+layout estimate  met, 2 ps to spare                     met, 6 ps to spare
+latest path      admission ``gr_write`` to a head flag  chunk allocator A, ``read_ptr`` to ``alloc_ptr``
+cells            95,520                                 96,827
+registers        31,543                                 31,543
+area             31,371 um2                             31,486 um2
+===============  =====================================  ================================================
 
 The new follow flag path runs from ``info_entry`` through the next-index and the completion selects to ``follow_ready``.
 In a synthesis of an earlier version of this fix it was the latest path, with 9 ps to spare by the estimate.

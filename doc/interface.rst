@@ -354,7 +354,7 @@ AXI behaviour
 - ``rvalid`` may be low between two beats of one read even while ``rready`` is high, as AXI allows.
   Response writes win the single-ported buffer banks, and a burst of responses can keep port B's one buffer macro busy for many cycles, so the next beat waits.
 - Write data must follow the order of the write addresses, as AXI4 requires.
-  W beats may arrive before their AW, up to the 8 beats of the W buffer and the 2 of the boundary buffer.
+  The port takes up to 10 W beats ahead of their AW (8 in the W buffer and 2 in the boundary buffer) and then holds ``wready`` low.
 - ``wlast`` must mark beat ``awlen``, since the port uses it to close a write's last packet.
 - ``rid`` and ``bid`` return the request's ID.
 - Read responses of one ID leave in the order of their requests, and so do write responses of one ID.
@@ -392,8 +392,10 @@ Of two statuses, DECERR is worse than SLVERR, which is worse than OKAY.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Both ports sustain full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with NoC round trips up to 500 core cycles.
-  The tolerated round trip is 501 cycles for each port's reads at 416 tracker entries (see the specification, Recycling budget, for other sizes).
+- Port B sustains full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with fixed NoC round trips up to 500 core cycles, and so does port A on one ID, also while port B reads.
+  Port A on many IDs loses a few AR edges at a fixed 500-cycle round trip at 416 tracker entries, 5 of 5,000 (99.90%) in the bench's fixed run.
+  The budget's round trip is 501 cycles for each port's reads at 416 tracker entries, and it holds for port A only while its release engine misses no lookup (see the specification, Recycling budget, for the case that misses one and for other sizes).
+  Where round trips vary, a read also waits for the earlier reads of its ID, so the rate depends on the pattern, and the README (Targets and results) gives the workload's figure.
 - Without contention, a beat of a read at the head of its ID's list is on ``pa_rvalid`` from the 12th ``clk_core`` edge after the edge that samples its response on ``noc_rsp_valid``, or earlier.
 - Admission grants at most one read or write packet per core cycle.
 
@@ -448,6 +450,11 @@ A data flit carries one beat.
 Port A's beat is in [255:0] with strobes in ``noc_req_strb[31:0]``, and port B's in [127:0] with strobes in [15:0] and zeros above.
 After a port reset, a granted write is finished with its missing beats as data flits with zero strobes.
 After a core reset, a packet whose header has been sent is finished in the same way, one flit a cycle from the reset on, and its later packets are not sent.
+From the end of the power-up reset the link therefore always sees a tail after a header.
+
+At power-up the packetizer's beat counter holds any value, and a value of 1 to 15 is a busy count that the core reset does not clear.
+Up to 15 data flits then leave without a header and without credits, one a cycle from the first ``clk_core`` edge.
+``rst_core_n`` must therefore stay low for at least 16 cycles of a running ``clk_core``, and the NoC's ingress must be held in reset until it rises (integration notes, Reset order at power-up).
 
 Credits
 ~~~~~~~
@@ -457,7 +464,7 @@ Credits
   The count saturates at 16, so credits returned for flits sent before a core reset, or for the flits that finish a packet after it, are absorbed.
   They return within the credit loop, long before the quiet window ends and the first flit after the reset is granted.
 - A read takes its credit at its grant, and a write packet takes all its credits (beats plus one) at its grant.
-  A flit is therefore never sent without a credit in hand.
+  From the end of the power-up reset a flit is therefore never sent without a credit in hand.
 - ``noc_req_valid`` is high for exactly one core cycle per flit.
   The flits of one packet are sent in order, and no flit of another packet comes between a header and its tail.
 
@@ -515,14 +522,14 @@ Where requests meet
      - The write clears the log and the event is then recorded, so the log holds the new error.
    * - a ring write to ``ECC_INJECT`` in the cycle an injection completes
      - The register takes the written value, and every bit that it sets requests a new injection.
-   * - an error on a port A and a port B beat in one cycle
-     - Both counters count, and ``ERR_LOG`` records the port A beat if it was clear.
+   * - erroneous beats on port A and port B within a few cycles
+     - Both counters count, and if ``ERR_LOG`` was clear, which of the two it records is free.
    * - two responses for one read beat or one write packet
      - Not allowed on the NoC, and the outcome is undefined.
        A response that arrives after its entry is complete is dropped and counted in ``RSP_UNEXPECTED``.
    * - a ring access during a core reset
      - An access already acknowledged keeps its acknowledge and read data until the node's request falls, so its response carries the value from before the reset.
-       Any other is answered after the core reset has ended, with the registers' reset values.
+       Any other is answered after the core reset has ended, with the registers' reset values, and a write is applied then.
 
 Register ring
 -------------
@@ -543,11 +550,11 @@ A frame is two words in consecutive cycles, a header and then a data word.
    * - [23]
      - write flag, in a response
    * - [11:2]
-     - register word address (byte address = word address x 4)
+     - register word address (byte address = word address x 4), echoed in a response
    * - other
      - zero
 
-The data word is the write data of a write request, the read data of a read response and the written data of a write response.
+The data word is the write data of a write request, the read data of a read response and the request's data word as received in a write response.
 In a read request its value is ignored.
 
 - A node pairs the words it receives into frames, a header and then a data word.
@@ -587,7 +594,7 @@ Bits not listed read zero and ignore writes.
      - ``STATUS``
      - RO
      - see content
-     - [8:0] entries in use, [16] quiet window active, [17] port A active, [18] port B active
+     - [8:0] entries in use, [16] quiet window active, [17] port A run state, [18] port B run state
    * - 0x08
      - ``ECC_INJECT``
      - RW
@@ -632,7 +639,7 @@ Bits not listed read zero and ignore writes.
 - Counters are 16 bits and saturate at 0xFFFF.
   A write sets the value, and an event in the same core cycle adds to the written value.
 - Any write to ``ERR_LOG`` clears its valid bit, whatever the data, and the other fields keep their values until the next error is logged.
-- ``STATUS`` [17] and [18] are 0 while the port, the core or the divider is in reset.
+- ``STATUS`` [17] and [18] are the core's run state of port A and of port B (`Resets`_).
 
 ECC and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,10 +716,11 @@ A synchronizer that resolves late makes its row one edge later.
      - First access after it ends
    * - ``rst_a_n`` (``rst_b_n`` alike)
      - Port A stops, and its ``rvalid`` and ``bvalid`` fall.
-       Its queued requests and writes not yet granted are discarded.
-       A write whose first packet was granted is finished on the NoC (buffered beats as they are, missing beats with zero strobes), so its entry completes, and the W buffer takes no beat of a new write until then.
+       Its queued requests and writes not yet granted are discarded, and a request granted before the port's run state fell is still sent.
+       A write whose first packet was granted is finished on the NoC, so its entry completes, and the W buffer takes no beat of a new write until then.
+       Beats in the W buffer go out as they are, and beats still in the boundary buffer and beats never taken go out with zero strobes.
        Queued R beats and B responses are discarded.
-       Port A's outstanding entries are freed without output when their responses arrive, also after the reset has ended.
+       Port A's outstanding entries are freed without output as release passes them in their list's order, once their responses have arrived, also after the reset has ended.
        Port B, the NoC link and the registers go on.
      - Transfers are accepted from the edge in the table above.
        A new request on an ID whose old entries are still outstanding is returned after their responses have been discarded, so its latency can include the rest of their round trip.
@@ -742,4 +750,6 @@ Quiet window
 
 After a core reset ends, admission stays closed and every NoC response is dropped and counted in ``RSP_DROPPED``.
 The window ends once 1,024 consecutive core cycles have passed without a NoC response, so it lasts at least 1,024 cycles and restarts at every dropped response.
+A response sampled at most 1,024 core edges after the last dropped one is dropped too, and one sampled 1,025 edges after it is not.
+The first header after the window leaves 1,029 edges after the last dropped response, or at C1 + 1,028 if none came (C1 as in `Resets`_).
 ``STATUS`` [16] is 1 while it lasts.

@@ -610,6 +610,7 @@ module etsch_niu #(
   logic [3:0][8:0]     select_entry;
   logic [3:0]          select_take;
   logic [3:0]          select_look;
+  logic [3:0]          select_expect;
   logic [8:0]          info_entry;
   logic                info_complete;
   logic                info_has_next;
@@ -722,6 +723,7 @@ module etsch_niu #(
     .select_entry    (select_entry),
     .select_take     (select_take),
     .select_look     (select_look),
+    .select_expect   (select_expect),
     .info_entry      (info_entry),
     .info_complete   (info_complete),
     .info_has_next   (info_has_next),
@@ -879,6 +881,7 @@ module etsch_niu #(
     .select_entry     (select_entry[0]),
     .select_take      (select_take[0]),
     .select_look      (select_look[0]),
+    .select_expect    (select_expect[0]),
     .look_valid       (look_valid[0]),
     .look_entry       (look_entry[0]),
     .look_grant       (look_grant[0]),
@@ -930,6 +933,7 @@ module etsch_niu #(
     .select_entry     (select_entry[2]),
     .select_take      (select_take[2]),
     .select_look      (select_look[2]),
+    .select_expect    (select_expect[2]),
     .look_valid       (look_valid[2]),
     .look_entry       (look_entry[2]),
     .look_grant       (look_grant[2]),
@@ -999,6 +1003,7 @@ module etsch_niu #(
     .select_entry     (select_entry[1]),
     .select_take      (select_take[1]),
     .select_look      (select_look[1]),
+    .select_expect    (select_expect[1]),
     .look_valid       (look_valid[1]),
     .look_entry       (look_entry[1]),
     .look_grant       (look_grant[1]),
@@ -1063,6 +1068,7 @@ module etsch_niu #(
     .select_entry     (select_entry[3]),
     .select_take      (select_take[3]),
     .select_look      (select_look[3]),
+    .select_expect    (select_expect[3]),
     .look_valid       (look_valid[3]),
     .look_entry       (look_entry[3]),
     .look_grant       (look_grant[3]),

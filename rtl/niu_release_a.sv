@@ -11,6 +11,7 @@ module niu_release_a #(
   input  logic [8:0]      select_entry,
   output logic            select_take,
   output logic            select_look,
+  output logic            select_expect,
 
   // ENTRY LOOKUP
   output logic            look_valid,
@@ -108,6 +109,7 @@ module niu_release_a #(
     .select_entry     (select_entry),
     .select_take      (select_take),
     .select_look      (select_look),
+    .select_expect    (select_expect),
     .look_valid       (look_valid),
     .look_entry       (look_entry),
     .look_grant       (look_grant),

@@ -14,6 +14,7 @@ module niu_release_ctrl #(
   input  logic [8:0]      select_entry,
   output logic            select_take,
   output logic            select_look,    // a selected entry is being looked up
+  output logic            select_expect,  // the selected entry is likely asked for in this cycle
 
   // ENTRY LOOKUP (shared, made a cycle after the request, attributes a cycle later)
   output logic            look_valid,
@@ -127,7 +128,7 @@ module niu_release_ctrl #(
   logic [8:0]      tail_next;
   logic            tail_tried;
   logic            follow_try;
-  logic            follow_known;
+  logic            follow_match;   // the flag was made for the present tail
   logic            follow_has;
   logic            space;
   logic            look_ok;
@@ -182,6 +183,7 @@ module niu_release_ctrl #(
   // complete, unless the last take was a follower and another list has a
   // ready head. A follower of unknown state is tried only when no head is
   // ready and only once, then again when the tracker reports it complete.
+  // One that the flag shows incomplete is not tried.
   assign tail_valid    = stage_valid || cur_valid;
   assign tail_has_next = stage_valid ? stage_has_next : cur_has_next;
   assign tail_next     = stage_valid ? stage_next : cur_next;
@@ -194,9 +196,9 @@ module niu_release_ctrl #(
   // without a successor was never written, so its completion is not taken.
   assign follow_entry = look_ok ? info_next : tail_next;
   assign follow_has   = look_ok ? info_has_next : (tail_valid && tail_has_next);
-  assign follow_known = follow_ready && follow_ready_entry == tail_next;
+  assign follow_match = follow_ready_entry == tail_next;
   assign follow_try   = tail_valid && tail_has_next && !(last_follow && select_valid)
-                        && (follow_known || (!tail_tried && !select_valid));
+                        && (follow_match ? follow_ready : (!tail_tried && !select_valid));
 
   // The request does not wait for the current beat, so the lookup is made
   // even if the entry then finds no room and is looked up again. No request
@@ -239,6 +241,15 @@ module niu_release_ctrl #(
 
   assign mark_tried    = look_ok && pend_follow;
   assign mark_followed = look_ok && pend_follow && info_complete;
+
+  // EXPECTED HEAD REQUEST
+  // The engine asks for the selector's head whenever it can and has no
+  // complete next entry to follow. The selector hides that head from its
+  // first level, so that the group offers another entry in the cycle in
+  // which the head is looked up. The flag is made from registers alone to
+  // keep it off the lookup path.
+  assign select_expect = !look_grant && !pend_orphan && (!stage_valid || may_finish)
+                         && (last_follow || !follow_ready);
 
   assign stage_id_now    = stage_fresh ? attr_id : stage_id;
   assign stage_len_now   = stage_fresh ? attr_len : stage_len;

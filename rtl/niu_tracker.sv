@@ -40,6 +40,7 @@ module niu_tracker #(
   output logic [3:0][8:0]        select_entry,
   input  logic [3:0]             select_take,     // the entry of the release lookup is taken
   input  logic [3:0]             select_look,     // a selected entry is being looked up
+  input  logic [3:0]             select_expect,   // the selected entry is likely asked for in this cycle
 
   // RELEASE (one engine per class; the entry lookup is shared)
   input  logic [8:0]             info_entry,
@@ -288,7 +289,9 @@ module niu_tracker #(
   // HEAD-READY SELECTION
   // An entry keeps its head flag until the end of the cycle after its take,
   // so the entry being looked up and the entry taken in the last cycle are
-  // hidden from the first level of the selectors.
+  // hidden from the first level of the selectors. A selector's head is
+  // hidden there too while its engine is expected to ask for it, so that
+  // its group shows another entry when the head is looked up.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       hidden[e] = ((select_look != '0) && info_entry == 9'(e)) || (take_q && take_entry_q == 9'(e));
@@ -299,6 +302,8 @@ module niu_tracker #(
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         ready[class_index][e] = busy[e] && complete[e] && (head[e] || head_new[e]) && !hidden[e]
+                                && !(select_expect[class_index] && select_valid[class_index]
+                                     && select_entry[class_index] == 9'(e))
                                 && port[e] == class_index[1] && write[e] == class_index[0];
       end
     end

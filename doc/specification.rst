@@ -76,7 +76,8 @@ When a complete entry is at the head of its list, the release engine reads its b
 It then follows the list.
 A next entry that is already complete is released straight away, without passing the selector again, so one ID can keep its port at full rate.
 The engine knows the completion of that entry in the cycle in which it completes, because the flag is made a cycle ahead with the completion that the tracker writes in that cycle.
-A next entry of unknown state is looked up only when no head is ready, and once.
+A next entry of unknown state is looked up only when no head is ready, and only once.
+One that the flag shows incomplete is not looked up.
 After a follower, the engine takes the selector's head if another list has one ready, so a list that is being followed holds another ID back by one entry at most.
 Chunks are freed as their beats are read out, and the entry when its last beat has been read.
 
@@ -163,6 +164,8 @@ Lists are kept per port, direction and ID (32 + 32 + 16 + 16 = 96 lists).
 - Four selectors (port A reads, port A writes, port B reads, port B writes) each pick one head-ready entry over all entries in two registered levels.
   The first level works in groups of 32 (13 groups at 416 entries) and the second picks among the group winners.
   The entry being looked up is masked from both levels, and the entry taken in the cycle before from the first level, until its head flag has cleared.
+  The head at a selector's output is also masked from the first level in each cycle in which its engine can ask for a lookup and has no complete next entry to follow.
+  Its group then offers another entry in the cycle in which the head is looked up, so the output is not left empty while that group still holds ready heads.
 - A selector only starts a list, and the release engine follows it as described under `Reads`_.
 
 ``TRACKER_ENTRIES`` is 416 and may be set from 96 to 448.
@@ -207,13 +210,15 @@ Without these waits, this is 11 cycles plus the round trip.
 A release engine asks for a lookup at most every second cycle, which is port A's full rate on single-beat reads, so port A's read engine has no spare cycle.
 Reads that wait for the engine while it takes an entry at each chance don't raise the number in use, whatever order the selector gives them.
 What raises it is a chance that the engine misses, which adds one cycle to the hold of every read behind it until admission stalls.
-Two such cases remain:
+Three such cases remain:
 
 - After a follower, the engine takes another list's ready head, and the followed list's complete successor becomes a list head.
   That successor reaches the selector's output three cycles after its predecessor ends (head set register, first level, second level), one cycle after the engine's next chance.
   If no other head is ready then, the engine loses that cycle.
 - A next entry of unknown state that the lookup finds incomplete costs the engine a lookup.
   Its state is unknown only in the cycle after the engine's last entry changes without a lookup.
+- The selector's output is empty for a cycle when every ready head of the class sits in the group of the head being looked up and that head was not masked from the first level (`Tracker`_).
+  This happens when the engine's flag showed a complete next entry that it did not follow, or when the engine lost the lookup.
 
 Two such losses before admission stalls cost one port A AR edge.
 The figures below count 11 cycles and so hold only where port A misses no chance, and port A's rate near them is given as measured.
@@ -252,7 +257,7 @@ That is necessary but not enough, because admission stalls at the peaks, so a cl
 
 A fixed round trip of 500 cycles has no R-queue wait.
 It leaves port A's read entries one cycle of slack (256 / 0.5 = 512 against 511), so port A loses an AR edge after two missed chances of its engine.
-The bench's fixed 500-cycle run loses 5 of 5,000 port A edges (99.90%) and none on port B (run record "Release waits at full rate").
+The bench's fixed 500-cycle run loses up to 2 of 2,000 port A edges (99.90%) over seeds 1 to 3 and none on port B (run record "Release waits at full rate").
 Port B's engine has spare cycles at 0.25 grants a cycle and loses nothing to the case above.
 The same round trip needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
 Port B's single macro can hold a release read one cycle behind a response write.
@@ -266,7 +271,7 @@ Port B's admission then stalled with 76 to 107 of 128 chunks in use and its work
 
 The quotas set the figure at other sizes as follows.
 Port A's column counts 11 cycles, and port A loses edges at and below it where its engine misses chances.
-At 96 entries, with 32 random IDs, port A took 98.45 to 99.05% of its AR edges at fixed round trips from 50 to 105 cycles and 97.3% at 111 (run record "Release waits at full rate").
+At 96 entries, with 32 random IDs, port A takes 99.95 to 100% of its edges at fixed round trips from 50 to 105 cycles and 99.70 to 99.75% at 111, where its 61 read entries have no slack (run record "Release waits at full rate").
 
 .. list-table:: Quotas and tolerated round trip on single-beat reads (cycles)
    :header-rows: 1

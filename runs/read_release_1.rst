@@ -78,3 +78,84 @@ Not checked
 - Port A at 96 entries is not better, and loses 1 to 3% at every round trip from 50 to 111 cycles, also where admission does not stall. We did not trace these losses.
 - The layout and sign-off timing of the new follow flag path were not run. It may not close with the +24.7 ps of the release layout.
 - The other engineer's bench tests for these cases were not run here.
+
+Selector gaps at 96 entries
+---------------------------
+
+At 96 entries port A lost 1 to 3% of its edges at every fixed round trip from 50 to 111 cycles, also where its quota of 61 read entries was far from full.
+We traced a short run with the read-rate probe and two throwaway probes, one on admission's checks and one on port A's release engine, in a copy of the testbench whose fixed-round-trip test takes the round trip from a plusarg (neither is committed).
+At a 60-cycle round trip (seed 2) admission held port A's AR for its quota in only 45 of 4,000 cycles, and never for entries, chunks or credits.
+The R edges were lost at release, with ready heads waiting:
+
+.. code-block:: text
+
+   RATE PROBE port A edges 2000 beats 1982 missed 18 ar_stalled 5 ar_held_chunks 0 cycles_without_chunks 0
+   RATE PROBE cycle 2745 port A missed edge: ID 20 head entry 56 waiting 321 cycles, 5 late heads
+
+Cause
+~~~~~
+
+- At 96 entries the head selector has three groups of 32.
+  When the engine asks for the head at the output, that head is still its group's first-level candidate, and in the cycle of its lookup the second level hides it.
+  The output of the next cycle then comes from the other two groups alone.
+  Where every ready head of port A sits in the group just taken, the output is empty for a cycle (at 111 cycles, entries 93 and 95 of group 2 waited while the output was empty).
+- Port A's engine asks at most every second cycle, which is exactly port A's rate, so each such gap is a beat lost for good, and the heads left behind raise the number of entries in use until the quota stalls admission.
+- In such a gap the engine also tried a next entry of unknown state, which its own flag already showed incomplete, and so lost a second cycle.
+
+Fix
+~~~
+
+- The engine flags, from its registers alone, each cycle in which it will ask for the selector's head (it can ask, and has no complete next entry to follow).
+  The tracker then hides that head from the first level, so its group offers its next entry in the cycle in which the head is looked up.
+- A next entry that the completion flag shows incomplete is not looked up.
+
+Results
+~~~~~~~
+
+The 96-entry rows and the 416-entry rows on seeds 1 and 3 come from the probe build above, which runs the bench's fixed-round-trip test unchanged apart from the round trip.
+The other rows come from ``make read-rates``, with ``READ_RATE_RTL`` set to a copy of the RTL of ``b3fe5b6`` for the column before.
+
+=====================================================  =====================  =====================
+Case, port A                                           Before (seeds 1 2 3)   After (seeds 1 2 3)
+=====================================================  =====================  =====================
+96 entries, 50 cycles                                  99.15 99.05 99.15      100 99.95 100
+96 entries, 60 cycles                                  99.05 99.10 98.80      100 99.95 100
+96 entries, 80 cycles                                  98.75 98.40 98.85      100 99.95 100
+96 entries, 100 cycles                                 98.55 99.40 99.25      100 99.95 100
+96 entries, 105 cycles                                 98.55 98.85 98.40      100 99.95 100
+96 entries, 111 cycles                                 97.25 97.35 97.30      99.75 99.75 99.70
+416 entries, 500 cycles                                99.95 99.95 99.85      99.95 100 99.90
+fixed 500-cycle run (``make read-rates``)              99.95% (1 lost)        100% (0 lost)
+=====================================================  =====================  =====================
+
+Workload seeds 1 to 12 (``make read-rates``): port A 99.66 to 99.92% before and 99.70 to 99.92% after, port B 99.48 to 99.96% before and 99.36 to 99.96% after.
+Every workload rate meets the 99% goal.
+At 96 entries and 111 cycles port B is not judged (its quota carries 105 cycles) and stays at 95.1 to 95.3%.
+
+``scripts/bench_sizes.py --sizes 416 96 448`` with the simulator line of the tools' make include gives the same results before and after, except the fixed-round-trip run.
+It now passes at 416 entries (it lost 1 of 2,000 port A edges before) and at 448, and at 96 it still fails with 5 of 2,000 port A edges lost at 111 cycles (53 before), where port A's read entries have no slack.
+The bench gives ``head_wait`` 12, ``write_head_wait`` 11, ``follow_wait`` 24 against 30 (12 at 96 entries) and ``read_rate_a_one_id_pct`` 100, as before.
+
+``make synth`` (4 threads) before and after:
+
+===============  ===================================================  ================================================
+Figure           Before                                               After
+===============  ===================================================  ================================================
+layout estimate  met, 6 ps to spare                                   met, 7 ps to spare
+latest path      chunk allocator A, ``read_ptr`` to ``alloc_ptr``     ``info_entry`` to port A's ``follow_ready``
+cells            96,827                                               99,422
+registers        31,543                                               31,543
+area             31,486 um2                                           31,725 um2
+===============  ===================================================  ================================================
+
+The 2,595 added cells are the compare of each class's output entry in the ready vectors.
+
+Not checked
+~~~~~~~~~~~
+
+- The runs ``reset_ports,reset_w_edge,reset_b_fragmented,reset_queues`` (seed 6) and ``reset_ring_div,reset_b_slots`` (seed 7) fail at 416, 96 and 448 entries, before and after this fix, with port A B responses after a port reset (``B responses queued on port A at a port reset``, ``port A B response with id 27 and no write outstanding on it``).
+  We did not trace them.
+- The estimate names only the latest path, so the slack of the new input to the selectors' first level was not read on its own.
+  Layout and sign-off timing were not run.
+- The engine's flag does not cover a cycle in which its completion flag shows a next entry that it then does not follow, nor an engine that loses the lookup (port B's and the write engines), so the selector can still leave its output empty then.
+- The loss after a follower (Recycling budget, first case) is not mended, and port A at 416 entries still loses up to 2 of 2,000 edges on seeds 1 to 3.

@@ -164,8 +164,9 @@ Lists are kept per port, direction and ID (32 + 32 + 16 + 16 = 96 lists).
 - Four selectors (port A reads, port A writes, port B reads, port B writes) each pick one head-ready entry over all entries in two registered levels.
   The first level works in groups of 32 (13 groups at 416 entries) and the second picks among the group winners.
   The entry being looked up is masked from both levels, and the entry taken in the cycle before from the first level, until its head flag has cleared.
-  The head at a selector's output is also masked from the first level in each cycle in which its engine can ask for a lookup and has no complete next entry to follow.
-  Its group then offers another entry in the cycle in which the head is looked up, so the output is not left empty while that group still holds ready heads.
+  Port A's read selector also masks the head at its output from the first level in each cycle in which its engine can ask for a lookup and has no complete next entry to follow.
+  The group then offers another entry in the cycle in which the head is looked up, so the output is not left empty while that group still holds ready heads.
+  The other engines have lookups to spare and don't need the mask.
 - A selector only starts a list, and the release engine follows it as described under `Reads`_.
 
 ``TRACKER_ENTRIES`` is 416 and may be set from 96 to 448.

@@ -289,9 +289,11 @@ module niu_tracker #(
   // HEAD-READY SELECTION
   // An entry keeps its head flag until the end of the cycle after its take,
   // so the entry being looked up and the entry taken in the last cycle are
-  // hidden from the first level of the selectors. A selector's head is
-  // hidden there too while its engine is expected to ask for it, so that
-  // its group shows another entry when the head is looked up.
+  // hidden from the first level of the selectors. Port A's read selector
+  // also hides its head there while its engine is expected to ask for it,
+  // so that the group shows another entry when the head is looked up. That
+  // engine asks at most every second cycle, port A's grant rate, so a cycle
+  // without a head is never made up; the other engines have lookups to spare.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       hidden[e] = ((select_look != '0) && info_entry == 9'(e)) || (take_q && take_entry_q == 9'(e));
@@ -302,7 +304,7 @@ module niu_tracker #(
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         ready[class_index][e] = busy[e] && complete[e] && (head[e] || head_new[e]) && !hidden[e]
-                                && !(select_expect[class_index] && select_valid[class_index]
+                                && !(class_index == 0 && select_expect[class_index] && select_valid[class_index]
                                      && select_entry[class_index] == 9'(e))
                                 && port[e] == class_index[1] && write[e] == class_index[0];
       end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Read rates of the workload run over seeds and of the fixed 500-cycle run,
+# Read rates of the workload run and of the fixed 500-cycle run over seeds,
 # with tb/read_rate_probe.sv bound into the RTL. The probe's counts must
 # agree with the testbench's FIGURE lines. Exits 1 when a run fails, the two
 # disagree, or a rate misses its goal: 99% on both ports in every workload
@@ -150,7 +150,7 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL to measure")
     parser.add_argument("--build", default="build/tb/rates")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 13)))
-    parser.add_argument("--rt500-seed", type=int, default=2)
+    parser.add_argument("--rt500-seeds", type=int, nargs="+", default=list(range(1, 9)))
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -165,30 +165,32 @@ def main():
 
     binary = build(design, bench, args.rtl, args.build, command)
     workload = ["+test=workload +seed=%d" % seed for seed in args.seeds]
-    rt500 = "+test=rt500 +seed=%d" % args.rt500_seed
+    rt500 = ["+test=rt500 +seed=%d" % seed for seed in args.rt500_seeds]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run, binary, plusargs, period, args.build) for plusargs in workload + [rt500]]
+        futures = [pool.submit(run, binary, plusargs, period, args.build) for plusargs in workload + rt500]
         rows = [future.result() for future in futures]
 
     # TABLES
     workload_figures = {"A": "read_rate_a_pct", "B": "read_rate_b_pct"}
     rt500_figures = {"A": "read_rate_a_rt500_pct", "B": "read_rate_b_rt500_pct"}
     report = "RTL: %s\n\nworkload\n%s\n\nfixed 500-cycle round trip\n%s\n" % (
-        os.path.abspath(args.rtl), table(rows[:-1], workload_figures), table(rows[-1:], rt500_figures))
+        os.path.abspath(args.rtl), table(rows[:len(workload)], workload_figures),
+        table(rows[len(workload):], rt500_figures))
 
     # CHECKS
     failures = []
-    for row in rows[:-1]:
+    for row in rows[:len(workload)]:
         failures += ["%s: %s" % (row["run"], text) for text in check(row, workload_figures)]
         for port, figure in workload_figures.items():
             if row["figures"].get(figure, 0.0) < WORKLOAD_GOAL:
                 failures.append("%s: port %s at %.2f%%, goal %.0f%%"
                                 % (row["run"], port, row["figures"].get(figure, 0.0), WORKLOAD_GOAL))
-    failures += ["%s: %s" % (rt500, text) for text in check(rows[-1], rt500_figures)]
-    for port, figure in rt500_figures.items():
-        if rows[-1]["figures"].get(figure, 0.0) < RT500_GOAL:
-            failures.append("%s: port %s at %.2f%%, goal %.0f%%"
-                            % (rt500, port, rows[-1]["figures"].get(figure, 0.0), RT500_GOAL))
+    for row in rows[len(workload):]:
+        failures += ["%s: %s" % (row["run"], text) for text in check(row, rt500_figures)]
+        for port, figure in rt500_figures.items():
+            if row["figures"].get(figure, 0.0) < RT500_GOAL:
+                failures.append("%s: port %s at %.2f%%, goal %.0f%%"
+                                % (row["run"], port, row["figures"].get(figure, 0.0), RT500_GOAL))
 
     report += "\n" + ("\n".join(failures) if failures else "every rate meets its goal") + "\n"
     with open(os.path.join(args.build, "read_rates.txt"), "w") as stream:

@@ -258,7 +258,7 @@ That is necessary but not enough, because admission stalls at the peaks, so a cl
 
 A fixed round trip of 500 cycles has no R-queue wait.
 It leaves port A's read entries one cycle of slack (256 / 0.5 = 512 against 511), so port A loses an AR edge after two missed chances of its engine.
-The bench's fixed 500-cycle run loses up to 2 of 2,000 port A edges (99.90%) over seeds 1 to 3 and none on port B (run record "Release waits at full rate").
+The bench's fixed 500-cycle run loses 1 or 2 of 2,000 port A edges (99.90 to 99.95%) on seeds 1 and 3 to 8, none on seed 2, and none on port B (run record "Release waits at full rate").
 Port B's engine has spare cycles at 0.25 grants a cycle and loses nothing to the case above.
 The same round trip needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
 Port B's single macro can hold a release read one cycle behind a response write.
@@ -272,7 +272,7 @@ Port B's admission then stalled with 76 to 107 of 128 chunks in use and its work
 
 The quotas set the figure at other sizes as follows.
 Port A's column counts 11 cycles, and port A loses edges at and below it where its engine misses chances.
-At 96 entries, with 32 random IDs, port A takes 99.95 to 100% of its edges at fixed round trips from 50 to 105 cycles and 99.70 to 99.75% at 111, where its 61 read entries have no slack (run record "Release waits at full rate").
+At 96 entries, with 32 random IDs, port A takes 99.75% of its edges at a fixed 111-cycle round trip, where its 61 read entries have no slack, and 99.95 to 100% from 50 to 105 cycles (run record "Release waits at full rate").
 
 .. list-table:: Quotas and tolerated round trip on single-beat reads (cycles)
    :header-rows: 1

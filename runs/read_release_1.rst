@@ -159,3 +159,31 @@ Not checked
   Layout and sign-off timing were not run.
 - The engine's flag does not cover a cycle in which its completion flag shows a next entry that it then does not follow, nor an engine that loses the lookup (port B's and the write engines), so the selector can still leave its output empty then.
 - The loss after a follower (Recycling budget, first case) is not mended, and port A at 416 entries still loses up to 2 of 2,000 edges on seeds 1 to 3.
+
+Mask on port A's selector only
+------------------------------
+
+With the mask on all four selectors, the first layout of the merged RTL (run ``r3``, the port reset mend included) routed with 21,275 um2 of cells and taps, 62.8% of the core against the 62% target within half a point.
+Only port A's read engine asks at every chance, so commit ``41acff9`` keeps the mask on port A's read selector alone, and the next layout (run ``r4``) has 21,082 um2, 62.5%.
+Synthesis gives 97,839 cells, and the flow's own worst setup slack at SS is +2.0 ps after the routed ECO (``r3``: +23.7 ps).
+
+The two reset runs named under "Not checked" above failed because that RTL did not yet hold the port reset mend (run record "Queued responses and B slots at port resets").
+On the merged RTL at ``41acff9`` every run of ``design.json`` passes at 416, 96 and 448 entries except the fixed-round-trip run at 96 entries (port A 99.75% at 111 cycles, seed 2).
+``make mutant-kills`` passes 13 of 13 with the two ready-vector mutants re-made against the changed lines, and ``make reset-check`` 5 of 5.
+
+``make read-rates`` at ``86d1aee`` (same RTL as ``41acff9``) runs the fixed 500-cycle round trip on seeds 1 to 8:
+
+======  ===============  ===============
+Seed    Port A           Port B
+======  ===============  ===============
+1       99.95% (1 lost)  100%
+2       100%             100%
+3       99.90% (2 lost)  100%
+4 to 6  99.95% (1 lost)  100%
+7       99.90% (2 lost)  100%
+8       99.95% (1 lost)  100%
+======  ===============  ===============
+
+Every lost port A edge falls in the probe's ``14+`` column, a read held 14 cycles or more from its response to its release, with no admission stall for chunks or credits.
+The workload on seeds 1 to 12 gives port A 99.72 to 99.96% and port B 99.52 to 99.88%.
+Port A's loss at a fixed 500-cycle round trip stays open, and ``make read-rates`` fails on seven of the eight fixed runs.

@@ -184,6 +184,6 @@ Seed    Port A           Port B
 8       99.95% (1 lost)  100%
 ======  ===============  ===============
 
-Every lost port A edge falls in the probe's ``14+`` column, a read held 14 cycles or more from its response to its release, with no admission stall for chunks or credits.
+In the probe's table every lost port A edge is counted under ``14+`` and ``AR stalled``, and none under ``AR held`` (held for chunks).
 The workload on seeds 1 to 12 gives port A 99.72 to 99.96% and port B 99.52 to 99.88%.
 Port A's loss at a fixed 500-cycle round trip stays open, and ``make read-rates`` fails on seven of the eight fixed runs.

@@ -187,3 +187,66 @@ Seed    Port A           Port B
 In the probe's table every lost port A edge is counted under ``14+`` and ``AR stalled``, and none under ``AR held`` (held for chunks).
 The workload on seeds 1 to 12 gives port A 99.72 to 99.96% and port B 99.52 to 99.88%.
 Port A's loss at a fixed 500-cycle round trip stays open, and ``make read-rates`` fails on seven of the eight fixed runs.
+
+Deferred successor on port A
+----------------------------
+
+The loss after a follower was the last one that cost port A edges at a fixed 500-cycle round trip.
+We traced the fixed run (seed 1) with a throwaway print of port A's read engine (not committed).
+In the steady state the engine missed a request cycle five times, and four times it had just taken a follower, passed over the followed list's complete successor for another list's head, and that successor's predecessor had ended in the same cycle, so the successor was set as a list head.
+It reached the selector's output one cycle after the engine's next chance, and the selector had nothing else to offer then.
+
+Fix
+~~~
+
+- Port A's read engine keeps the passed-over successor in a deferred register (valid flag and entry), marks its predecessor as followed, also where the predecessor ends in that cycle, and looks the successor up at its next chance, ahead of the new head's own successor.
+  A lookup without room is asked for again, and the deferred lookup marks no other entry as followed or tried.
+- The other three engines build without it (parameter ``DEFER``).
+- The follow flag records whether it was made for a written next field.
+  A first version without this failed the four-state bench in ``mixed`` (seed 11): port A's write engine loaded an entry whose successor was linked in the cycle of its lookup, and its flag compared that successor with a next field that had never been written.
+  The unknown reached the engine's request and stopped port A's writes (``mixed traffic not finished after 10000 cycles (A 13, B 0 outstanding ...)``).
+  The same RTL before the deferred successor passes that run, because its traffic never met the case.
+
+Results
+~~~~~~~
+
+The column before is the RTL of ``2242669``, run from a copy of that commit with the same commands.
+
+==================================================  =====================  =====================
+Case                                                Before                 After
+==================================================  =====================  =====================
+fixed 500-cycle run, port A, seeds 1 to 8           99.90 to 100%          100% on every seed
+fixed 500-cycle run, port A edges lost per seed     1 0 2 1 1 1 2 1        0 0 0 0 0 0 0 0
+fixed 500-cycle run, port B                         100%                   100%
+workload seeds 1 to 12, port A                      99.72 to 99.96%        99.66 to 99.96%
+workload seeds 1 to 12, port B                      99.52 to 99.88%        99.56 to 99.80%
+96 entries, fixed 111-cycle run (seed 2), port A    99.75% (5 lost)        99.75% (5 lost)
+``follow_wait`` at 416, 96, 448 entries             24, 12, 24 (bound 30)  24, 12, 24 (bound 30)
+layout estimate of ``make synth``                   5 ps to spare          7 ps to spare
+cells                                               97,839                 97,889
+registers                                           31,554                 31,575
+==================================================  =====================  =====================
+
+The first two rows and the workload rows come from ``make read-rates``, the 96-entry row and ``follow_wait`` from ``scripts/bench_sizes.py --sizes 416 96 448`` with the simulator line of the tools' make include.
+``make read-rates`` now passes, and the size regression passes every run except the fixed run at 96 entries, before and after.
+The bench gives ``head_wait`` 12, ``write_head_wait`` 11 and 100% in both one-ID rates at all three sizes.
+``make bench-fourstate`` passes 14 of 14, ``make mutant-kills`` 13 of 13 (no patch needed re-making), ``make reset-check`` 5 of 5, ``make bench-starts`` 208 of 208 and ``make chunk-alloc`` 4 of 4, as before.
+
+``make synth`` names a different latest path after the change:
+
+.. code-block:: text
+
+   before: the latest path runs from info_entry[3] to u_release_a.u_ctrl.follow_ready
+   after:  the latest path runs from info_entry[2] to u_tracker.head_set_q[0]
+
+The second path runs through port A's read engine's head set, which now also drops the head set of a deferred successor.
+
+Not checked
+~~~~~~~~~~~
+
+- The estimate moves by several picoseconds with small changes that leave the logic the same.
+  Forms of the follow flag's new bit that behave the same gave from 33 ps short to 12 ps to spare, and the form kept here gives 7 ps, so the margin lies within that spread.
+  Layout and sign-off timing were not run.
+- At 96 entries port A still loses 5 of 2,000 edges at 111 cycles, where its read entries have no slack.
+  A trace of that run showed no loss after a follower; the engine missed cycles in which the selector's output was empty.
+- No test of its own covers the deferred register. The fixed 500-cycle runs fail without it, and no mutant of it was added.

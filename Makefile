@@ -21,7 +21,7 @@ include mk/fanin.mk
 # checks. The outline's 62% was sized on the routed area, and the clock
 # tree, hold buffers and ECO cells are not placed yet after placement.
 FLOORPLAN_RULES = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --pending signoff/pending
 
 floorplan-rules: $(BUILD)/3_place.def $(BUILD)/6_final.def
 	$(FLOORPLAN_RULES) --def $(BUILD)/3_place.def --utilization-def $(BUILD)/6_final.def \
@@ -29,18 +29,30 @@ floorplan-rules: $(BUILD)/3_place.def $(BUILD)/6_final.def
 
 # The rules check must reject a layout that breaks them: exit 1, as opposed
 # to 2 for inputs that it can't read. Each utilization case lies 0.1 point
-# outside the band and breaks no other rule.
+# outside the band and breaks no other rule. A miss that the pending list
+# names with a reason passes, and one named without a reason can't be
+# judged.
 floorplan-rules-selftest:
 	@mkdir -p $(BUILD)
 	@python3 scripts/check_floorplan.py --settings tests/cases/floorplan_bad/settings.tcl \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) --def tests/cases/floorplan_bad/bad.def \
+	    --pending tests/cases/floorplan_utilization/pending_empty \
 	    > $(BUILD)/floorplan_bad.txt 2>&1; status=$$?; cat $(BUILD)/floorplan_bad.txt; \
 	if [ $$status -ne 1 ]; then echo "floorplan rules ended with $$status on the bad layout"; exit 1; fi
 	@echo "floorplan rules rejected the bad layout as they must"
 	$(call expect_failure,$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/low.def \
-	    > $(BUILD)/floorplan_utilization_low.txt 2>&1,$(BUILD)/floorplan_utilization_low.txt,^FAIL utilization 61.4% is outside)
+	    --pending tests/cases/floorplan_utilization/pending_empty > $(BUILD)/floorplan_utilization_low.txt 2>&1,$(BUILD)/floorplan_utilization_low.txt,^FAIL utilization 61.4% is outside)
 	$(call expect_failure,$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
-	    > $(BUILD)/floorplan_utilization_high.txt 2>&1,$(BUILD)/floorplan_utilization_high.txt,^FAIL utilization 62.6% is outside)
+	    --pending tests/cases/floorplan_utilization/pending_empty > $(BUILD)/floorplan_utilization_high.txt 2>&1,$(BUILD)/floorplan_utilization_high.txt,^FAIL utilization 62.6% is outside)
+	$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
+	    --pending tests/cases/floorplan_utilization/pending_listed > $(BUILD)/floorplan_utilization_listed.txt 2>&1
+	@grep -q '^note: pending (etsch_niu:utilization): utilization 62.6%' $(BUILD)/floorplan_utilization_listed.txt \
+	    || { cat $(BUILD)/floorplan_utilization_listed.txt; echo "FAIL: the listed miss was not shown as pending"; exit 1; }
+	@$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
+	    --pending tests/cases/floorplan_utilization/pending_unreasoned > $(BUILD)/floorplan_utilization_unreasoned.txt 2>&1; \
+	status=$$?; if [ $$status -ne 2 ]; then cat $(BUILD)/floorplan_utilization_unreasoned.txt; \
+	echo "floorplan rules ended with $$status on a pending row without a reason"; exit 1; fi
+	@echo "floorplan rules showed the listed miss as pending and refused the row without a reason"
 
 # CONGESTION MAP
 # Overflowing gcell edges of the global route by layer and region, with the

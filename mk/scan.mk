@@ -85,7 +85,8 @@ slvt-share: $(LAYOUT_DEF)
 
 # The target and its tolerance are the outline's, in the flow's settings,
 # which the floorplan rules read too.
-UTILIZATION_CHECK = python3 scripts/utilization.py --settings flow/settings.tcl --lef $(LAYOUT_LEFS)
+UTILIZATION_CHECK = python3 scripts/utilization.py --settings flow/settings.tcl --lef $(LAYOUT_LEFS) \
+    --pending signoff/pending
 
 utilization: $(LAYOUT_DEF)
 	$(UTILIZATION_CHECK) --def $(LAYOUT_DEF)
@@ -95,7 +96,7 @@ layout-targets-selftest:
 	$(call expect_failure,python3 scripts/slvt_share.py --def tests/cases/slvt_share_high/high.def \
 	    --lef $(LAYOUT_LEFS) > $(SCAN_BUILD)/slvt_high.txt 2>&1,$(SCAN_BUILD)/slvt_high.txt,SLVT share 75.0%.*FAIL)
 	$(call expect_failure,$(UTILIZATION_CHECK) --def tests/cases/utilization_low/low.def \
-	    > $(SCAN_BUILD)/utilization_low.txt 2>&1,$(SCAN_BUILD)/utilization_low.txt,utilization 61.3%.*FAIL)
+	    --pending tests/cases/floorplan_utilization/pending_empty > $(SCAN_BUILD)/utilization_low.txt 2>&1,$(SCAN_BUILD)/utilization_low.txt,utilization 61.3%.*FAIL)
 
 scan-selftests: scan-shift-selftest scan-stitch-selftest clock-reports-selftest layout-targets-selftest
 

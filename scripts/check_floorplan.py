@@ -7,7 +7,7 @@ import re
 import sys
 
 from flow_settings import read_settings
-from utilization import measure, target_text, within_target
+from utilization import PENDING_KEY, measure, pending_reason, target_text, within_target
 
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_ONLY_LAYERS = ["M8", "M9"]
@@ -148,7 +148,11 @@ def check(settings, macros, layout, used, pin_order=None):
     utilization = used["utilization"]
     notes.append("utilization %.1f%% of %s (cells, taps and macros over the core)" % (100 * utilization, used["def"]))
     if not within_target(utilization, settings):
-        faults.append("utilization %.1f%% is outside the %s" % (100 * utilization, target_text(settings)))
+        miss = "utilization %.1f%% is outside the %s" % (100 * utilization, target_text(settings))
+        if used["pending"]:
+            notes.append("pending (%s): %s, %s" % (PENDING_KEY, miss, used["pending"]))
+        else:
+            faults.append(miss)
 
     cells = []
     blocks = []
@@ -258,6 +262,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pin-order", help="the pin table, whose edges and positions the pins must keep")
     parser.add_argument("--utilization-def", help="the layout whose utilization is judged, if not the --def")
+    parser.add_argument("--pending", required=True, help="the pending list, which may list a utilization miss")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -265,6 +270,7 @@ def main():
         layout = read_def(arguments.def_file, sites)
         used = measure(arguments.utilization_def or arguments.def_file, arguments.lef)
         used["def"] = arguments.utilization_def or arguments.def_file
+        used["pending"] = pending_reason(arguments.pending)
         pin_order = read_pin_order(arguments.pin_order) if arguments.pin_order else None
         faults, notes = check(settings, macros, layout, used, pin_order)
     except (OSError, KeyError, AttributeError, ValueError, IndexError, SystemExit) as error:

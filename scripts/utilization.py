@@ -33,6 +33,23 @@ def measure(def_file, lef_files):
             "utilization": (cell_area + macro_area) / core_area}
 
 
+# A miss that signoff/pending lists under this key passes and shows the
+# row's reason. A row without a reason can't be judged.
+PENDING_KEY = "etsch_niu:utilization"
+
+
+def pending_reason(path, key=PENDING_KEY):
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split(None, 1)
+            if not words or words[0] != key:
+                continue
+            if len(words) < 2 or not words[1].strip():
+                raise ValueError("%s:%d: row %s has no reason" % (path, number, key))
+            return words[1].strip()
+    return None
+
+
 def within_target(utilization, settings):
     return abs(utilization - settings["utilization_target"]) <= settings["utilization_tolerance"]
 
@@ -47,22 +64,29 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings, which hold the target")
+    parser.add_argument("--pending", required=True, help="the pending list, which may list a miss")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     try:
         layout = measure(args.def_file, args.lef)
-    except ValueError as error:
+        reason = pending_reason(args.pending)
+    except (OSError, ValueError) as error:
         print(error)
-        return 1
+        return 2
 
     core = layout["core"]
     passed = within_target(layout["utilization"], settings)
     print("core %.2f x %.2f um = %.0f um2" % (core[2] - core[0], core[3] - core[1], layout["core_area"]))
     print("standard cells %.0f um2, macros %.0f um2" % (layout["cells"], layout["macros"]))
-    print("utilization %.1f%%, %s: %s" % (100 * layout["utilization"], target_text(settings),
-                                         "pass" if passed else "FAIL"))
-    return 0 if passed else 1
+    if passed:
+        verdict = "pass"
+    elif reason:
+        verdict = "pending (%s): %s" % (PENDING_KEY, reason)
+    else:
+        verdict = "FAIL"
+    print("utilization %.1f%%, %s: %s" % (100 * layout["utilization"], target_text(settings), verdict))
+    return 0 if passed or reason else 1
 
 
 if __name__ == "__main__":

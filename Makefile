@@ -46,7 +46,7 @@ floorplan-rules-selftest:
 	    --pending tests/cases/floorplan_utilization/pending_empty > $(BUILD)/floorplan_utilization_high.txt 2>&1,$(BUILD)/floorplan_utilization_high.txt,^FAIL utilization 62.6% is outside)
 	$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
 	    --pending tests/cases/floorplan_utilization/pending_listed > $(BUILD)/floorplan_utilization_listed.txt 2>&1
-	@grep -q '^note: pending (etsch_niu:utilization): utilization 62.6%' $(BUILD)/floorplan_utilization_listed.txt \
+	@grep -q '^note: pending (floorplan:utilization): utilization 62.6%' $(BUILD)/floorplan_utilization_listed.txt \
 	    || { cat $(BUILD)/floorplan_utilization_listed.txt; echo "FAIL: the listed miss was not shown as pending"; exit 1; }
 	@$(FLOORPLAN_RULES) --def tests/cases/floorplan_utilization/high.def \
 	    --pending tests/cases/floorplan_utilization/pending_unreasoned > $(BUILD)/floorplan_utilization_unreasoned.txt 2>&1; \

@@ -34,8 +34,10 @@ def measure(def_file, lef_files):
 
 
 # A miss that signoff/pending lists under this key passes and shows the
-# row's reason. A row without a reason can't be judged.
-PENDING_KEY = "etsch_niu:utilization"
+# row's reason. A row without a reason can't be judged. The key names no
+# design, since the sign-off takes every key on the design's name for one
+# of its own checks.
+PENDING_KEY = "floorplan:utilization"
 
 
 def pending_reason(path, key=PENDING_KEY):

@@ -250,3 +250,17 @@ Not checked
 - At 96 entries port A still loses 5 of 2,000 edges at 111 cycles, where its read entries have no slack.
   A trace of that run showed no loss after a follower; the engine missed cycles in which the selector's output was empty.
 - No test of its own covers the deferred register. The fixed 500-cycle runs fail without it, and no mutant of it was added.
+
+Deferred successor taken out
+----------------------------
+
+The layout of the RTL with the deferred successor (run ``r5``, the flow to GDS at ``b920c86``) routed with +42.6 ps of setup slack at SS by the flow's own timing, 0 router violations, and 21,218 um2 of cells and taps, 62.7% of the core.
+The equivalence checker then found no relation between the final netlist's registers and the RTL's within its 900 s budget, in CI on a clean clone of ``2af11f0`` and in a run of its own:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The RTL without the deferred successor (``41acff9``) is proved in 41 s (CI on a clean clone of ``86d1aee``).
+An undecided proof fails CI, so the deferred successor is taken out again and the RTL is that of ``41acff9``.
+Port A's loss at a fixed 500-cycle round trip (1 or 2 of 2,000 edges on seeds 1 and 3 to 8, section "Mask on port A's selector only") stays open, and ``make read-rates`` fails on it.

@@ -728,7 +728,7 @@ A synchronizer that resolves late makes its row one edge later.
      - Resets the core side of both ports, the tracker, the allocators, the credit counter (to 16) and every register.
        Both ports stop, with their ready and valid outputs low, until it ends.
        Transactions outstanding at that moment get no response.
-       A write packet whose header is on the link is finished, its missing flits sent as data flits with zero strobes on the credits taken at its grant, so that the link always sees a tail after a header.
+       A write packet whose header is on the link is finished, its missing flits sent as data flits with zero strobes on the credits taken at its grant, so that from the end of the power-up reset the link always sees a tail after a header.
      - Transfers are accepted from the edge in the table above, but nothing is granted until the quiet window has ended (at least 1,024 core cycles), after which they proceed normally.
        Register accesses work during the window.
    * - ``rst_ring_n``

@@ -680,7 +680,7 @@ While a port is in reset, the core admits nothing from it and releases nothing t
 What each reset alone does at the ports and registers is given in the interface specification.
 In short:
 
-- A port reset stops its port, discards its queued requests and responses, and lets its outstanding entries be freed without output when their responses arrive.
+- A port reset stops its port, discards its queued requests and responses, and lets its outstanding entries be freed without output as release passes them in their list's order, once their responses have arrived.
   A granted write of that port is finished on the link (missing beats with zero strobes), so its entry completes.
 - A core reset resets the core side of both ports and every register, and stops both ports until it ends.
   Transactions outstanding at that moment get no response.

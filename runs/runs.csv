@@ -57,3 +57,10 @@ nf-1,nextfit_layout_1,d37d197,gds,416,96178,39.2,0.0,20.3,73,0,36087,58118
 nf-2,nextfit_layout_1,7ca3f62,gds,416,95520,8.0,0.0,21.2,88,0,36030,58118
 release-3-record,release_3,ad6b85a,gds,416,95520,8.0,0.0,21.2,88,0,36031,58118
 release-3,release_3,f48fef9,gds,416,95520,8.0,0.0,21.2,88,0,36031,58118
+r1,signoff_6,b3fe5b6,gds,416,,2.4,0.0,22.0,,0,,58118
+r2,signoff_6,fdc2383,gds,416,,47.9,0.0,18.7,,0,,58118
+r3,signoff_6,c75c169,gds,416,,23.7,0.0,21.3,,0,36514,58118
+r4,signoff_6,41acff9,gds,416,97839,2.0,0.0,24.0,112,0,36321,58118
+r5,signoff_6,b920c86,gds,416,97889,42.6,0.0,20.5,31,0,36457,58118
+r6,signoff_6,b920c86,gds,416,97889,28.0,0.0,20.5,31,0,36457,58118
+signoff-6,signoff_6,939c574,gds,416,97839,2.0,0.0,24.0,112,0,36321,58118

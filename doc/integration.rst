@@ -28,24 +28,26 @@ Port A's 20 buffer macros stand in two rows across the middle and north, port B'
 Signals are routed on M2 to M7, and M8 and M9 carry power only.
 Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
-Layout run ``release-3`` is the layout of the committed flow of release 1.1, built from a clean checkout; it is the same layout as that of run ``release-2`` (final DEF MD5 ``7b1f2d8d``), and its release run ends in SIGNOFF PASS by the release bars (run record "Release run release-3").
+Layout run ``signoff-6`` is the layout of the committed flow and the RTL of commit ``41acff9``, built from a clean checkout with an empty build folder (final DEF MD5 ``00f0e6ec``), and its sign-off run ends in SIGNOFF PASS (run record "Layout and sign-off of the reset and release mends").
 The flow's own timing, the project's own checks and the whole sign-off on it give the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout run ``release-3``
+     - Layout run ``signoff-6``
    * - utilization (cells, taps and macros over the core)
-     - 62.0%
+     - 62.5%
    * - worst setup slack, functional mode, SS (flow's own timing)
-     - +8.0 ps
+     - +2.0 ps
    * - worst hold slack, functional mode, FF (flow's own timing)
-     - +6.2 ps
+     - +6.0 ps
    * - worst setup slack, functional mode, SS, TT and FF (sign-off timing)
-     - +24.7, +162.4, +221.9 ps
-   * - worst hold slack, both modes, SS, TT and FF (sign-off timing)
-     - +21.0, +12.0, +6.1 ps (functional and shift)
+     - +20.1, +179.4, +232.4 ps
+   * - worst hold slack, functional mode, SS, TT and FF (sign-off timing)
+     - +23.3, +13.1, +5.7 ps
+   * - worst hold slack, shift mode, SS, TT and FF (sign-off timing)
+     - +16.7, +13.1, +5.7 ps
 
 Hand-off views
 --------------
@@ -105,13 +107,13 @@ The chip's constraints must time those ports at the ``clk_a`` and ``clk_b`` edge
 
 The view check compares the netlist, the netlist with supplies, the LEF and both models.
 It fails unless ports, directions and bus widths agree in every view, every LEF signal pin touches one edge only, the supply pins are on M9 alone, and every pin is on the edge and layer that the pin order table gives.
-On layout run ``release-3`` it passes.
+On layout run ``signoff-6`` it passes.
 
 The model comparison times every port twice at each corner, once with the model in a wrapper and once with the flat layout and its SPEF.
 Both sessions use the same clocks, derates, 20 ps input transition and 10 fF load, and every port but the ring's is timed on ``clk_core`` so that both take the same edges.
 The worst difference of port slack is reported per interface for input setup, input hold, late output and early output.
 A difference above 5 ps, half the hold uncertainty, fails.
-On layout run ``release-3`` the worst difference is +1.9 ps at SS and at FF (NoC and port B input setup, the model optimistic), and every interface passes.
+On layout run ``signoff-6`` the worst difference is +2.0 ps at SS and at FF (NoC and port B input setup, the model optimistic), and every interface passes.
 
 Figures on typical macro models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +267,7 @@ The port budgets count from the mean arrival of the port's clock at the block's 
 The constraints set each outside delay against the register whose arrival is nearest that mean.
 The chip must therefore clock the neighbours' registers on each interface at the block's mean arrival of the same clock, counted from the same spine edge, and any difference comes out of the outside budget.
 
-.. list-table:: Clock trees on layout run ``release-3``, registers only, from the ``clk_core`` pin
+.. list-table:: Clock trees on layout run ``signoff-6``, registers only, from the ``clk_core`` pin
    :header-rows: 1
 
    * - Clock
@@ -275,27 +277,27 @@ The chip must therefore clock the neighbours' registers on each interface at the
      - Limits (insertion, skew)
    * - ``clk_core``
      - SS
-     - 330.6 ps
-     - 37.5 ps
+     - 351.8 ps
+     - 54.9 ps
      - 380 ps, 60 ps
    * - ``clk_a``
      - SS
-     - 328.8 ps
-     - 22.8 ps
+     - 328.5 ps
+     - 26.0 ps
      - 450 ps, 60 ps
    * - ``clk_b``
      - SS
-     - 327.0 ps
-     - 18.9 ps
+     - 332.3 ps
+     - 33.7 ps
      - 450 ps, 60 ps
    * - ``clk_core``
      - FF
-     - 226.2 ps
-     - 32.3 ps
+     - 241.3 ps
+     - 45.0 ps
      - 380 ps, 60 ps
 
 All paths among ``clk_core``, ``clk_a`` and ``clk_b`` are timed, and each ratio crossing has one core period.
-Layout run ``release-3`` has 26,675 core-to-A and core-to-B crossing register pairs, with a worst skew of 35.2 ps at SS and 28.4 ps at FF against the 60 ps limit.
+Layout run ``signoff-6`` has 26,657 core-to-A and core-to-B crossing register pairs, with a worst skew of 38.7 ps at SS and 34.6 ps at FF against the 60 ps limit.
 The hand-off's crossing-skew reports list every pair.
 
 Divider reset
@@ -366,7 +368,7 @@ The grid was sized for this bump pattern (run record "Static IR drop on the bump
 
 The static IR drop of the block is limited to 3% of the 0.7 V supply per rail, from the M9 landing to the cells.
 The figure assumes ideal sources at the feed points above, the macro powers of the specification (2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro) and the cells' power on the sustained workload.
-On layout run ``release-3`` the sign-off's static analysis gives 2.04% on ``VDD`` and 2.77% on ``VSS``.
+On layout run ``signoff-6`` the sign-off's static analysis gives 2.05% on ``VDD`` and 2.79% on ``VSS``.
 Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's share of its budget.
 
 Scan
@@ -382,7 +384,7 @@ In test mode the divider gates pass every edge, the ring domain runs on ``clk_co
 The tester must hold ``clk_ring`` low in test mode, since the shift constraints assume it.
 ``test_mode`` is static, and ``scan_en`` is timed to the shift clock.
 
-The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``release-3``.
+The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``signoff-6``.
 They change with every netlist.
 
 .. list-table::
@@ -397,12 +399,12 @@ They change with every netlist.
    * - 1
      - ``clk_b``
      - 881
-   * - 2, 5, 8, 11
-     - ``clk_core``
-     - 2,236
-   * - 3, 4, 6, 7, 9, 10, 12, 13, 14
+   * - 2, 4, 6, 8, 10, 12
      - ``clk_core``
      - 2,237
+   * - 3, 5, 7, 9, 11, 13, 14
+     - ``clk_core``
+     - 2,238
    * - 15
      - ``clk_ring``
      - 152
@@ -482,6 +484,7 @@ The block relies on the NoC for the following.
 - The NoC computes beat addresses from the header (address, length, size, burst and packet index).
 - One credit pulse on ``noc_req_credit`` is returned per flit, at most one per core cycle.
 - Full rate on both ports needs a credit loop of at most 21 core cycles and, at 416 tracker entries, a round trip of at most 500 core cycles.
+  At a fixed 500-cycle round trip port A still loses 1 or 2 of 2,000 AR edges on most seeds of the bench (interface specification, Throughput and latency).
   Longer loops or round trips lower the rate and never break function.
 
 A core reset in operation never leaves a packet open on the request link.
@@ -509,7 +512,7 @@ Register ring
 Open items
 ----------
 
-- The sign-off's rtl check, a register-by-register comparison of the final netlist with the RTL, passes on layout run ``release-3`` only with the registers around the release engines' shared lookup left out of its pairing, since synthesis joined two of them; 4,277 of its 97,442 compare points rest on random cycles.
+- The sign-off's rtl check, a register-by-register comparison of the final netlist with the RTL, passes on layout run ``signoff-6`` only with the registers around the release engines' shared lookup left out of its pairing, since synthesis joined two of them; 4,268 of its 97,475 compare points rest on random cycles.
   The equivalence checker proves the same netlist equal to the RTL with registers free (run record "The rtl check on the next-fit netlist").
 - The SRAM and register file macros are the kit's abstract views, with typical timing only and no layout.
   Timing through them is an estimate, and the GDS holds them as empty cells.

@@ -170,5 +170,5 @@ Not checked
   31,554 after, the 11 bits of the two owed counters (6 on port A, 5 on
   port B), and 95,520 and 95,494 cells.
 - No equivalence proof or sign-off check ran on the change.
-- The throwaway testbench is not part of the repository, and no bench
-  test was added here.
+- The throwaway testbench is not part of the repository; the bench tests
+  of these faults are in the run record "Tests of queued responses at port resets and of full-rate reads".

@@ -77,7 +77,7 @@ Not checked
 
 - Port A at 96 entries is not better, and loses 1 to 3% at every round trip from 50 to 111 cycles, also where admission does not stall. We did not trace these losses.
 - The layout and sign-off timing of the new follow flag path were not run. It may not close with the +24.7 ps of the release layout.
-- The other engineer's bench tests for these cases were not run here.
+- The bench tests of these cases (run record "Tests of queued responses at port resets and of full-rate reads") were not run with this change; they ran on the merged RTL (section "Mask on port A's selector only").
 
 Selector gaps at 96 entries
 ---------------------------

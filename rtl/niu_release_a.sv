@@ -100,7 +100,8 @@ module niu_release_a #(
     .SW        (10),
     .ID_W      (5),
     .R_CREDITS (R_QUEUE_DEPTH),
-    .WRITE     (1'b0)
+    .WRITE     (1'b0),
+    .DEFER     (1'b1)
   ) u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),

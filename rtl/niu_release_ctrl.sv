@@ -3,7 +3,8 @@ module niu_release_ctrl #(
   parameter int SW        = 10,    // response buffer slot bits
   parameter int ID_W      = 5,
   parameter int R_CREDITS = 8,
-  parameter bit WRITE     = 1'b0   // the engine releases writes
+  parameter bit WRITE     = 1'b0,  // the engine releases writes
+  parameter bit DEFER     = 1'b0   // a passed-over complete successor is kept for the next lookup
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -107,7 +108,12 @@ module niu_release_ctrl #(
   logic            orphan_head;    // that successor was found incomplete, so it becomes a head
   logic [CW-1:0]   credits;
   logic            follow_ready;
+  logic            follow_known;   // the flag was made for a written next field
   logic [8:0]      follow_ready_entry;
+  logic            defer_valid;    // a complete successor waits for the next lookup
+  logic [8:0]      defer_entry;
+  logic            pend_defer;     // the lookup in progress is that successor
+  logic            defer_set;
 
   logic [4:0]      id_now;
   logic [SW-1:0]   slot_now;
@@ -193,18 +199,19 @@ module niu_release_ctrl #(
   // the entry being loaded from the lookup, else the present tail. The
   // tracker returns the completion as it will stand then, so a successor is
   // followed from the cycle in which it completes. The next field of a tail
-  // without a successor was never written, so its completion is not taken.
+  // without a successor was never written, so its completion is not taken,
+  // and a flag made without a successor matches no later tail.
   assign follow_entry = look_ok ? info_next : tail_next;
   assign follow_has   = look_ok ? info_has_next : (tail_valid && tail_has_next);
   assign follow_match = follow_ready_entry == tail_next;
-  assign follow_try   = tail_valid && tail_has_next && !(last_follow && select_valid)
-                        && (follow_match ? follow_ready : (!tail_tried && !select_valid));
+  assign follow_try   = tail_valid && tail_has_next && !(last_follow && select_valid) && !defer_valid
+                        && ((follow_known && follow_match) ? follow_ready : (!tail_tried && !select_valid));
 
   // The request does not wait for the current beat, so the lookup is made
   // even if the entry then finds no room and is looked up again. No request
   // is made while a lookup is in progress, because it can change the tail.
-  assign look_valid  = hand_retry || (!look_grant && (!stage_valid || may_finish) && (follow_try || select_valid));
-  assign look_entry  = hand_retry ? pend_entry : (follow_try ? tail_next : select_entry);
+  assign look_valid  = hand_retry || (!look_grant && (!stage_valid || may_finish) && (defer_valid || follow_try || select_valid));
+  assign look_entry  = hand_retry ? pend_entry : (defer_valid ? defer_entry : (follow_try ? tail_next : select_entry));
 
   // An entry that ends while the engine requests its successor leaves the
   // successor to that lookup. Where another engine won the lookup, the
@@ -223,7 +230,8 @@ module niu_release_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    pend_follow <= follow_try || hand_retry;
+    pend_follow <= follow_try || hand_retry || defer_valid;
+    pend_defer  <= defer_valid;
     pend_entry  <= look_entry;
   end
 
@@ -239,8 +247,36 @@ module niu_release_ctrl #(
   assign to_cur      = look_ok && !stage_valid && moving;
   assign to_stage    = look_ok && !to_cur;
 
-  assign mark_tried    = look_ok && pend_follow;
-  assign mark_followed = look_ok && pend_follow && info_complete;
+  assign mark_tried    = look_ok && pend_follow && !pend_defer;
+  assign mark_followed = look_ok && pend_follow && !pend_defer && info_complete;
+
+  // DEFERRED SUCCESSOR
+  // When the engine asks for another list's head right after a follower, the
+  // complete successor that it passes over is kept here and looked up at the
+  // next chance, ahead of the new head's own successor. Its predecessor is
+  // marked as followed, even if it ends in this cycle, so that it does not
+  // make the successor a list head, which would reach the selector's output
+  // a cycle after that chance. A complete entry stays complete until it is
+  // released, so the deferred lookup always finds it, and on a port in reset
+  // it is dropped like any other entry.
+  assign defer_set = DEFER && look_valid && !hand_retry && !defer_valid && last_follow && select_valid
+                     && tail_valid && tail_has_next && follow_known && follow_match && follow_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid <= 1'b0;
+    end else if (defer_set) begin
+      defer_valid <= 1'b1;
+    end else if (look_ok && pend_defer) begin
+      defer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer_set) begin
+      defer_entry <= tail_next;
+    end
+  end
 
   // EXPECTED HEAD REQUEST
   // The engine asks for the selector's head whenever it can and has no
@@ -248,7 +284,7 @@ module niu_release_ctrl #(
   // first level, so that the group offers another entry in the cycle in
   // which the head is looked up. The flag is made from registers alone to
   // keep it off the lookup path.
-  assign select_expect = !look_grant && !pend_orphan && (!stage_valid || may_finish)
+  assign select_expect = !look_grant && !pend_orphan && !defer_valid && (!stage_valid || may_finish)
                          && (last_follow || !follow_ready);
 
   assign stage_id_now    = stage_fresh ? attr_id : stage_id;
@@ -262,7 +298,7 @@ module niu_release_ctrl #(
   assign free_tail  = !next_known;
 
   assign orphan_head    = pend_orphan && look_grant && !info_complete;
-  assign head_set_valid = (done && next_known && !cur_followed && !(mark_followed && !stage_valid) && !hand_over)
+  assign head_set_valid = (done && next_known && !cur_followed && !((mark_followed || defer_set) && !stage_valid) && !hand_over)
                           || orphan_head;
   assign head_set_entry = pend_orphan ? pend_entry : (cur_link ? link_entry : cur_next);
 
@@ -300,6 +336,7 @@ module niu_release_ctrl #(
   end
 
   always_ff @(posedge clk) begin
+    follow_known       <= follow_has;
     follow_ready_entry <= follow_entry;
   end
 
@@ -316,7 +353,7 @@ module niu_release_ctrl #(
       cur_has_next <= stage_has_next || stage_link;
       cur_next     <= stage_link ? link_entry : stage_next;
       cur_tried    <= stage_tried || mark_tried;
-      cur_followed <= stage_followed || mark_followed;
+      cur_followed <= stage_followed || mark_followed || defer_set;
     end else if (to_cur) begin
       cur_entry    <= pend_entry;
       cur_beat     <= '0;
@@ -343,7 +380,7 @@ module niu_release_ctrl #(
       if (!stage_valid && mark_tried) begin
         cur_tried <= 1'b1;
       end
-      if (!stage_valid && mark_followed) begin
+      if (!stage_valid && (mark_followed || defer_set)) begin
         cur_followed <= 1'b1;
       end
     end
@@ -368,7 +405,7 @@ module niu_release_ctrl #(
       if (stage_valid && mark_tried) begin
         stage_tried <= 1'b1;
       end
-      if (stage_valid && mark_followed) begin
+      if (stage_valid && (mark_followed || defer_set)) begin
         stage_followed <= 1'b1;
       end
     end

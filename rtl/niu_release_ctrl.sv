@@ -231,7 +231,6 @@ module niu_release_ctrl #(
 
   always_ff @(posedge clk) begin
     pend_follow <= follow_try || hand_retry || defer_valid;
-    pend_defer  <= defer_valid;
     pend_entry  <= look_entry;
   end
 
@@ -262,20 +261,26 @@ module niu_release_ctrl #(
   assign defer_set = DEFER && look_valid && !hand_retry && !defer_valid && last_follow && select_valid
                      && tail_valid && tail_has_next && follow_known && follow_match && follow_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      defer_valid <= 1'b0;
-    end else if (defer_set) begin
-      defer_valid <= 1'b1;
-    end else if (look_ok && pend_defer) begin
-      defer_valid <= 1'b0;
+  if (DEFER) begin : g_defer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        defer_valid <= 1'b0;
+        pend_defer  <= 1'b0;
+        defer_entry <= '0;
+      end else begin
+        pend_defer <= defer_valid;
+        if (defer_set) begin
+          defer_valid <= 1'b1;
+          defer_entry <= tail_next;
+        end else if (look_ok && pend_defer) begin
+          defer_valid <= 1'b0;
+        end
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (defer_set) begin
-      defer_entry <= tail_next;
-    end
+  end else begin : g_no_defer
+    assign defer_valid = 1'b0;
+    assign pend_defer  = 1'b0;
+    assign defer_entry = '0;
   end
 
   // EXPECTED HEAD REQUEST

@@ -462,6 +462,9 @@ estimate_parasitics -placement
 report_stage cts_tree
 report_clock_skew -digits 1 > $build/reports/cts_tree.skew
 
+# SCAN ORDER
+source flow/scan_reorder.tcl
+
 # REPAIR
 repair_scan_enable
 repair_design

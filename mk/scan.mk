@@ -45,6 +45,13 @@ scan-stitch-selftest: $(SCAN_DB)
 	$(call expect_failure,STAGE_INPUT=$(SCAN_DB) BUILD_DIR=$(SCAN_BUILD)/stitch_bad \
 	    $(call run_layout,tests/cases/scan_stitch_register_clock/run.tcl,$(SCAN_BUILD)/stitch_bad.log),$(SCAN_BUILD)/stitch_bad.log,has its clock from register)
 
+# The chains are ordered again after the tree. Its self-test opens one
+# chain in a copy of the placed database, and the reorder must stop.
+scan-reorder-selftest: $(SCAN_DB) $(SCAN_ORDER)
+	@mkdir -p $(SCAN_BUILD)/reorder_cut
+	$(call expect_failure,STAGE_INPUT=$(SCAN_DB) BUILD_DIR=$(SCAN_BUILD)/reorder_cut SCAN_ORDER=$(SCAN_ORDER) \
+	    $(call run_layout,tests/cases/scan_reorder_cut/run.tcl,$(SCAN_BUILD)/reorder_cut.log),$(SCAN_BUILD)/reorder_cut.log,chain 3 breaks at the scan input of)
+
 # CLOCK TREES
 # Each corner is read in a session of its own.
 clock_session = CLOCK_DB=$(1) CLOCK_LIBERTY='$(LIBERTY_$(2))' CLOCK_SDC=$(SDC_FUNC) \
@@ -98,7 +105,7 @@ layout-targets-selftest:
 	$(call expect_failure,$(UTILIZATION_CHECK) --def tests/cases/utilization_low/low.def \
 	    --pending tests/cases/floorplan_utilization/pending_empty > $(SCAN_BUILD)/utilization_low.txt 2>&1,$(SCAN_BUILD)/utilization_low.txt,utilization 61.3%.*FAIL)
 
-scan-selftests: scan-shift-selftest scan-stitch-selftest clock-reports-selftest layout-targets-selftest
+scan-selftests: scan-shift-selftest scan-stitch-selftest scan-reorder-selftest clock-reports-selftest layout-targets-selftest
 
-.PHONY: scan-shift scan-shift-selftest scan-stitch-selftest clock-reports clock-reports-selftest \
+.PHONY: scan-shift scan-shift-selftest scan-stitch-selftest scan-reorder-selftest clock-reports clock-reports-selftest \
         slvt-share utilization layout-targets-selftest scan-selftests

@@ -608,6 +608,8 @@ module etsch_niu #(
   logic                commit_complete;
   logic [3:0]          select_valid;
   logic [3:0][8:0]     select_entry;
+  logic                early_valid;
+  logic [8:0]          early_entry;
   logic [3:0]          select_take;
   logic [3:0]          select_look;
   logic [3:0]          select_expect;
@@ -724,6 +726,8 @@ module etsch_niu #(
     .select_take     (select_take),
     .select_look     (select_look),
     .select_expect   (select_expect),
+    .early_valid     (early_valid),
+    .early_entry     (early_entry),
     .info_entry      (info_entry),
     .info_complete   (info_complete),
     .info_has_next   (info_has_next),
@@ -877,8 +881,8 @@ module etsch_niu #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .port_active      (a_active),
-    .select_valid     (select_valid[0]),
-    .select_entry     (select_entry[0]),
+    .select_valid     (early_valid),
+    .select_entry     (early_entry),
     .select_take      (select_take[0]),
     .select_look      (select_look[0]),
     .select_expect    (select_expect[0]),

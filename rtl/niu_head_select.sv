@@ -1,6 +1,7 @@
 // Head-ready selection over all tracker entries of one class, in two registered levels.
 module niu_head_select #(
   parameter int ENTRIES = 416,
+  parameter bit EARLY   = 1'b0,  // offer a first-level result while the output is empty
   localparam int GROUPS = (ENTRIES + 31) / 32
 ) (
   input  logic               clk,
@@ -11,7 +12,9 @@ module niu_head_select #(
   input  logic [8:0]         take_entry,  // an entry shown at the output in an earlier cycle
   input  logic               look,        // take_entry is being looked up, and may be taken
   output logic               out_valid,
-  output logic [8:0]         out_entry
+  output logic [8:0]         out_entry,
+  output logic               early_valid,
+  output logic [8:0]         early_entry
 );
 
 
@@ -98,6 +101,33 @@ module niu_head_select #(
 
   always_ff @(posedge clk) begin
     out_entry <= {pick_group, pick_index};
+  end
+
+  // EARLY HEAD
+  // While the output is empty, the lowest group's first-level result is
+  // offered, a cycle before the second level would show it. Port A's read
+  // engine reads this only in cycles without a lookup of its own, so the
+  // results need no look mask here.
+  if (EARLY) begin : g_early
+    logic       first_valid;
+    logic [8:0] first_entry;
+
+    always_comb begin
+      first_valid = 1'b0;
+      first_entry = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (cand_valid[group] && !first_valid) begin
+          first_valid = 1'b1;
+          first_entry = {4'(group), cand_index[group]};
+        end
+      end
+    end
+
+    assign early_valid = out_valid || first_valid;
+    assign early_entry = out_valid ? out_entry : first_entry;
+  end else begin : g_late
+    assign early_valid = out_valid;
+    assign early_entry = out_entry;
   end
 
 endmodule

@@ -41,6 +41,8 @@ module niu_tracker #(
   input  logic [3:0]             select_take,     // the entry of the release lookup is taken
   input  logic [3:0]             select_look,     // a selected entry is being looked up
   input  logic [3:0]             select_expect,   // the selected entry is likely asked for in this cycle
+  output logic                   early_valid,     // port A read head, also from the first level
+  output logic [8:0]             early_entry,
 
   // RELEASE (one engine per class; the entry lookup is shared)
   input  logic [8:0]             info_entry,
@@ -90,6 +92,8 @@ module niu_tracker #(
   logic [3:0][8:0]         head_set_entry_q;
   logic [ENTRIES-1:0]      head_new;
   logic [ENTRIES-1:0]      hidden;
+  logic [3:0]              class_early_valid;
+  logic [3:0][8:0]         class_early_entry;
 
   // LIST APPEND
   // The link into the old tail is written one cycle after the allocation.
@@ -311,17 +315,26 @@ module niu_tracker #(
     end
 
     niu_head_select #(
-      .ENTRIES (ENTRIES)
+      .ENTRIES (ENTRIES),
+      .EARLY   (class_index == 0)
     ) u_select (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .ready      (ready[class_index]),
-      .take       (select_take[class_index]),
-      .take_entry (info_entry),
-      .look       (select_look[class_index]),
-      .out_valid  (select_valid[class_index]),
-      .out_entry  (select_entry[class_index])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .ready       (ready[class_index]),
+      .take        (select_take[class_index]),
+      .take_entry  (info_entry),
+      .look        (select_look[class_index]),
+      .out_valid   (select_valid[class_index]),
+      .out_entry   (select_entry[class_index]),
+      .early_valid (class_early_valid[class_index]),
+      .early_entry (class_early_entry[class_index])
     );
   end
+
+  // Port A's read engine also sees its selector's first level while the
+  // output is empty, so a head that completes after a cycle without ready
+  // heads is taken at the engine's next chance.
+  assign early_valid = class_early_valid[0];
+  assign early_entry = class_early_entry[0];
 
 endmodule

@@ -264,3 +264,98 @@ The equivalence checker then found no relation between the final netlist's regis
 The RTL without the deferred successor (``41acff9``) is proved in 41 s (CI on a clean clone of ``86d1aee``).
 An undecided proof fails CI, so the deferred successor is taken out again and the RTL is that of ``41acff9``.
 Port A's loss at a fixed 500-cycle round trip (1 or 2 of 2,000 edges on seeds 1 and 3 to 8, section "Mask on port A's selector only") stays open, and ``make read-rates`` fails on it.
+
+Early head on port A's selector
+-------------------------------
+
+With the deferred successor, the size regression still failed its fixed-round-trip run at 96 entries, where port A's 61 read entries carry exactly 111 cycles.
+It lost 5 of 2,000 port A edges (seed 2).
+We traced it in a copy of the testbench whose fixed-round-trip test takes the round trip from a plusarg, with the read-rate probe and a throwaway print of port A's read engine, the class 0 selector and the tracker flags (neither is committed).
+
+Cause
+~~~~~
+
+We counted as a missed chance every cycle in which port A's engine could ask for a lookup and did not, while a complete port A read was a list head or the engine's complete successor.
+At 111 cycles there were 6, 14 and 12 of them on seeds 1, 2 and 3, and every one had the same form.
+The selector's output was empty, and a head of port A's class sat in the first level, where it had arrived in the cycle before (a completion two cycles earlier, and once on seed 3 also a head set by its predecessor's end).
+The engine asked for it one cycle later, and the read that completed next waited a cycle as well, since the engine asks at most every second cycle.
+No chance was lost to a successor that was not followed, a lost lookup, a full stage, credits or the R queue.
+The run never ran short of R credits, never used the stage and never asked for a hand-over lookup again.
+
+.. code-block:: text
+
+   cycle 1811  complete: entry 45                 engine asks for 79 (output 79)
+   cycle 1812  complete: entry 77   first level: empty      lookup of 79
+   cycle 1813  first level: 45 (group 1)          output empty, no request
+   cycle 1814  first level: 45, 77                engine asks for 45 (output 45)
+   cycle 1816                                     engine asks for 15, 77 waits
+
+Each missed chance keeps one more read in its entry until admission stalls port A's AR for an edge.
+The stall leaves a gap in the responses, after which the selector runs empty again, so 115 cycles after each of the seven AR stalls of seed 2 came another missed chance (cycles 1869 and 1984, 2375 and 2490, and so on).
+In the rate window the probe counts as many AR stalls as R edges without a beat (5), and no edge held for chunks.
+At 100 and 105 cycles the same form appeared once on seed 3 at each round trip, both times with a head set by its predecessor's end, and cost one edge at 105 cycles.
+Seeds 1 and 2 had none there.
+
+Fix
+~~~
+
+Port A's read selector offers its lowest group's first-level result while its output is empty, a cycle before the second level would show it.
+Its engine reads the offer only in cycles without a lookup of its own, so no look mask is needed.
+The other three selectors build without it (parameter ``EARLY``).
+The tracker's expected-head mask still compares the registered output, so no new logic comes after ``info_entry`` or into the first level.
+No register is added.
+
+The mutant-kill control patch ``survivor_select_live`` was re-made with the same change against the new lines of the head selector and the tracker.
+
+Results
+~~~~~~~
+
+The probe rows and the 96-entry ``head_wait`` and ``follow_wait`` before come from the probe build above, before on a copy of the RTL of ``c67da7d`` and after on the fix.
+The other rows come from ``scripts/bench_sizes.py --sizes 416 96 448`` with the simulator line of the tools' make include and from ``make read-rates``, with ``READ_RATE_RTL`` set to the copy for the column before.
+
+=================================================  ========================  ========================
+Case, port A unless given                          Before                    After
+=================================================  ========================  ========================
+96 entries, fixed 111-cycle run (bench, seed 2)    99.75% (5 lost)           100% (0 lost)
+96 entries, 111 cycles, seeds 1 2 3 (probe)        99.95 99.75 99.80         100 100 100
+96 entries, 105 cycles, seeds 1 2 3 (probe)        100 100 99.95             100 100 100
+96 entries, 100 cycles, seeds 1 2 3 (probe)        100 100 100               100 100 100
+missed chances at 111 cycles, seeds 1 2 3          6 14 12                   0 0 0
+fixed 500-cycle run, seeds 1 to 8, ports A and B   100%                      100%
+workload seeds 1 to 12, port A                     99.66 to 99.96%           99.66 to 99.96%
+workload seeds 1 to 12, port B                     99.56 to 99.80%           99.36 to 100%
+``head_wait`` at 96 entries (bound 12)             12                        11
+``follow_wait`` at 96 entries (bound 30)           12                        10
+=================================================  ========================  ========================
+
+Port B at 96 entries and 111 cycles is not judged (its quota carries 105 cycles) and gives 95.20%.
+Every run of the size regression passes at 416, 96 and 448 entries.
+It gives ``head_wait`` 11, ``write_head_wait`` 11, ``follow_wait`` 24, 10 and 24 (bound 30) and 100% in both one-ID rates at the three sizes.
+``make bench-fourstate`` passes 14 of 14, ``make mutant-kills`` 13 of 13, ``make reset-check`` 5 of 5, ``make bench-starts`` 208 of 208 and ``make chunk-alloc`` 4 of 4.
+
+``make synth`` (4 threads) before and after:
+
+===============  ==================================================  ===================================================
+Figure           Before                                              After
+===============  ==================================================  ===================================================
+layout estimate  met, 7 ps to spare                                  met, 10 ps to spare
+latest path      ``info_entry`` to ``u_tracker.head_set_q[0]``       ``info_entry`` to ``u_release_a_write.follow_ready``
+cells            97,889                                              98,130
+registers        31,575                                              31,575
+area             31,623.8 um2                                        31,631.4 um2
+===============  ==================================================  ===================================================
+
+The count by unit (``make unit-counts``) gives the tracker 71 more gates and no more flops.
+The offer is a priority select over the 13 first-level results at 416 entries and a 9-bit multiplexer.
+
+Not checked
+~~~~~~~~~~~
+
+- The estimate moves by several picoseconds with the form of the same logic.
+  Two other forms of the offer gave 2 ps (98,199 cells) and 3 ps (97,244 cells) to spare, so the 10 ps lie within that spread.
+  The estimate names only the latest path, so the slack of the new path from the first-level results to the engine's request was not read on its own.
+  The layout, sign-off timing and the equivalence proof were not run.
+- A head taken from the first level is not hidden from the first level in that cycle, so its group offers no other head in the cycle after its lookup.
+  None of the traced runs lost a chance to this.
+- Port A's response latency for a head now ends at edge 11 where the selector's output was empty, and ``head_wait`` is 11.
+- No test of its own covers the offer. The fixed run at 96 entries fails without it.

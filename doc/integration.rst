@@ -377,6 +377,7 @@ Scan
 The block has full scan in 16 chains, and chain i runs from ``scan_in[i]`` to ``scan_out[i]`` at the south-west corner.
 The chains are stitched after placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
 Each chain stays within one clock tree.
+Once the tree is built, each chain's inner flops are ordered again by leaf clock net, so that most shift hops stay within one leaf and need no hold cells.
 The flops are QN-only, so every chain inverts.
 
 Shift runs at 100 MHz on the ``clk_core`` pin with ``test_mode`` and ``scan_en`` high.

@@ -79,6 +79,9 @@ The engine knows the completion of that entry in the cycle in which it completes
 A next entry of unknown state is looked up only when no head is ready, and only once.
 One that the flag shows incomplete is not looked up.
 After a follower, the engine takes the selector's head if another list has one ready, so a list that is being followed holds another ID back by one entry at most.
+Port A's read engine keeps the complete successor that it passes over there in a deferred register, marks its predecessor as followed and looks it up at its next chance, ahead of the new head's own successor.
+The order stays head, successor, head, and the successor does not go round the selector, which would bring it to the selector's output a cycle after that chance.
+The flag also records whether it was made for a written next field, so a successor that is linked after the flag was made counts as of unknown state.
 Chunks are freed as their beats are read out, and the entry when its last beat has been read.
 
 Each port has a read and a write release engine, four in all, so a B response never waits behind a read whose R data the initiator holds back.
@@ -166,7 +169,8 @@ Lists are kept per port, direction and ID (32 + 32 + 16 + 16 = 96 lists).
   The entry being looked up is masked from both levels, and the entry taken in the cycle before from the first level, until its head flag has cleared.
   Port A's read selector also masks the head at its output from the first level in each cycle in which its engine can ask for a lookup and has no complete next entry to follow.
   The group then offers another entry in the cycle in which the head is looked up, so the output is not left empty while that group still holds ready heads.
-  The other engines have lookups to spare and don't need the mask.
+  While its output is empty, port A's read selector offers its engine the lowest group's first-level result, a cycle before the second level would show it.
+  The other engines have lookups to spare and don't need the mask or the early offer.
 - A selector only starts a list, and the release engine follows it as described under `Reads`_.
 
 ``TRACKER_ENTRIES`` is 416 and may be set from 96 to 448.
@@ -211,11 +215,8 @@ Without these waits, this is 11 cycles plus the round trip.
 A release engine asks for a lookup at most every second cycle, which is port A's full rate on single-beat reads, so port A's read engine has no spare cycle.
 Reads that wait for the engine while it takes an entry at each chance don't raise the number in use, whatever order the selector gives them.
 What raises it is a chance that the engine misses, which adds one cycle to the hold of every read behind it until admission stalls.
-Three such cases remain:
+Two such cases remain:
 
-- After a follower, the engine takes another list's ready head, and the followed list's complete successor becomes a list head.
-  That successor reaches the selector's output three cycles after its predecessor ends (head set register, first level, second level), one cycle after the engine's next chance.
-  If no other head is ready then, the engine loses that cycle.
 - A next entry of unknown state that the lookup finds incomplete costs the engine a lookup.
   Its state is unknown only in the cycle after the engine's last entry changes without a lookup.
 - The selector's output is empty for a cycle when every ready head of the class sits in the group of the head being looked up and that head was not masked from the first level (`Tracker`_).
@@ -258,21 +259,21 @@ That is necessary but not enough, because admission stalls at the peaks, so a cl
 
 A fixed round trip of 500 cycles has no R-queue wait.
 It leaves port A's read entries one cycle of slack (256 / 0.5 = 512 against 511), so port A loses an AR edge after two missed chances of its engine.
-The bench's fixed 500-cycle run loses 1 or 2 of 2,000 port A edges (99.90 to 99.95%) on seeds 1 and 3 to 8, none on seed 2, and none on port B (run record "Release waits at full rate").
-Port B's engine has spare cycles at 0.25 grants a cycle and loses nothing to the case above.
+The bench's fixed 500-cycle run takes every edge of both ports on seeds 1 to 8 (run record "Release waits at full rate").
+Port B's engine has spare cycles at 0.25 grants a cycle and loses nothing to the cases above.
 The same round trip needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
 Port B's single macro can hold a release read one cycle behind a response write.
 If it does so for every read, port B's chunks and entries come back one cycle later, 0.25 x 512 = 128 of 128, and port B still carries 500 cycles.
 The workload's round trips are drawn from 100 to 500 cycles (mean 300) over 16 IDs, so a read also waits behind earlier reads of its ID, which can add most of a round trip.
 Over the twelve workload seeds port B holds 94 to 97 chunks on average and 108 to 115 at the peak, and port A 204 to 210 and 208 to 215 of 512 (run record "Read rates with next-fit chunk allocation").
-Every figure is at least the 500 cycles that the requirements ask for, but port A does not reach full rate at it (see above).
+Every figure is at least the 500 cycles that the requirements ask for.
 
 Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its waits had to stay within 501 cycles, and a 500-cycle round trip followed by a wait in a full R queue broke that.
 Port B's admission then stalled with 76 to 107 of 128 chunks in use and its workload read rate was 98.40 to 99.52% over twelve seeds (run record "Port B read rate in the workload").
 
 The quotas set the figure at other sizes as follows.
-Port A's column counts 11 cycles, and port A loses edges at and below it where its engine misses chances.
-At 96 entries, with 32 random IDs, port A takes 99.75% of its edges at a fixed 111-cycle round trip, where its 61 read entries have no slack, and 99.95 to 100% from 50 to 105 cycles (run record "Release waits at full rate").
+Port A's column counts 11 cycles and leaves no slack, so it holds only while port A's engine misses no chance.
+At 96 entries, with 32 random IDs, port A takes every edge at fixed round trips of 100, 105 and 111 cycles on seeds 1 to 3, and the size regression's fixed run at 111 cycles passes (run record "Release waits at full rate").
 
 .. list-table:: Quotas and tolerated round trip on single-beat reads (cycles)
    :header-rows: 1
@@ -347,7 +348,7 @@ The table counts core clock edges from the edge that loads the response register
    * - 4
      - first selection level
    * - 5
-     - second selection level
+     - second selection level (skipped where port A's selector output was empty)
    * - 6
      - lookup request and winner
    * - 7
@@ -362,6 +363,7 @@ The table counts core clock edges from the edge that loads the response register
      - R output register, at the first ``clk_a`` edge after edge 10
 
 Port A reaches its R output register by edge 12, so the margin is zero at the worst ``clk_a`` phase and no stage may be added to this path.
+Where port A's selector output was empty, the engine takes the head from the first level and the beat is a cycle earlier.
 A complete successor in the same list is taken without the selection.
 Port B's output register is loaded at the first ``clk_b`` edge after edge 10, by edge 14, unless port A's read engine takes the shared attribute read in the same cycle.
 Without contention, a port A write's B response meets the same 12-cycle bound, counted from the NoC response register that holds the write's last packet response to ``pa_bvalid``.
@@ -721,6 +723,7 @@ Modes and test
 - Full scan in 16 chains.
   All flops are scan flops, QN-only in ASAP7, so the chains invert.
 - Each chain stays within one clock tree and is stitched by placement.
+  After the clock tree, the inner flops of each chain are grouped by leaf clock net, with both ends kept, so that shift hops rarely cross leaves.
 - Clock gates take ``scan_en`` on their test enable.
   The divider gates and the reset bypass take ``test_mode``.
 - ECC faults are reached through the error injection register, since the testbench can't reach inside the design.

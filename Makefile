@@ -143,7 +143,7 @@ CI_SELFTESTS := floorplan-rules-selftest layout-result-selftest reset-check-self
                 layout-targets-selftest bench-starts-selftest noc-model-selftest handoff-selftest \
                 chunk-alloc-selftest
 
-ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills chunk-alloc $(CI_SELFTESTS) place floorplan-rules signoff-early \
+ci: signoff-function reset-check bench-starts bench-fourstate mutant-kills chunk-alloc read-rates bench-sizes $(CI_SELFTESTS) place floorplan-rules signoff-early \
     final layout-result final-equivalence
 
 # CI proves the last netlist of the flow, so the proof waits for it.

@@ -265,6 +265,31 @@ The RTL without the deferred successor (``41acff9``) is proved in 41 s (CI on a 
 An undecided proof fails CI, so the deferred successor is taken out again and the RTL is that of ``41acff9``.
 Port A's loss at a fixed 500-cycle round trip (1 or 2 of 2,000 edges on seeds 1 and 3 to 8, section "Mask on port A's selector only") stays open, and ``make read-rates`` fails on it.
 
+Deferred successor with a provable netlist
+------------------------------------------
+
+The deferred successor of commit ``130156f`` declared its three registers in every release engine, and only port A's read engine set them.
+In the other three, ``defer_valid`` took its reset and was never set again, while ``pend_defer`` and ``defer_entry`` had no reset and so kept any power-up value.
+Synthesis kept all of them (the registers stay as written), and the equivalence checker found no relation between the registers of netlist and RTL (section "Deferred successor taken out").
+The same RTL gave no answer on the synthesized netlist either: the check was still searching after 420 s of its 900 s budget when it was stopped.
+
+The registers are now built only in the engine that uses them (``DEFER``), and all three take the core reset.
+The other engines see constants.
+The function is unchanged, and the synthesized netlist is proved equal to the RTL in 38 s and the final netlist of run ``r8`` (the same RTL with the scan order after the tree) in 33 s.
+
+Results
+~~~~~~~
+
+From ``make read-rates``, the size regression (``make bench-sizes`` and ``scripts/bench_sizes.py --sizes 416 96 448``) and ``make synth``, on the RTL of ``3ece362``:
+
+- fixed 500-cycle run, seeds 1 to 8: 100% on both ports
+- workload seeds 1 to 12: port A 99.66 to 99.96%, port B 99.56 to 99.80%
+- every run of the size regression passes except the fixed run at 96 entries (port A 99.75%, 5 of 2,000 edges lost), which the next section takes up
+- ``make bench-fourstate``, ``make mutant-kills`` (13 of 13), ``make reset-check``, ``make bench-starts`` (208 of 208) and ``make chunk-alloc`` pass
+- synthesis: 98,279 cells, 31,619.2 um2, met with 5 ps to spare by the layout estimate (97,889 cells and 31,623.8 um2 in the form of ``130156f``)
+
+Its layout with the flow unchanged (run ``r7``) routed at 62.6% (21,134 um2 of cells and taps), over the utilization band, which the scan order after the tree brought back (run record "Scan order after the clock tree").
+
 Early head on port A's selector
 -------------------------------
 

@@ -64,3 +64,7 @@ r4,signoff_6,41acff9,gds,416,97839,2.0,0.0,24.0,112,0,36321,58118
 r5,signoff_6,b920c86,gds,416,97889,42.6,0.0,20.5,31,0,36457,58118
 r6,signoff_6,b920c86,gds,416,97889,28.0,0.0,20.5,31,0,36457,58118
 signoff-6,signoff_6,939c574,gds,416,97839,2.0,0.0,24.0,112,0,36321,58118
+r7,scan_order_1,3ece362,final,416,98279,3.0,0.0,23.2,,0,36373,58118
+r8,scan_order_1,240f33c,final,416,98279,6.4,0.0,21.4,,0,36084,58118
+r9,scan_order_1,17df36f,final,416,98176,17.1,0.0,21.6,243,0,36126,58118
+r10,scan_order_1,17df36f,final,416,98176,9.4,0.0,20.4,251,0,36125,58118

@@ -68,3 +68,4 @@ r7,scan_order_1,3ece362,final,416,98279,3.0,0.0,23.2,,0,36373,58118
 r8,scan_order_1,240f33c,final,416,98279,6.4,0.0,21.4,,0,36084,58118
 r9,scan_order_1,17df36f,final,416,98176,17.1,0.0,21.6,243,0,36126,58118
 r10,scan_order_1,17df36f,final,416,98176,9.4,0.0,20.4,251,0,36125,58118
+signoff-7,signoff_7,22b4701,gds,416,98176,17.1,0.0,21.6,243,0,36126,58118

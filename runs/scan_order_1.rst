@@ -14,12 +14,12 @@ Following each hold cell to the pin that it feeds, 6,050 chains of them end on a
 The chains were stitched by location after global placement, before a clock tree exists, so a shift hop knows nothing of the leaf clock nets.
 On the final netlist of ``r4``:
 
-=============================  ======  ===================  ===========
-Shift hop                      Hops    Hops with hold cells  Hold cells
-=============================  ======  ===================  ===========
-within one leaf clock net      8,707   50                   81
-across two leaf clock nets     22,831  6,254                7,819
-=============================  ======  ===================  ===========
+==========================  ======  =====================  =================
+Shift hop                   Hops    Hops with delay cells  Cells on the hops
+==========================  ======  =====================  =================
+within one leaf clock net   8,707   50                     81
+across two leaf clock nets  22,831  6,254                  7,819
+==========================  ======  =====================  =================
 
 A hop across two leaf nets sees their skew, and the hold repair at FF pays for it with delay cells, about 450 um2 or 0.8 point of utilization.
 
@@ -38,7 +38,7 @@ Results
 -------
 
 The runs go to the final database with 8 threads.
-``r7`` is the deferred successor with the flow unchanged, ``r8`` adds the scan order, and ``r9`` adds the early head on port A's selector (run record "Release waits at full rate"), which is the RTL and flow that is signed off.
+``r7`` is the deferred successor with the flow unchanged, ``r8`` adds the scan order, and ``r9`` adds the early head on port A's selector (run record "Release waits at full rate"), which is the RTL and flow that run ``signoff-7`` signed off (run record "Layout and sign-off of full-rate reads and the scan order").
 Slack and hold are the flow's own, from the final stage's summaries.
 The hops of ``r7`` are those that the step of ``r8`` found before it ran, on the same placement.
 
@@ -55,6 +55,20 @@ hold, shift, FF (ps)                         +4.0         +6.4         +4.6
 ===========================================  ===========  ===========  ===========
 
 In ``r9`` the HB1 cells fell to 7,025 (410 um2) from 11,304 in ``r4``, utilization is 62.159%, and the router left no violation.
+Following every hold cell of the final netlists to the pins that it feeds (``r9`` counted on the netlist of ``signoff-7``, whose figures are those of ``r9``):
+
+=================================  ======  ======
+Hold cells that feed               r4      r9
+=================================  ======  ======
+scan inputs only                   7,710   1,115
+D pins only                        3,800   5,718
+both, or other logic               1,041   1,344
+all                                12,551  8,177
+=================================  ======  ======
+
+The hold cells on D pins grew by 1,918.
+We did not trace why.
+One possible cause is that on ``r4`` some hold cells on a scan hop also delayed functional loads behind them, but the RTL and the clock tree changed between the two runs as well.
 Scan shift passes all 16 chains on the final netlist of ``r8`` and ``r9`` (``make scan-shift`` with ``SCAN_NETLIST`` on ``6_final.v``), and the equivalence proof of the final netlist passes (33 s on ``r8``, 36 s on ``r9``).
 
 The order costs scan wire.

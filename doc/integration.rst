@@ -28,26 +28,26 @@ Port A's 20 buffer macros stand in two rows across the middle and north, port B'
 Signals are routed on M2 to M7, and M8 and M9 carry power only.
 Signal pins are on M5 on the north and south edges and on M4 on the east and west edges.
 
-Layout run ``signoff-6`` is the layout of the committed flow and the RTL of commit ``41acff9``, built from a clean checkout with an empty build folder (final DEF MD5 ``00f0e6ec``), and its sign-off run ends in SIGNOFF PASS (run record "Layout and sign-off of the reset and release mends").
+Layout run ``signoff-7`` is the layout of the committed flow and the RTL of commit ``22b4701``, built from a clean checkout with an empty build folder (final DEF MD5 ``6aa40156``), and its sign-off run ends in SIGNOFF PASS (run record "Layout and sign-off of full-rate reads and the scan order").
 The flow's own timing, the project's own checks and the whole sign-off on it give the following.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout run ``signoff-6``
+     - Layout run ``signoff-7``
    * - utilization (cells, taps and macros over the core)
-     - 62.5%
+     - 62.2%
    * - worst setup slack, functional mode, SS (flow's own timing)
-     - +2.0 ps
+     - +17.1 ps
    * - worst hold slack, functional mode, FF (flow's own timing)
-     - +6.0 ps
+     - +6.3 ps
    * - worst setup slack, functional mode, SS, TT and FF (sign-off timing)
-     - +20.1, +179.4, +232.4 ps
+     - +31.6, +186.4, +248.0 ps
    * - worst hold slack, functional mode, SS, TT and FF (sign-off timing)
-     - +23.3, +13.1, +5.7 ps
+     - +21.5, +11.9, +6.1 ps
    * - worst hold slack, shift mode, SS, TT and FF (sign-off timing)
-     - +16.7, +13.1, +5.7 ps
+     - +20.4, +11.9, +6.1 ps
 
 Hand-off views
 --------------
@@ -107,13 +107,13 @@ The chip's constraints must time those ports at the ``clk_a`` and ``clk_b`` edge
 
 The view check compares the netlist, the netlist with supplies, the LEF and both models.
 It fails unless ports, directions and bus widths agree in every view, every LEF signal pin touches one edge only, the supply pins are on M9 alone, and every pin is on the edge and layer that the pin order table gives.
-On layout run ``signoff-6`` it passes.
+On layout run ``signoff-7`` it passes.
 
 The model comparison times every port twice at each corner, once with the model in a wrapper and once with the flat layout and its SPEF.
 Both sessions use the same clocks, derates, 20 ps input transition and 10 fF load, and every port but the ring's is timed on ``clk_core`` so that both take the same edges.
 The worst difference of port slack is reported per interface for input setup, input hold, late output and early output.
 A difference above 5 ps, half the hold uncertainty, fails.
-On layout run ``signoff-6`` the worst difference is +2.0 ps at SS and at FF (NoC and port B input setup, the model optimistic), and every interface passes.
+On layout run ``signoff-7`` the worst difference is +2.0 ps at SS and at FF (NoC and port B input setup, the model optimistic), and every interface passes.
 
 Figures on typical macro models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +267,7 @@ The port budgets count from the mean arrival of the port's clock at the block's 
 The constraints set each outside delay against the register whose arrival is nearest that mean.
 The chip must therefore clock the neighbours' registers on each interface at the block's mean arrival of the same clock, counted from the same spine edge, and any difference comes out of the outside budget.
 
-.. list-table:: Clock trees on layout run ``signoff-6``, registers only, from the ``clk_core`` pin
+.. list-table:: Clock trees on layout run ``signoff-7``, registers only, from the ``clk_core`` pin
    :header-rows: 1
 
    * - Clock
@@ -277,27 +277,27 @@ The chip must therefore clock the neighbours' registers on each interface at the
      - Limits (insertion, skew)
    * - ``clk_core``
      - SS
-     - 351.8 ps
-     - 54.9 ps
+     - 334.8 ps
+     - 52.2 ps
      - 380 ps, 60 ps
    * - ``clk_a``
      - SS
-     - 328.5 ps
-     - 26.0 ps
+     - 316.5 ps
+     - 24.2 ps
      - 450 ps, 60 ps
    * - ``clk_b``
      - SS
-     - 332.3 ps
-     - 33.7 ps
+     - 319.0 ps
+     - 29.3 ps
      - 450 ps, 60 ps
    * - ``clk_core``
      - FF
-     - 241.3 ps
-     - 45.0 ps
+     - 230.3 ps
+     - 41.2 ps
      - 380 ps, 60 ps
 
 All paths among ``clk_core``, ``clk_a`` and ``clk_b`` are timed, and each ratio crossing has one core period.
-Layout run ``signoff-6`` has 26,657 core-to-A and core-to-B crossing register pairs, with a worst skew of 38.7 ps at SS and 34.6 ps at FF against the 60 ps limit.
+Layout run ``signoff-7`` has 26,657 core-to-A and core-to-B crossing register pairs, with a worst skew of 37.5 ps at SS and 28.9 ps at FF against the 60 ps limit.
 The hand-off's crossing-skew reports list every pair.
 
 Divider reset
@@ -368,7 +368,7 @@ The grid was sized for this bump pattern (run record "Static IR drop on the bump
 
 The static IR drop of the block is limited to 3% of the 0.7 V supply per rail, from the M9 landing to the cells.
 The figure assumes ideal sources at the feed points above, the macro powers of the specification (2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW per 256x128 and 1.5 mW per 128x64 macro) and the cells' power on the sustained workload.
-On layout run ``signoff-6`` the sign-off's static analysis gives 2.05% on ``VDD`` and 2.79% on ``VSS``.
+On layout run ``signoff-7`` the sign-off's static analysis gives 2.04% on ``VDD`` and 2.76% on ``VSS``.
 Drops add across levels, so the chip's own drop above the landing (bumps, package and any chip metal in between) comes on top and must fit the chip's share of its budget.
 
 Scan
@@ -385,7 +385,7 @@ In test mode the divider gates pass every edge, the ring domain runs on ``clk_co
 The tester must hold ``clk_ring`` low in test mode, since the shift constraints assume it.
 ``test_mode`` is static, and ``scan_en`` is timed to the shift clock.
 
-The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``signoff-6``.
+The chain lengths below are those that the own scan shift check simulated on the netlist of layout run ``signoff-7``.
 They change with every netlist.
 
 .. list-table::
@@ -400,12 +400,12 @@ They change with every netlist.
    * - 1
      - ``clk_b``
      - 881
-   * - 2, 4, 6, 8, 10, 12
-     - ``clk_core``
-     - 2,237
-   * - 3, 5, 7, 9, 11, 13, 14
+   * - 2, 5, 8, 11
      - ``clk_core``
      - 2,238
+   * - 3, 4, 6, 7, 9, 10, 12, 13, 14
+     - ``clk_core``
+     - 2,239
    * - 15
      - ``clk_ring``
      - 152
@@ -513,7 +513,7 @@ Register ring
 Open items
 ----------
 
-- The sign-off's rtl check, a register-by-register comparison of the final netlist with the RTL, passes on layout run ``signoff-6`` only with the registers around the release engines' shared lookup left out of its pairing, since synthesis joined two of them; 4,268 of its 97,475 compare points rest on random cycles.
+- The sign-off's rtl check, a register-by-register comparison of the final netlist with the RTL, passes on layout run ``signoff-7`` only with the registers around the release engines' shared lookup left out of its pairing, since synthesis joined two of them; 4,269 of its 97,519 compare points rest on random cycles.
   The equivalence checker proves the same netlist equal to the RTL with registers free (run record "The rtl check on the next-fit netlist").
 - The SRAM and register file macros are the kit's abstract views, with typical timing only and no layout.
   Timing through them is an estimate, and the GDS holds them as empty cells.

@@ -489,18 +489,18 @@ To avoid most of these multiplexers, synthesis infers an ICGx1 clock gate for ev
      - Synthesis
    * - cells
      - about 84,000 (78,000 at 384 entries)
-     - 97,839
+     - 98,176
    * - flops
      - about 23,000 (at 384 entries)
-     - 31,554
+     - 31,569
    * - area of cells and macros (um2)
      - 30,239 (cells after tree and repair)
-     - 31,588 (before layout)
+     - 31,617 (before layout)
 
-The synthesis column is layout run ``signoff-6`` (run record "Layout and sign-off of the reset and release mends").
-Its 97,839 cells are 25% over the plan's 78,000.
-The next-fit allocator of release 1.1 added 2,238 cells to release 1.0's 93,282, and the reset and release mends after it 2,319 more.
-After routing, the netlist takes 36,321 um2 of cells, taps and macros, 62.5% of the core, at the upper end of the band that the outline allows.
+The synthesis column is layout run ``signoff-7`` (run record "Layout and sign-off of full-rate reads and the scan order").
+Its 98,176 cells are 26% over the plan's 78,000.
+The next-fit allocator of release 1.1 added 2,238 cells to release 1.0's 93,282, and the reset and release mends after it 2,656 more.
+After routing, the netlist takes 36,126 um2 of cells, taps and macros, 62.2% of the core, since the scan chains are ordered by leaf clock net after the clock tree and need few hold cells (run record "Scan order after the clock tree").
 
 Clocks
 ------
@@ -831,7 +831,7 @@ Status
 ------
 
 Release 1.1 is signed off (release run ``release-3``).
-The RTL of commit ``41acff9``, which mends reset and rate faults of release 1.1, is signed off on layout run ``signoff-6``, with port A's read rate at a fixed 500-cycle round trip still open (Recycling budget).
+The RTL of commit ``22b4701``, which mends reset and rate faults of release 1.1, is signed off on layout run ``signoff-7``.
 The outline is fixed (`Floorplan`_).
 The plan's figures are estimates, and the synthesis and layout figures are those of the runs named beside them.
 The macro sizes come from the kit's abstract SRAM views, and the macros have typical timing views only, so any timing through them is an estimate.

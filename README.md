@@ -11,104 +11,100 @@ SRAM macros) and leave each port in AXI order per ID. The block is one flat
 level on ASAP7 at 1.05 GHz with 416 tracker entries, in a die of
 266.274 x 222.210 um (59,169 um2).
 
-![Layout overview of run signoff-6: cell density, macros, M8 and M9 straps, the clk_core trunk and the pins](runs/layout.png)
+![Layout overview of run signoff-7: cell density, macros, M8 and M9 straps, the clk_core trunk and the pins](runs/layout.png)
 
 The routed layout and the placement density of the same run are in
 `runs/layout_routed.png` and `runs/placement_density.png`.
 
 ## Status
 
-The RTL of commit `41acff9` mends faults found in release 1.1: queued R
+The RTL of commit `22b4701` mends faults found in release 1.1: queued R
 beats and B responses that left a port after a port reset or a divider
 stop, B slots lost at those resets, the register read data that could
-change while the ring node captured it across a core reset, and two read
-release faults (port A on one ID at half rate while port B reads, and
-release waits that the recycling budget did not count). Its layout was
-signed off in run `signoff-6` (`runs/signoff_6.rst`): `make signoff` on a
-clean checkout of commit `939c574` with an empty build folder, the whole
+change while the ring node captured it across a core reset, and the read
+release faults that kept port A below full rate (on one ID while port B
+reads, at a fixed 500-cycle round trip, and at 96 entries). Its flow orders
+the scan chains by leaf clock net after the clock tree. The layout was
+signed off in run `signoff-7` (`runs/signoff_7.rst`): `make signoff` on a
+clean checkout of commit `22b4701` with an empty build folder, the whole
 sign-off in both modes at SS, TT and FF with `--record`, the own checks and
 the hand-off views. Its verdict: **SIGNOFF PASS**, 28 checks passing and
 six not applicable (the record check among them, since the run wrote the
-record), with every own check and the hand-off views passing; exit 0 in
-5,352 s. No run with the sign-off's release bars was made on it. Port A's
-read rate at a fixed 500-cycle round trip is still below full rate on most
-seeds (see the open items). Release 1.1 (`runs/release_3.rst`) remains the
-last release.
+record), with every own check and the hand-off views passing, in 6,068 s.
+No run with the sign-off's release bars was made on it. Release 1.1
+(`runs/release_3.rst`) remains the last release.
 
 ## Targets and results
 
-Every figure below comes from run `signoff-6` (`runs/signoff_6.rst`),
-unless the row names another run. Its layout is that of run `r4` (final
-DEF MD5 `00f0e6ec`). The commits after `939c574` change only pictures,
-documents, records and `signoff/pending` (a row of the project's own).
+Every figure below comes from run `signoff-7` (`runs/signoff_7.rst`),
+unless the row names another run. Its layout has the figures of run `r9`
+(final DEF MD5 `6aa40156`). The commits after `22b4701` change only
+pictures, documents and records.
 
 | target | specification | result | run | state |
 |---|---|---|---|---|
-| core clock setup | 952 ps, 5% OCV, 3% setup uncertainty | sign-off, functional: +20.1 ps at SS, +179.4 at TT, +232.4 at FF; flow: +2.0 ps at SS | `signoff-6` | met |
-| clk_a, clk_b, clk_ring | 1904 ps, 3808 ps, 20 ns | within the sign-off's slack check (36 of 36 items) | `signoff-6` | met |
-| hold | both modes, SS, TT, FF, 10 ps uncertainty | functional +23.3 (SS), +13.1 (TT), +5.7 ps (FF); shift +16.7, +13.1, +5.7 ps; FF set by a scan hop in port B's W buffer (QN to SI) | `signoff-6` | met |
-| slew, capacitance | Liberty's limits | electrical 13 of 13 | `signoff-6` | met |
-| read rates, workload | goal 99% on both ports | seed 1: A 99.72%, B 99.68%; seeds 1 to 12: A 99.72 to 99.96%, B 99.52 to 99.88% | `signoff-6`; `make read-rates` at `86d1aee` | met |
-| read rates, fixed 500-cycle round trip | full rate on single-beat reads up to 500-cycle round trips; goals 100% on both ports | sign-off bench (seed 2): A 100%, B 100%; `make read-rates`, seeds 1 to 8: B 100% on every seed, A 100% on seed 2 and 99.90 to 99.95% (1 or 2 of 2,000 edges lost) on the other seven; 96 entries at 111 cycles: A 99.75% | `signoff-6`; `make read-rates` at `86d1aee`; `make bench-sizes` at `41acff9` | not met for port A (`signoff/pending`, `read-rates:fixed_500`) |
-| read rates, one ID | full rate on one ID | port A alone 100%; both ports on one ID each at a 60-cycle round trip 100% and 100% (`one_id_both`; release 1.1: A 54.65%) | `signoff-6` | met |
-| responses after a port reset | no R beat or B response of a transfer accepted before a port reset or a divider stop | `reset_queues`: 37 cases over both ports, both queues and every clock phase at the shortest reset lengths (17 failed on release 1.1) | `signoff-6` | met |
-| B slots after resets | 32 on port A, 16 on port B after every reset | `reset_b_slots`: 32 and 16 after each of 20 resets (release 1.1 fell to 14 and 8) | `signoff-6` | met |
+| core clock setup | 952 ps, 5% OCV, 3% setup uncertainty | sign-off, functional: +31.6 ps at SS, +186.4 at TT, +248.0 at FF; flow: +17.1 ps at SS | `signoff-7` | met |
+| clk_a, clk_b, clk_ring | 1904 ps, 3808 ps, 20 ns | within the sign-off's slack check (36 of 36 items) | `signoff-7` | met |
+| hold | both modes, SS, TT, FF, 10 ps uncertainty | functional +21.5 (SS), +11.9 (TT), +6.1 ps (FF); shift +20.4, +11.9, +6.1 ps; FF set by a scan hop in port B's release data register (QN to SI) | `signoff-7` | met |
+| slew, capacitance | Liberty's limits | electrical 13 of 13 | `signoff-7` | met |
+| read rates, workload | goal 99% on both ports | seed 1: A 99.66%, B 99.88%; seeds 1 to 12: A 99.66 to 99.96%, B 99.36 to 100% | `signoff-7`; `make read-rates` in CI at `22b4701` | met |
+| read rates, fixed round trip | full rate on single-beat reads up to 500-cycle round trips at 416 entries, and up to the quotas table's figure at other sizes; goals 100% on both ports | sign-off bench (seed 2): A 100%, B 100%; `make read-rates`, seeds 1 to 8: A and B 100% on every seed; size regression: every steady-state port A edge carries a beat at 96 entries (111 cycles) and 448 entries | `signoff-7`; CI at `22b4701` | met |
+| read rates, one ID | full rate on one ID | port A alone 100%; both ports on one ID each at a 60-cycle round trip 100% and 100% (`one_id_both`; release 1.1: A 54.65%) | `signoff-7` | met |
+| responses after a port reset | no R beat or B response of a transfer accepted before a port reset or a divider stop | `reset_queues`: 37 cases over both ports, both queues and every clock phase at the shortest reset lengths (17 failed on release 1.1) | `signoff-7` | met |
+| B slots after resets | 32 on port A, 16 on port B after every reset | `reset_b_slots`: 32 and 16 after each of 20 resets (release 1.1 fell to 14 and 8) | `signoff-7` | met |
 | register read across a core reset | read data and acknowledge held while the ring node's request is high | `ring_read_reset` with its bound check, in `make bench-fourstate` | CI | met |
-| chunks in use | a class is judged by its peak use (Specification, Recycling budget) | workload seeds 1 to 12: port A mean 204.1 to 209.5, peak 207 to 215 of 512; port B mean 93.1 to 95.8, peak 106 to 110 of 128; fixed 500-cycle run, seeds 1 to 8: port A peak 256 of 512, port B peak 128 of 128 | `make read-rates` at `86d1aee` | recorded |
-| late response at a fixed 500-cycle round trip | at most `ceil(d/4) + 1` port B AR edges lost | 0 edges held for d = 1 and d = 4 (`late_b`) | `signoff-6` | met |
-| long read behind a fragmented buffer | header within 2 x chunks + 3 cycles of the last earlier R beat (1,027 on A, 259 on B) | port A 127 cycles before that beat, port B 39 after it (`long_read`) | `signoff-6` | met |
-| response latency | R output register within 12 core cycles of the NoC response register | 12 core cycles (`head_wait`); port A B responses 11 (`write_head_wait`) | `signoff-6` | met |
-| another ID's wait behind a followed list | bounded (review case S6) | 24 core cycles against 30 (`follow_wait`) | `signoff-6` | met |
-| clock skew per domain | 60 ps, SS and FF | core 54.9, A 26.0, B 33.7 ps at SS; 45.0, 19.8, 24.9 ps at FF | `signoff-6` | met |
-| clock insertion | core 380 ps, A and B 450 ps, from the corner pin | core 351.8 ps at SS (241.3 at FF), A 328.5, B 332.3 | `signoff-6` | met |
-| crossing skew | 60 ps per core-to-A and core-to-B pair, SS and FF | 26,657 pairs, worst 38.7 ps (SS), 34.6 ps (FF) | `signoff-6` | met |
-| die area | at most 59,300 um2 (goal) | 59,168.7 um2, die 266.274 x 222.210 um, the outline of release 1.0 | `signoff-6` | met |
-| utilization | 62% at about 1.2:1 (own check and floorplan rules in CI: within half a point) | 62.5% after routing (21,082 um2 of cells and taps, 15,239 um2 of macros, on a 58,118 um2 core, 1.200:1), 0.005 point inside the band | `signoff-6` | met |
-| pin order and macro placement | a fixed order for chip integration | as in release 1.0, `flow/pin_order.csv`, checked by the floorplan rules and the view check | `signoff-6` | met |
-| layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | `signoff-6` | met |
-| router rules | no violation | 0 after detailed routing; 112 global-route edges over the adjusted capacity at the first global route | `signoff-6` | met |
-| LVS | layout against the netlist | passes | `signoff-6` | met |
-| IR drop | 3% per rail, static | VDD 2.05%, VSS 2.79% | `signoff-6` | met |
-| DRC | the sign-off's deck | drc 3 of 3: GDS equals the database; the deck ran on 125 of the 621 windows that the check drew, 133,139 markers in 14 rules it does not judge | `signoff-6` | met |
-| SLVT share | 25% of cells | 8.4% of 121,896 cells | `signoff-6` | met |
-| scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | `signoff-6` | met |
-| reset | four-state reset simulation, incl. divider and port resets released together (case S5) | 5 of 5 cases pass | `signoff-6` | met |
-| four-state bench | every bench run | 14 of 14 runs pass, in CI | CI at `939c574` | met |
+| chunks in use | a class is judged by its peak use (Specification, Recycling budget) | `make read-rates`, workload seeds 1 to 12: port A mean 202.9 to 209.2, peak 207 to 214 of 512; port B mean 93.8 to 97.3, peak 105 to 109 of 128; fixed 500-cycle run, seeds 1 to 8: port A peak 254 of 512, port B peak 128 of 128 | CI at `22b4701` | recorded |
+| late response at a fixed 500-cycle round trip | at most `ceil(d/4) + 1` port B AR edges lost | 0 edges held for d = 1 and d = 4 (`late_b`) | `signoff-7` | met |
+| long read behind a fragmented buffer | header within 2 x chunks + 3 cycles of the last earlier R beat (1,027 on A, 259 on B) | port A 125 cycles before that beat, port B 39 after it (`long_read`) | `signoff-7` | met |
+| response latency | R output register within 12 core cycles of the NoC response register | 11 core cycles (`head_wait`); port A B responses 11 (`write_head_wait`) | `signoff-7` | met |
+| another ID's wait behind a followed list | bounded (review case S6) | 24 core cycles against 30 (`follow_wait`) | `signoff-7` | met |
+| clock skew per domain | 60 ps, SS and FF | core 52.2, A 24.2, B 29.3 ps at SS; 41.2, 15.9, 19.5 ps at FF | `signoff-7` | met |
+| clock insertion | core 380 ps, A and B 450 ps, from the corner pin | core 334.8 ps at SS (230.3 at FF), A 316.5, B 319.0 | `signoff-7` | met |
+| crossing skew | 60 ps per core-to-A and core-to-B pair, SS and FF | 26,657 pairs, worst 37.5 ps (SS), 28.9 ps (FF) | `signoff-7` | met |
+| die area | at most 59,300 um2 (goal) | 59,168.7 um2, die 266.274 x 222.210 um, the outline of release 1.0 | `signoff-7` | met |
+| utilization | 62% at about 1.2:1 (own check and floorplan rules in CI: within half a point) | 62.2% after routing (20,887 um2 of cells and taps, 15,239 um2 of macros, on a 58,118 um2 core, 1.200:1) | `signoff-7` | met |
+| pin order and macro placement | a fixed order for chip integration | as in release 1.0, `flow/pin_order.csv`, checked by the floorplan rules and the view check | `signoff-7` | met |
+| layers | signals M2 to M7, power M8 and M9 | as set; floorplan rules pass | `signoff-7` | met |
+| router rules | no violation | 0 after detailed routing over 120,693 signal nets; 243 global-route edges over the adjusted capacity at the last global route | `signoff-7` | met |
+| LVS | layout against the netlist | passes | `signoff-7` | met |
+| IR drop | 3% per rail, static | VDD 2.04%, VSS 2.76% | `signoff-7` | met |
+| DRC | the sign-off's deck | drc 3 of 3: GDS equals the database; the deck ran on 125 of the 621 windows that the check drew, 130,964 markers in 15 rules it does not judge | `signoff-7` | met |
+| SLVT share | 25% of cells | 9.4% of 117,534 cells | `signoff-7` | met |
+| scan | 16 chains, shift at 100 MHz | 16 of 16 chains shift in simulation of the routed netlist | `signoff-7` | met |
+| reset | four-state reset simulation, incl. divider and port resets released together (case S5) | 5 of 5 cases pass | `signoff-7` | met |
+| four-state bench | every bench run | 14 of 14 runs pass, in CI | CI at `22b4701` | met |
 | chunk allocator alone | no chunk granted while owned, no jump in a grant cycle, every read granted | `make chunk-alloc`: 4 of 4 runs pass; its self-test fails on the grant register's first chunk read free; in CI | CI | met |
 | power-up states | every bench run from any power-up state | `make bench-starts`, in CI, with `rst_core_n` held low for 40 core cycles (the integration notes ask for 16) and the bench's NoC model ignoring the link until it rises | CI | met |
-| equivalence | final netlist equal to the RTL | proved by the equivalence checker (CI at `939c574`, 36 s); the sign-off's equiv 6 of 6 and rtl 7 of 7, the rtl check with the `[[retimed]]` entry and 4,268 of 97,475 points on random cycles | `signoff-6`; CI | met |
-| gate-level simulation | the bench on the netlists | gatesim 24 of 24: all 12 runs on the synthesized and the final netlist, from three random starts and from all ones | `signoff-6` | met |
-| coverage | 90% of lines and branches | lines 99.07%, branches 98.76% | `signoff-6` | met |
-| mutants | 85% of 30, 70% of 20 in control | all 100% (30 of 30), control 95% (19 of 20), survivor 93 | `signoff-6` | met |
-| constraints | both modes, every exception reasoned | exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21, clocks 19 of 19 | `signoff-6` | met |
-| cells | about 78,000 | 97,839 synthesized (the size check counts 97,814); size check 2 of 2 | `signoff-6` | over the estimate (`runs/tracker_size.rst`) |
-| power | recorded | 159.15 mW on the workload at TT; power check 4 of 4 | `signoff-6` | recorded |
-| hand-off | views, view check, Liberty within 5 ps of the flat layout | every view built; view check passes; worst difference +2.0 ps | `signoff-6` | met |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `signoff-6` | met |
+| equivalence | final netlist equal to the RTL | proved by the equivalence checker (CI at `22b4701`, 41 s); the sign-off's equiv 6 of 6 and rtl 7 of 7, the rtl check with the `[[retimed]]` entry and 4,269 of 97,519 points on random cycles | `signoff-7`; CI | met |
+| gate-level simulation | the bench on the netlists | gatesim 24 of 24: all 12 runs on the synthesized and the final netlist, from three random starts and from all ones | `signoff-7` | met |
+| coverage | 90% of lines and branches | lines 99.27%, branches 98.99% | `signoff-7` | met |
+| mutants | 85% of 30, 70% of 20 in control | all 100% (30 of 30), control 95% (19 of 20), survivor 93 | `signoff-7` | met |
+| constraints | both modes, every exception reasoned | exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21, clocks 19 of 19 | `signoff-7` | met |
+| cells | about 78,000 | 98,176 synthesized (the size check counts 97,935 without buffers and ties; the record's 98,151); size check 2 of 2 | `signoff-7` | over the estimate (`runs/tracker_size.rst`) |
+| power | recorded | 159.1 mW on the workload at TT; power check 4 of 4 | `signoff-7` | recorded |
+| hand-off | views, view check, Liberty within 5 ps of the flat layout | every view built; view check passes; worst difference +2.0 ps | `signoff-7` | met |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `signoff-7` | met |
 
 ## Open items and known weaknesses
 
-- **Port A at a fixed 500-cycle round trip.** Port A loses 1 or 2 of its
-  2,000 steady-state AR edges (99.90 to 99.95%) on seeds 1 and 3 to 8 of
-  the fixed 500-cycle run, none on seed 2, the sign-off bench's seed, so
-  the sign-off's goal `bench_read_rate_a_rt500_pct` passes on a seed that
-  happens to lose nothing; `make read-rates` fails on the other seven.
-  The cause is the first case of the specification's Recycling budget: after
-  a follower the engine takes another list's head, and the followed list's
-  successor comes back through the selector a cycle after the engine's
-  next chance. A deferred-successor register in port A's read engine
-  removed the loss on all eight seeds, but the equivalence checker could
-  not prove its final netlist (inconclusive after 900 s, where this RTL is
-  proved in under a minute), so it was taken out again
-  (`runs/read_release_1.rst`).
-- **Port A at 96 entries.** At a fixed 111-cycle round trip, the quotas
-  table's figure, port A takes 99.75% of its edges (5 of 2,000 lost), so
-  `make bench-sizes` fails its fixed-round-trip run at 96 entries. The
-  losses fall in cycles where the head selector's output is empty.
-- **Utilization at the band's edge.** The routed cells, taps and macros
-  take 62.5% of the core (62.495%), inside 62% within half a point by
-  0.005 point. Any RTL or flow change that adds about 3 um2 of cells
-  takes the layout out of the band (run `r5`, 62.7%).
+- **Utilization.** 62.2% (62.159%) after routing, against 62% within half
+  a point, with the hold cells that the scan order saved. Without the scan
+  order the same RTL routed at 62.6% (run `r7`).
+- **Scan wire.** The chains are ordered by leaf clock net after the clock
+  tree, which took the hold cells that feed only scan inputs from 7,710 to
+  1,115 and utilization from 62.6% to 62.2% (`runs/scan_order_1.rst`), but
+  doubled the scan wire (45.9 to 100.7 mm), which loads the flops'
+  functional output nets. A nearest-neighbour order of the same groups
+  (73.7 mm) was tried and not kept.
+- **Full rate without slack.** Port A's reads keep one cycle of slack at a
+  fixed 500-cycle round trip and none at the quotas table's figure at
+  other sizes, so two lookup chances that port A's read engine misses cost
+  an AR edge. The specification's Recycling budget lists the two cases that
+  can still miss one; the fixed runs of `make read-rates` (seeds 1 to 8)
+  and of the size regression (96 and 448 entries) lose none, and CI runs
+  both. The sign-off's own fixed run (seed 2) passes without the deferred
+  successor and the early head as well, so only those two regressions
+  fail without them; no mutant of either was added.
 - **Tests of the reset mend.** `reset_queues` fails on release 1.1's RTL
   for port A's B queue and for divider stops, but not for a port B port
   reset at the shortest length: the run state then stays low for 16 to 19
@@ -126,12 +122,12 @@ documents, records and `signoff/pending` (a row of the project's own).
   `stage_followed` in both write release engines, and the lookup arbiter
   and what it feeds read the joined register. A `[[retimed]]` entry in
   `signoff/etsch_niu.toml` leaves those registers out of the pairing, and
-  the check passes in run `signoff-6` (7 of 7) with 4,268 of 97,475
+  the check passes in run `signoff-7` (7 of 7) with 4,269 of 97,519
   compare points resting on 20,000 random cycles, not on proof. The
   equivalence checker proves the netlist equal to the RTL with registers
   free (`runs/rtl_check_1.rst`).
-- **Surviving mutant 93 of run `signoff-6`** (the group mask of a port A write
-  selector, `niu_head_select` line 63 stuck at 1, survivor 94 of release
+- **Surviving mutant 93 of run `signoff-7`** (the group mask of a port A write
+  selector, `niu_head_select` line 66 stuck at 1, survivor 94 of release
   1.1) moves a write response by
   at most two core cycles within the 12-cycle bound, and the specification
   leaves the order among ready heads free, so no test can be derived for it
@@ -145,16 +141,20 @@ documents, records and `signoff/pending` (a row of the project's own).
   one contrived pass of `idle_ring_b`. The port A long read seldom waits
   long behind 512 chunks (`runs/allocator_tests_1.rst`).
 - **Bench time.** The sign-off gave no note on the bench's time in
-  run `signoff-6`; the twelve runs grew by about 6% of simulated cycles with
+  run `signoff-7`; the twelve runs grew by about 6% of simulated cycles with
   the new tests, and the advised 40 s of processor time can be passed on a
   loaded machine (45 s in run `release-3-record`).
 - The SRAM and register file macros have typical timing views only, so
   paths through them are estimates at SS and FF, and their power and the IR
   drop rest on the configured macro powers. The GDS holds them as empty
   cells.
-- Setup at SS has little margin: +20.1 ps in the sign-off and +2.0 ps in the flow's own
-  timing, on the lookup mask from the registered lookup entry into a head
-  selector's first level (`runs/signoff_6.rst`).
+- Setup at SS has little margin: +31.6 ps in the sign-off and +17.1 ps in
+  the flow's own timing, from the tracker's head-set register into port B's
+  read selector's first level (`runs/signoff_7.rst`). Between layouts that
+  differ little it moves by tens of picoseconds.
+- The hold cells on D pins grew from 3,800 to 5,718 between the layouts of
+  `signoff-6` and `signoff-7`, and we did not trace why
+  (`runs/scan_order_1.rst`).
 - Hold at FF is set by scan-chain hops at the hold repair's margin.
 - The constraints source the sign-off tool's procedure for the mean clock
   arrival, so the chip must have it wherever it reads them
@@ -167,7 +167,7 @@ documents, records and `signoff/pending` (a row of the project's own).
 `make handoff` builds every view from the final database of the flow into
 `build/flow/handoff/` (after `make gds`; `make signoff` runs it last). The
 views are built, never committed. `doc/integration.rst` describes them for
-the chip team, and `runs/signoff_6.rst` keeps short excerpts.
+the chip team, and `runs/signoff_7.rst` keeps short excerpts.
 
 | view | file |
 |---|---|
@@ -187,16 +187,16 @@ the chip team, and `runs/signoff_6.rst` keeps short excerpts.
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the bench from random power-up states, every bench run in four-state simulation, the mutant kills, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules (utilization of the final layout held to 62% within half a point, unless `signoff/pending` lists the miss), the early constraint check, the layout result (setup and hold of both modes at SS and FF) against `signoff/pending` and the equivalence proof |
-| `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` (about 7 minutes to GDS at 8 threads from an empty build folder in run `signoff-6`) |
-| `make signoff` | the release run, outside CI: the flow to GDS, the whole sign-off in both modes at SS, TT and FF with `--record`, `make own-checks` and `make handoff`. Each step runs even when one before it fails, and the target fails if any did (5,352 s in all in run `signoff-6`, the flow from an empty build folder included). `make signoff RELEASE=1` judges by the sign-off's release bars instead, against the committed record |
-| `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow, which stops on a break |
+| `make -j 3 ci` | the test command (what `.ci/run` runs): sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the bench from random power-up states, every bench run in four-state simulation, the mutant kills, the read rates, the testbench at 96 and 448 entries, the self-tests of the project's own checks, the flow to the routed final stage, the floorplan rules (utilization of the final layout held to 62% within half a point, unless `signoff/pending` lists the miss), the early constraint check, the layout result (setup and hold of both modes at SS and FF) against `signoff/pending` and the equivalence proof |
+| `make place`, `make final`, `make gds` | the flow to placement, to the routed database, to the GDS, in `build/flow/` (about 7 minutes to GDS at 8 threads from an empty build folder in run `signoff-7`) |
+| `make signoff` | the release run, outside CI: the flow to GDS, the whole sign-off in both modes at SS, TT and FF with `--record`, `make own-checks` and `make handoff`. Each step runs even when one before it fails, and the target fails if any did (6,068 s in all in run `signoff-7`, the flow from an empty build folder included). `make signoff RELEASE=1` judges by the sign-off's release bars instead, against the committed record |
+| `make own-checks` | the project's own checks on the final layout, for what the sign-off doesn't measure: scan shift through every chain, the four-state reset simulation, clock skew and insertion, crossing skew per register pair, SLVT share, utilization, the floorplan rules and the layout result. The scan rules (one clock tree per chain, balanced lengths, no chain ending on a synchronizer's first stage) are held by the stitch step of the flow and by the reorder after the clock tree, which keeps each chain's flops and ends; both stop on a break (`make scan-stitch-selftest`, `make scan-reorder-selftest`) |
 | `make handoff` | the hand-off views, the view check and the Liberty comparison |
 | `make layout-image` | the layout overview (`runs/layout.png`), the routed layout and the placement density pictures |
 | `make congestion-map` | the global route's overflowing gcell edges by layer and region, with a picture |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's `rumur`) |
-| `make bench-sizes` | the testbench at 96 and 448 entries; its fixed-round-trip run at 96 entries fails (port A 99.75% at 111 cycles) |
-| `make read-rates` | the workload on seeds 1 to 12 and the fixed 500-cycle run on seeds 1 to 8 with a probe bound into the RTL: rates, missed edges by class, AR edges held for want of chunks, chunks in use; fails below the goals, today on seven fixed runs (port A) |
+| `make bench-sizes` | the testbench at 96 and 448 entries (in CI) |
+| `make read-rates` | the workload on seeds 1 to 12 and the fixed 500-cycle run on seeds 1 to 8 with a probe bound into the RTL: rates, missed edges by class, AR edges held for want of chunks, chunks in use; fails below the goals (in CI) |
 | `make chunk-alloc` | the chunk allocator alone under random grants and frees, with its self-test (in CI) |
 | `make bench-starts` | every bench run on the RTL from eight random power-up states, the quota-filling runs from 64 (in CI, with its self-test) |
 | `make bench-fourstate` | every bench run of `design.json`, `lookup_turns` and `ring_read_reset` with their checks bound into the RTL, in the simulator's four-state mode (in CI, about 15 s) |
@@ -227,7 +227,7 @@ and KLayout merges the GDS.
 | `scripts/` | the project's own checks, the hand-off scripts, the pictures and the GDS merge |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models and integration notes |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, the pictures, and `signoff.csv`, the 34 figures that `signoff run --record` wrote in run `signoff-6` (generated; the sign-off's record check compares later runs with it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, the pictures, and `signoff.csv`, the 34 figures that `signoff run --record` wrote in run `signoff-7` (generated; the sign-off's record check compares later runs with it) |
 | `tests/cases/` | directed cases, the bad inputs of the own checks and the mutant patches of `make mutant-kills` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -235,7 +235,7 @@ and KLayout merges the GDS.
 
 ### Since release 1.1
 
-Commit `41acff9` (run `signoff-6`, SIGNOFF PASS), not yet a release:
+Commit `22b4701` (run `signoff-7`, SIGNOFF PASS), not yet a release:
 
 - Port resets and divider stops empty the R and B queues at once and drop
   whatever the release pipeline still brings, and the B slots of the
@@ -247,12 +247,18 @@ Commit `41acff9` (run `signoff-6`, SIGNOFF PASS), not yet a release:
 - Lookup requests are arbitrated by request alone; the follow flag is made
   a cycle ahead with the completion as it will stand; a lost hand-over is
   asked for again; port A's read selector masks the head that its engine
-  is about to ask for; a next entry known incomplete is not looked up
-  (`runs/read_release_1.rst`). The recycling budget counts the lookup
-  chances that the engine misses.
+  is about to ask for, and offers its first level while its output is
+  empty; a next entry known incomplete is not looked up; port A's read
+  engine keeps a complete successor that it passes over for its next
+  lookup (`runs/read_release_1.rst`). Both ports take every edge at a
+  fixed 500-cycle round trip, and port A at 96 entries up to the quotas
+  table's 111 cycles.
+- The flow orders each scan chain by leaf clock net after the clock tree,
+  which removes most scan hold cells (`runs/scan_order_1.rst`).
 - Tests `reset_queues`, `reset_b_slots`, `one_id_both`, `ring_read_reset`
   with its bound check, and a fixed-round-trip run that fails on any
   steady-state edge without a beat; the limits hold goals on the fixed run.
+  CI runs the read rates and the size regression.
 - CI's layout result judges both modes at SS and FF, and CI's floorplan
   rules hold utilization to 62% within half a point.
 - Documents: the request link at power-up (16-cycle core reset, NoC

@@ -219,7 +219,7 @@ The size regression runs the testbench at 96 and 448 entries, and the four-state
        The release engines' shared tracker lookup ran from an engine's stage through the arbitration and the 416-way lookup in one cycle, about 240 ps over the period in synthesis.
      - change
      - The request and the arbitration are registered, and the lookup follows a cycle later.
-       Every resource comes back one cycle later (11 cycles plus the round trip), so each port's reads tolerate 501 cycles instead of 502, still above the 500 that the requirements ask.
+       Every resource comes back one cycle later (11 cycles plus the round trip), so port A's reads tolerate 501 cycles instead of 502, and port B's 500, since its engine can lose the lookup to port A's and is then served a cycle later (Specification, Recycling budget), still the 500 that the requirements ask.
        The decoded beat goes straight into the R queue, which keeps 12 cycles to port A's R register.
        The pipeline model was not updated for the extra stage.
      - ``rt500``: both ports at full rate at a fixed 500-cycle round trip; ``workload``: both ports at 99% or more with round trips up to 500 cycles; ``one_id``: 12 cycles and full rate.

@@ -485,7 +485,6 @@ The block relies on the NoC for the following.
 - The NoC computes beat addresses from the header (address, length, size, burst and packet index).
 - One credit pulse on ``noc_req_credit`` is returned per flit, at most one per core cycle.
 - Full rate on both ports needs a credit loop of at most 21 core cycles and, at 416 tracker entries, a round trip of at most 500 core cycles.
-  At a fixed 500-cycle round trip port A still loses 1 or 2 of 2,000 AR edges on most seeds of the bench (interface specification, Throughput and latency).
   Longer loops or round trips lower the rate and never break function.
 
 A core reset in operation never leaves a packet open on the request link.

@@ -392,9 +392,8 @@ Of two statuses, DECERR is worse than SLVERR, which is worse than OKAY.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Both ports sustain full rate on single-beat reads (one beat a port cycle, on any number of IDs, one ID included) with fixed NoC round trips up to 500 core cycles at 416 tracker entries, port A also while port B reads.
-  The bench's fixed 500-cycle run takes every AR edge of both ports on seeds 1 to 8.
-  The budget's round trip is 501 cycles for each port's reads at 416 tracker entries, which leaves port A's reads one cycle of slack at 500 cycles, so two lookup chances that port A's release engine misses before admission stalls still cost an edge (see the specification, Recycling budget, for the cases that can miss one and for other sizes).
+- Both ports sustain full rate on single-beat reads (one beat a port cycle, every AR edge taken), each alone or both at once and on any number of IDs, one ID included, at every fixed NoC round trip up to 500 core cycles at 416 tracker entries, and at other sizes up to each port's figure in the specification's quotas table (Recycling budget).
+  At 416 tracker entries the budget's round trip is 501 cycles for port A's reads and 500 for port B's.
   Where round trips vary, a read also waits for the earlier reads of its ID, so the rate depends on the pattern, and the README (Targets and results) gives the workload's figure.
 - Without contention, a beat of a read at the head of its ID's list is on ``pa_rvalid`` from the 12th ``clk_core`` edge after the edge that samples its response on ``noc_rsp_valid``, or earlier.
 - Admission grants at most one read or write packet per core cycle.

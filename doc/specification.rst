@@ -222,8 +222,11 @@ Two such cases remain:
 - The selector's output is empty for a cycle when every ready head of the class sits in the group of the head being looked up and that head was not masked from the first level (`Tracker`_).
   This happens when the engine's flag showed a complete next entry that it did not follow, or when the engine lost the lookup.
 
-Two such losses before admission stalls cost one port A AR edge.
-The figures below count 11 cycles and so hold only where port A misses no chance, and port A's rate near them is given as measured.
+Port A's runs at fixed round trips within its figures below lost no AR edge to them (run record "Release waits at full rate").
+
+Port B's read engine has spare cycles at 0.25 grants a cycle, but port A's read engine goes first in the shared lookup, so port B's engine can lose a lookup to it and is then served a cycle later.
+Port B's single macro can also hold a release read one cycle behind a response write.
+Port B's figures count one such cycle: 12 cycles plus the round trip.
 
 The round trip is counted from the request register to the response register at the NoC ports.
 At full rate on single-beat reads, port A takes 0.5 grants a cycle and port B 0.25, 0.75 in all.
@@ -250,30 +253,24 @@ A read that returns while the queue is full then waits up to the queue's depth o
      - 64
 
 Entries are taken anywhere in their class, and since release 1.1 chunks are taken by next fit (`Response buffers and B slots`_), so both are bound by the number in use and not by the age of the oldest.
-At a grant rate g, a class of Q entries or chunks holds on average g times the mean hold, so the mean of round trip plus waits must stay below ``Q / g - 11`` cycles.
+At a grant rate g, a class of Q entries or chunks holds on average g times the mean hold, so the mean of round trip plus waits must stay below ``Q / g - 11`` cycles (``Q / g - 12`` on port B).
 That is necessary but not enough, because admission stalls at the peaks, so a class is judged by the peak number in use.
 
 - Port A reads: 256 entries / 0.5 - 11 = 501 cycles; 512 chunks / 0.5 - 11 = 1,013 cycles.
-- Port B reads: 128 entries / 0.25 - 11 = 501 cycles; 128 chunks / 0.25 - 11 = 501 cycles.
-- Both together: 384 read entries, ``384 x 4/3 - 11 = 501`` cycles, the plan's ``N x 4/3`` rule with N replaced by the read quotas.
+- Port B reads: 128 entries / 0.25 - 12 = 500 cycles; 128 chunks / 0.25 - 12 = 500 cycles.
+- Both together: the 384 read entries hold 0.5 x 511 + 0.25 x 512 = 383.5 at a 500-cycle round trip, which checks the plan's ``N x 4/3`` rule with N replaced by the read quotas.
 
 A fixed round trip of 500 cycles has no R-queue wait.
-It leaves port A's read entries one cycle of slack (256 / 0.5 = 512 against 511), so port A loses an AR edge after two missed chances of its engine.
-The bench's fixed 500-cycle run takes every edge of both ports on seeds 1 to 8 (run record "Release waits at full rate").
-Port B's engine has spare cycles at 0.25 grants a cycle and loses nothing to the cases above.
-The same round trip needs 0.25 x 511 = 127.75 of port B's 128 chunks, so port B's run at the allocation pointer is empty in the steady state and each chunk is taken again at least a cycle after it is freed (2 to 3 cycles in the bench, whose paths are shorter than the budget's bounds; run record "Tests of the next-fit chunk allocator").
-Port B's single macro can hold a release read one cycle behind a response write.
-If it does so for every read, port B's chunks and entries come back one cycle later, 0.25 x 512 = 128 of 128, and port B still carries 500 cycles.
+It leaves port A's read entries one cycle of slack (256 / 0.5 = 512 against 511) and port B's none (128 / 0.25 = 512 against 512).
+The same round trip needs up to 0.25 x 512 = 128 of port B's 128 chunks; in the bench, whose paths are shorter than the budget's bounds, each chunk is taken again 2 to 3 cycles after it is freed (run record "Tests of the next-fit chunk allocator").
 The workload's round trips are drawn from 100 to 500 cycles (mean 300) over 16 IDs, so a read also waits behind earlier reads of its ID, which can add most of a round trip.
 Over the twelve workload seeds port B holds 94 to 97 chunks on average and 108 to 115 at the peak, and port A 204 to 210 and 208 to 215 of 512 (run record "Read rates with next-fit chunk allocation").
 Every figure is at least the 500 cycles that the requirements ask for.
 
-Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its waits had to stay within 501 cycles, and a 500-cycle round trip followed by a wait in a full R queue broke that.
+Release 1.0 reclaimed chunks in allocation order, so the oldest chunk bound the port: its round trip plus its waits had to stay within the budget, and a 500-cycle round trip followed by a wait in a full R queue broke that.
 Port B's admission then stalled with 76 to 107 of 128 chunks in use and its workload read rate was 98.40 to 99.52% over twelve seeds (run record "Port B read rate in the workload").
 
-The quotas set the figure at other sizes as follows.
-Port A's column counts 11 cycles and leaves no slack, so it holds only while port A's engine misses no chance.
-At 96 entries, with 32 random IDs, port A takes every edge at fixed round trips of 100, 105 and 111 cycles on seeds 1 to 3, and the size regression's fixed run at 111 cycles passes (run record "Release waits at full rate").
+The quotas set the figure at other sizes as follows: port A's reads tolerate their quota over 0.5 minus 11 cycles, port B's their quota over 0.25 minus 12.
 
 .. list-table:: Quotas and tolerated round trip on single-beat reads (cycles)
    :header-rows: 1
@@ -289,31 +286,31 @@ At 96 entries, with 32 random IDs, port A takes every edge at fixed round trips 
      - 29
      - 61
      - 111
-     - 105
+     - 104
    * - 245
      - 9
      - 75
      - 152
      - 293
-     - 289
+     - 288
    * - 384
      - 14
      - 118
      - 238
      - 465
-     - 461
+     - 460
    * - 416
      - 16
      - 128
      - 256
      - 501
-     - 501
+     - 500
    * - 448
      - 17
      - 137
      - 277
      - 543
-     - 501 (chunks)
+     - 500 (chunks)
 
 With the quotas, the planned 384 entries no longer carry 500 cycles.
 We set 416, the smallest size whose quotas carry both ports' full-rate single-beat reads at a 500-cycle round trip, since port B's read quota ``N * 4 / 13`` first reaches 128 there.

@@ -96,15 +96,15 @@ pictures, documents and records.
   doubled the scan wire (45.9 to 100.7 mm), which loads the flops'
   functional output nets. A nearest-neighbour order of the same groups
   (73.7 mm) was tried and not kept.
-- **Full rate without slack.** Port A's reads keep one cycle of slack at a
-  fixed 500-cycle round trip and none at the quotas table's figure at
-  other sizes, so two lookup chances that port A's read engine misses cost
-  an AR edge. The specification's Recycling budget lists the two cases that
-  can still miss one; the fixed runs of `make read-rates` (seeds 1 to 8)
-  and of the size regression (96 and 448 entries) lose none, and CI runs
-  both. The sign-off's own fixed run (seed 2) passes without the deferred
-  successor and the early head as well, so only those two regressions
-  fail without them; no mutant of either was added.
+- **Tests of the read mends.** The sign-off's own fixed run (seed 2)
+  passes without the deferred successor and the early head on port A's
+  selector; only the fixed runs of `make read-rates` (seeds 1 to 8) and of
+  the size regression (96 and 448 entries), both in CI, fail without them,
+  and no mutant of either was added.
+- **Port B's extra cycle.** Port B's figures count one cycle beyond the
+  budget's 11 for a lookup lost to port A's read engine or a release read
+  held behind a response write in port B's macro (Specification, Recycling
+  budget). That both never fall on the same read was not derived.
 - **Tests of the reset mend.** `reset_queues` fails on release 1.1's RTL
   for port A's B queue and for divider stops, but not for a port B port
   reset at the shortest length: the run state then stays low for 16 to 19

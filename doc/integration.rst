@@ -326,14 +326,15 @@ Reset order at power-up
 A reset must stay low for at least four cycles of its domain's clock with that clock running.
 While ``div_rst_n`` is low the divided clocks are stopped, so a port reset must be held until four port cycles after ``div_rst_n`` has risen.
 
-At power-up ``rst_core_n`` must stay low for at least 16 cycles of a running ``clk_core``, and the NoC's ingress from the block must be held in reset, taking no flit and returning no credit, until ``rst_core_n`` rises.
+At power-up ``rst_core_n`` must stay low for at least 16 cycles of a running ``clk_core``, and longer where step 2 below asks, and the NoC's ingress from the block must be held in reset, taking no flit and returning no credit, until ``rst_core_n`` rises.
 The packetizer's beat counter powers up at any value, and the core reset does not clear a busy count, because a packet whose header is on the link must be finished across a reset.
 The block can therefore send up to 15 data flits without a header or credits, one a cycle from the first ``clk_core`` edge, and no logic in the block can tell them from a packet that is really open.
 
 At power-up the chip must:
 
 #. Run ``clk_core`` and ``clk_ring``, and hold ``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n`` and ``div_rst_n`` low, with ``test_mode`` and ``scan_en`` low.
-#. Release ``div_rst_n`` and ``rst_core_n``, in either order.
+#. Release ``div_rst_n`` and ``rst_core_n``, in either order, ``rst_core_n`` only once ``rst_ring_n`` has been low for four cycles of a running ``clk_ring``.
+   The ring node's request to the registers powers up at any value and only the ring reset clears it, so a core reset that ends earlier can take it as a register access.
 #. Release ``rst_a_n`` and ``rst_b_n`` last, together with the resets of their initiators, once the rule above allows.
 #. Release ``rst_ring_n`` together with the rest of the ring and its controller.
 

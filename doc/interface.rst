@@ -453,7 +453,7 @@ From the end of the power-up reset the link therefore always sees a tail after a
 
 At power-up the packetizer's beat counter holds any value, and a value of 1 to 15 is a busy count that the core reset does not clear.
 Up to 15 data flits then leave without a header and without credits, one a cycle from the first ``clk_core`` edge.
-``rst_core_n`` must therefore stay low for at least 16 cycles of a running ``clk_core``, and the NoC's ingress must be held in reset until it rises (integration notes, Reset order at power-up).
+``rst_core_n`` must therefore stay low for at least 16 cycles of a running ``clk_core``, and longer where the power-up order asks, and the NoC's ingress must be held in reset until it rises (integration notes, Reset order at power-up).
 
 Credits
 ~~~~~~~

@@ -74,7 +74,7 @@ pictures, documents and records.
 | reset | four-state reset simulation, incl. divider and port resets released together (case S5) | 5 of 5 cases pass | `signoff-7` | met |
 | four-state bench | every bench run | 14 of 14 runs pass, in CI | CI at `22b4701` | met |
 | chunk allocator alone | no chunk granted while owned, no jump in a grant cycle, every read granted | `make chunk-alloc`: 4 of 4 runs pass; its self-test fails on the grant register's first chunk read free; in CI | CI | met |
-| power-up states | every bench run from any power-up state | `make bench-starts`, in CI, with `rst_core_n` held low for 40 core cycles (the integration notes ask for 16) and the bench's NoC model ignoring the link until it rises | CI | met |
+| power-up states | every bench run from any power-up state | `make bench-starts`, in CI, with `rst_core_n` held low for 40 core cycles, about two ring cycles (the integration notes ask for 16, and for `rst_ring_n` low four ring cycles first, which the bench does not wait for), and the bench's NoC model ignoring the link until it rises | CI | met |
 | equivalence | final netlist equal to the RTL | proved by the equivalence checker (CI at `22b4701`, 41 s); the sign-off's equiv 6 of 6 and rtl 7 of 7, the rtl check with the `[[retimed]]` entry and 4,269 of 97,519 points on random cycles | `signoff-7`; CI | met |
 | gate-level simulation | the bench on the netlists | gatesim 24 of 24: all 12 runs on the synthesized and the final netlist, from three random starts and from all ones | `signoff-7` | met |
 | coverage | 90% of lines and branches | lines 99.27%, branches 98.99% | `signoff-7` | met |
@@ -116,8 +116,10 @@ pictures, documents and records.
   data into `clk_ring` is judged by reading the RTL and by a bound check
   that sweeps the reset time (`ring_read_reset` in `make bench-fourstate`),
   since a simulation has no capture window.
-- **Power-up reset length.** The integration notes ask for `rst_core_n` low
-  for 16 core cycles at power-up; no test holds it for less than 40.
+- **Power-up reset length.** At power-up the integration notes ask for
+  `rst_core_n` low for 16 core cycles and until `rst_ring_n` has been low
+  four ring cycles; no test holds it for less than 40 core cycles, and no
+  test waits for the ring reset before releasing it.
 - **rtl check, not a full proof.** Synthesis joined `stage_tried` with
   `stage_followed` in both write release engines, and the lookup arbiter
   and what it feeds read the joined register. A `[[retimed]]` entry in
@@ -262,7 +264,8 @@ Commit `22b4701` (run `signoff-7`, SIGNOFF PASS), not yet a release:
 - CI's layout result judges both modes at SS and FF, and CI's floorplan
   rules hold utilization to 62% within half a point.
 - Documents: the request link at power-up (16-cycle core reset, NoC
-  ingress held in reset) and sentences that left behaviour open.
+  ingress held in reset), the core reset released only after the ring
+  reset has acted, and sentences that left behaviour open.
 
 ### Release 1.1
 
